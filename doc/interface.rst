@@ -1,0 +1,506 @@
+bahia-roc interface specification
+=================================
+
+bahia-roc takes zero-suppressed hit words from six front-end links, builds one event from each trigger, and sends every event as one frame on an 8-bit output link. This document specifies everything that can be seen at the pads and in the registers. It is written so that a testbench and a reference model can be built from it alone.
+
+Numbers in this document use Verilog notation (``8'hA5``). Bit 0 is the least significant bit. A word is 32 bits.
+
+Pads and ports
+--------------
+
+All signal pads are 3.3 V I/O cells driven from a 1.2 V core. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The chip has 72 pads: 56 signal pads and four each of ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``, one of each kind per edge.
+
+.. list-table:: Signal pads
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``hit0_data[3:0]``, ``hit0_frame`` to ``hit2_data[3:0]``, ``hit2_frame``
+     - in
+     - west
+     - ``clk_bunch``
+     - hit links 0 to 2
+   * - ``hit3_data[3:0]``, ``hit3_frame`` to ``hit5_data[3:0]``, ``hit5_frame``
+     - in
+     - south
+     - ``clk_bunch``
+     - hit links 3 to 5
+   * - ``clk_link``
+     - in
+     - east
+     - (clock)
+     - 80 MHz output link clock
+   * - ``link_clk_out``
+     - out
+     - east
+     - (clock)
+     - forwarded ``clk_link``, in phase with the data
+   * - ``link_data[7:0]``
+     - out
+     - east
+     - ``link_clk_out``
+     - output link byte; ``link_data[3:0]`` carry the scan outputs in test mode
+   * - ``link_frame``
+     - out
+     - east
+     - ``link_clk_out``
+     - high on every byte of a frame
+   * - ``clk_bunch``
+     - in
+     - north
+     - (clock)
+     - 40 MHz bunch clock
+   * - ``trigger``
+     - in
+     - north
+     - ``clk_bunch``
+     - one trigger for each bunch cycle in which it is high
+   * - ``bcr``
+     - in
+     - north
+     - ``clk_bunch``
+     - bunch-counter reset
+   * - ``clk_core``
+     - in
+     - north
+     - (clock)
+     - 115 MHz core clock; 25 MHz scan clock in test mode
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - ``spi_sclk``
+     - SPI slave, mode 0
+   * - ``spi_miso``
+     - out
+     - north
+     - ``spi_sclk``
+     - SPI read data
+   * - ``rst_n``
+     - in
+     - north
+     - async
+     - chip reset, active low
+   * - ``busy``
+     - out
+     - north
+     - ``clk_bunch``
+     - back-pressure to the trigger system
+   * - ``error``
+     - out
+     - north
+     - ``clk_bunch``
+     - high while an unmasked error flag is set
+   * - ``scan_en``
+     - in
+     - north
+     - static
+     - scan shift enable (test mode only)
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - selects scan test; 0 in operation
+   * - ``mon_a``, ``mon_b``
+     - analog
+     - north
+     - none
+     - process and radiation monitor, wired to the keep-out edge
+
+Every input is sampled on the rising edge of its clock. The front-end side drives hit links, ``trigger`` and ``bcr`` from 2.0 ns to 12.0 ns after the rising edge of ``clk_bunch``. ``busy`` and ``error`` are valid 10 ns before the next rising edge of ``clk_bunch`` into 10 pF. ``link_data`` and ``link_frame`` change on the rising edge of ``link_clk_out`` and are held from 1.0 ns after it to 5.0 ns before the next one. SPI inputs and ``spi_miso`` have 40 ns on either side of the ``spi_sclk`` edge that uses them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+   * - ``clk_core``
+     - 8.695 ns
+     - event table, arbiter, framer, FIFO read sides, gearbox write side, registers
+   * - ``clk_bunch``
+     - 25 ns
+     - receivers, FIFO write sides, trigger logic, ``busy``, ``error``
+   * - ``clk_link``
+     - 12.5 ns
+     - gearbox read side, output link registers
+   * - ``spi_sclk``
+     - 100 ns or more
+     - SPI shift logic; runs only while ``spi_cs_n`` is low
+
+The four input clocks are asynchronous to each other. The chip tolerates any phase between them and either clock of a pair starting first.
+
+Hit link
+--------
+
+Each link carries 32-bit words as eight nibbles on ``hitN_data[3:0]``, most significant nibble first, one nibble per bunch cycle. The frame bit ``hitN_frame`` is high on the first nibble of every word. A word whose frame bit is high on all eight nibbles is an end-of-event word. A word whose frame bit is high on the first nibble only is a hit word. Between words the frame bit is low, and the data bits are ignored. Words may follow each other with no gap.
+
+.. list-table:: Hit word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - trigger tag (trigger number modulo 256)
+   * - 23:18
+     - pixel column
+   * - 17:8
+     - pixel row
+   * - 7:0
+     - time over threshold
+
+.. list-table:: End-of-event word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - trigger tag
+   * - 23:0
+     - ignored (sent as zero)
+
+For every trigger, each front-end sends the hit words of that trigger, in any number including none, and then one end-of-event word with the same tag. Events follow in trigger order. A front-end may lag its triggers by any amount.
+
+Receiver
+~~~~~~~~
+
+After a reset, and after a framing error, a receiver is out of step. It finds the next word boundary where the frame bit rises after being low for at least one bunch cycle, and receives every word from that one on. A word whose frame bit on nibbles 1 to 7 is neither all low nor all high is a framing error. The word is dropped, the column's framing error counter is incremented, and the receiver is out of step again.
+
+The receiver keeps the state of one open event per column. An event opens with its first hit word and takes that word's tag. An end-of-event word closes it and writes exactly one record.
+
+.. list-table:: Receiver rules
+   :header-rows: 1
+
+   * - Word
+     - Condition
+     - Action
+   * - hit
+     - no open event, or tag equals the open tag
+     - store it in the data FIFO if the event holds fewer than 127 stored hits and the data FIFO has room, else drop it, set the event's overflow flag and count a dropped hit
+   * - hit
+     - tag differs from the open tag
+     - drop it, set the overflow flag, count a tag error
+   * - end-of-event
+     - no open event
+     - write record (tag, 0, 0)
+   * - end-of-event
+     - tag equals the open tag
+     - write record (tag, stored hits, overflow flag)
+   * - end-of-event
+     - tag differs from the open tag
+     - write record (open tag, stored hits, 1) and count a tag error
+
+A record has 16 bits: tag in bits 15:8, stored hit count in bits 7:1, overflow flag in bit 0. The hit count is that of the words stored in the data FIFO for the event, so the records of a column always account for every word of its data FIFO.
+
+Before the first word of an event, the receiver checks that the status FIFO (256 records) has room for a record. If it has none, every word of the event is dropped, its hits are counted as dropped, no record is written, and the ``EVENT_DROPPED`` error flag is set. Since the receiver is the only writer of its status FIFO, the record always finds room at the end of an admitted event.
+
+A column whose bit in ``COLUMN_ENABLE`` is 0 ignores its link: it stores nothing and writes no record. Its receiver is out of step when it is enabled again.
+
+Triggers
+--------
+
+Every bunch cycle in which ``trigger`` is high is one trigger. Triggers are numbered from 0 after ``rst_n`` with a 16-bit count, which the soft reset does not clear. The tag of a trigger is its number modulo 256, and front-ends count the same triggers. The bunch counter (BCID, 12 bits) counts bunch cycles, wraps from 4095 to 0, and is set to 0 on the rising edge at which ``bcr`` is sampled high. A trigger in the same cycle as ``bcr`` gets BCID 0. The BCID of a trigger is the counter's value in the cycle in which the trigger is sampled.
+
+Each trigger is written with its number and BCID into a 32-entry trigger FIFO to the core clock. A trigger that finds the FIFO full, or the datapath in reset, is lost. It still takes its number. The event table later allocates it as an empty event marked lost, so its frame is sent with no hits and the lost flag set. A lost trigger at the very end of a run, with no later trigger behind it, is only seen in ``TRIGGER_COUNT``.
+
+Event building
+--------------
+
+The event table holds ``EVENT_DEPTH`` entries (32 in this design). Entries are allocated in trigger order from the trigger FIFO while the table has room. A full table delays allocation and sets the table-full flag of the next event allocated. The timeout counts from allocation.
+
+Each column's records are read one at a time from its status FIFO. A record's 8-bit tag is extended to the 16-bit trigger number by following that column's previous records: its number is the smallest one not below the column's last accepted record with the same low eight bits. After ``rst_n`` and after a soft reset, the last accepted record of every column is taken as 128 below the first trigger that the table will allocate. A record is then handled by the first matching row.
+
+.. list-table:: Record rules (n is the record's trigger number)
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - n is older than the oldest entry in the table
+     - late: its words are discarded at once
+   * - entry n is open and the column has not reported
+     - counted: the entry takes the hit count and overflow flag, and the column has reported
+   * - entry n is closed, not draining, and the column has neither reported nor sent a late record
+     - late: the hit count is stored as the entry's discard count for that column
+   * - entry n is draining and the column has not reported
+     - late: its words are discarded at once
+   * - entry n exists and the column has reported or sent a late record
+     - duplicate: error, waits as described below
+   * - n is newer than the newest entry and not newer than the newest trigger issued
+     - ahead: waits at the head of its FIFO until entry n is allocated
+   * - n is newer than the newest trigger issued
+     - future: error, waits as described below
+
+A duplicate or future record waits at the head of its FIFO until every entry that holds counted words of its column has drained, and its words are then discarded at once. It sets the ``RECORD_ERROR`` flag and increments ``ERROR_RECORDS``. A late record increments ``LATE_RECORDS`` and sets the ``LATE_RECORD`` flag. Counted, late and error records update the column's last accepted record, with the exception of future records.
+
+An entry closes when every column enabled in ``COLUMN_ENABLE`` has reported, or when ``TIMEOUT`` core cycles have passed since allocation. The timeout is compared for every live entry in every cycle, with the register's present value. A closed entry takes no more counted records. An entry of a lost trigger is closed at allocation.
+
+Events are drained strictly in trigger order. The oldest entry drains once it is closed. Its discard counts are skipped first, then its words are sent, and the entry is freed when its trailer is sent. Live entries plus pending triggers stay below 128 as long as ``busy`` is obeyed.
+
+The words of one event are sent column by column in round-robin order, starting from column 0 at each event: one word from each column that still has words, in column order, until all are sent. For an event with counts (2, 0, 1, 0, 0, 3) the order is c0, c2, c5, c0, c5, c5.
+
+Output link
+-----------
+
+Each event becomes one frame: a header, its hit words in the order above, and a trailer. Words are sent as four bytes on ``link_data``, most significant byte first, one byte per ``clk_link`` cycle. ``link_frame`` is high on every byte of a frame. Between frames, and after every trailer for at least one byte, idle bytes (``8'hBC``) are sent with ``link_frame`` low. In normal operation a frame has no gap.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - trigger tag
+   * - 23:12
+     - BCID
+   * - 11:2
+     - hit count (words in the frame between header and trailer)
+   * - 1:0
+     - reserved, 0
+
+.. list-table:: Trailer
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:26
+     - overflow mask (bit 26 + c for column c): the column's record had its overflow flag set
+   * - 25
+     - lost trigger
+   * - 24
+     - closed by timeout
+   * - 23
+     - a late record of this event was discarded
+   * - 22
+     - table was full when this trigger was waiting
+   * - 21:16
+     - reserved, 0
+   * - 15:0
+     - CRC-16 of header and hit words
+
+The CRC uses the polynomial x^16 + x^12 + x^5 + 1 (``16'h1021``), starts at ``16'hFFFF``, takes each word most significant bit first, with no reflection and no final inversion. The CRC of the header ``32'h00000000`` alone is ``16'h84C0``, and of ``32'h12345678`` alone ``16'h30EC``.
+
+A frame that is in flight when a soft reset starts is cut short: ``link_frame`` falls at the reset and the rest of the frame is never sent.
+
+The link carries one word per four ``clk_link`` cycles (20 Mword/s). At 1 MHz triggers with 15 hits per event a frame takes 17 words and one idle byte, 86% of the link.
+
+Back-pressure and errors
+------------------------
+
+``busy`` is high when any of these holds:
+
+- the write-side level of any status FIFO is at least ``STATUS_THRESHOLD``;
+- the trigger FIFO holds at least ``TRIGGER_THRESHOLD`` triggers;
+- the datapath is in reset, or any side of a datapath FIFO has not yet left reset;
+- a soft reset has been requested and has not yet ended.
+
+``busy`` is high from ``rst_n`` low until the datapath has left reset in all three datapath clock domains. The trigger system must stop sending triggers within 16 bunch cycles of ``busy`` rising. With ``TRIGGER_THRESHOLD`` at its default of 16, a trigger is then never lost.
+
+``error`` is high while any bit of ``ERROR_FLAGS`` that is set in ``ERROR_MASK`` is set. It follows the register within four bunch cycles.
+
+SPI
+---
+
+The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk`` and ``spi_miso`` changes on the falling edge. A transfer starts when ``spi_cs_n`` falls and has 32 bits, most significant first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 1 for a read, 0 for a write
+   * - 30:24
+     - register address
+   * - 23:16
+     - turnaround, ignored; ``spi_miso`` is 0
+   * - 15:0
+     - write data on ``spi_mosi``, or read data on ``spi_miso``
+
+The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value when the address has arrived (8th rising edge). A write takes effect a few core cycles after the 32nd rising edge, even if ``spi_cs_n`` rises at once. A transfer that ends before its 32nd rising edge does nothing. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
+
+A read and a write from the logic to the same register in one core cycle are resolved as follows: a write from SPI wins over a hardware update of the same register, and a counter that is cleared by a write restarts from 0 in that cycle.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that are not listed read 0 and ignore writes. Counters saturate at ``16'hFFFF`` and a write of any value clears them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - ``7'h00``
+     - ``CHIP_ID``
+     - R
+     - ``16'hB0C5``
+     - identification
+   * - ``7'h01``
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0: soft reset of the datapath (self-clearing, reads 0)
+   * - ``7'h02``
+     - ``COLUMN_ENABLE``
+     - RW
+     - ``16'h003F``
+     - bits 5:0, one per column
+   * - ``7'h03``
+     - ``TIMEOUT``
+     - RW
+     - 1150
+     - event timeout in core cycles (10 us)
+   * - ``7'h04``
+     - ``STATUS_THRESHOLD``
+     - RW
+     - 128
+     - bits 8:0, status FIFO level that raises ``busy``
+   * - ``7'h05``
+     - ``TRIGGER_THRESHOLD``
+     - RW
+     - 16
+     - bits 5:0, trigger FIFO level that raises ``busy``
+   * - ``7'h06``
+     - ``ERROR_FLAGS``
+     - R, W1C
+     - 0
+     - sticky flags, listed below
+   * - ``7'h07``
+     - ``ERROR_MASK``
+     - RW
+     - ``16'h00FF``
+     - flags that drive the ``error`` pad
+   * - ``7'h08``
+     - ``STATUS``
+     - R
+     - 
+     - bit 0 ``busy``, bit 1 table full, bit 2 a frame is being drained
+   * - ``7'h09``
+     - ``OCCUPANCY``
+     - R
+     - 0
+     - live entries in the event table
+   * - ``7'h0A``
+     - ``PEAK_OCCUPANCY``
+     - R, W clears
+     - 0
+     - largest ``OCCUPANCY`` since reset or the last write
+   * - ``7'h0B``
+     - ``TRIGGER_COUNT``
+     - R
+     - 0
+     - number of the next trigger, bits 15:0
+   * - ``7'h0C``
+     - ``LOST_TRIGGERS``
+     - R, W clears
+     - 0
+     - counter of entries allocated as lost
+   * - ``7'h0D``
+     - ``EVENTS_SENT``
+     - R, W clears
+     - 0
+     - counter of trailers sent
+   * - ``7'h0E``
+     - ``LATE_RECORDS``
+     - R, W clears
+     - 0
+     - counter
+   * - ``7'h0F``
+     - ``ERROR_RECORDS``
+     - R, W clears
+     - 0
+     - counter of duplicate and future records
+   * - ``7'h10`` + c
+     - ``FRAMING_ERRORS`` c
+     - R, W clears
+     - 0
+     - counter per column
+   * - ``7'h18`` + c
+     - ``DROPPED_HITS`` c
+     - R, W clears
+     - 0
+     - counter per column
+   * - ``7'h20`` + c
+     - ``TAG_ERRORS`` c
+     - R, W clears
+     - 0
+     - counter per column
+   * - ``7'h30``
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+
+.. list-table:: ERROR_FLAGS
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 0
+     - ``FRAMING``
+     - a framing error is found on any link
+   * - 1
+     - ``HIT_DROPPED``
+     - a hit is dropped for the 127-hit limit or a full data FIFO
+   * - 2
+     - ``TAG``
+     - a tag error is counted
+   * - 3
+     - ``LOST_TRIGGER``
+     - an entry is allocated as lost
+   * - 4
+     - ``LATE_RECORD``
+     - a late record is discarded or stored
+   * - 5
+     - ``RECORD_ERROR``
+     - a duplicate or future record is found
+   * - 6
+     - ``EVENT_DROPPED``
+     - an event is dropped for a full status FIFO
+   * - 7
+     - ``TIMEOUT``
+     - an entry closes by timeout
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n`` low
+     - 50 ns
+     - everything, including counters and configuration
+   * - soft reset (``CONTROL`` bit 0)
+     - set by the chip
+     - receivers, all FIFOs, event table, arbiter, framer, gearbox
+   * - ``bcr``
+     - one bunch cycle
+     - the bunch counter only
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - the SPI bit counter and shift register only
+
+``rst_n`` acts at once and asynchronously. Its release is taken up by each clock domain two of that domain's clock edges later. The datapath leaves reset only when the core, bunch and link domains have all left reset, and a domain whose clock is absent stays in reset. So a missing clock holds the whole datapath in reset and ``busy`` high, and the registers are still accessible over SPI if ``clk_core`` runs. The SPI held write and its request are cleared by ``rst_n`` but not by ``spi_cs_n``.
+
+The soft reset keeps the trigger number, the bunch counter, the configuration, the error flags and the counters. When it is written, ``busy`` rises at once. 184 core cycles later (1.6 us) the datapath is reset in all three domains for 16 core cycles, and then released as after ``rst_n``. Events still in the table when the datapath is reset are lost, and triggers that arrive while the trigger FIFO is in reset are not written. Both show only as a gap in the tags of the frames and in ``TRIGGER_COUNT``, since the trigger system is expected to have stopped when ``busy`` rose. After the soft reset the table allocates from the first trigger that reaches the trigger FIFO, each receiver is out of step and finds the next word boundary, and records of older triggers are late. A frame in flight is cut short.
+
+No port accepts a transfer while the logic behind it is in reset: triggers arriving while the trigger FIFO is in reset are lost (they still take their number), hit words arriving while a receiver is in reset are ignored, an SPI transfer while ``rst_n`` is low does nothing, and the output link sends idle bytes with ``link_frame`` low.
+
+The first access after each reset ends works: a trigger in the first bunch cycle after the datapath leaves reset is allocated, a word that starts in the first cycle after a receiver leaves reset is received if the frame bit was low in the cycle before, and an SPI transfer that starts right after ``rst_n`` rises is carried out once ``clk_core`` has taken up the release (two core cycles).
+
+Test mode
+---------
+
+With ``test_mode`` high, every clock domain runs from ``clk_core``, reset synchronizers pass ``rst_n`` straight through, SRAM enables are held low, and ``link_data[3:0]`` carry the outputs of the four scan chains. The chains start at ``hit0_data[0]``, ``hit1_data[0]``, ``hit3_data[0]`` and ``hit4_data[0]``, and shift while ``scan_en`` is high. In operation ``test_mode`` and ``scan_en`` must be tied low.
