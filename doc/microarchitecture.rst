@@ -1,0 +1,306 @@
+bahia-roc microarchitecture
+===========================
+
+This description fixes the units of the RTL, the signals between them and the pipelines inside the core. What the chip does at its pads is in the interface specification; this document says how the RTL is cut up to do it.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Clock
+     - Job
+   * - ``bahia_roc``
+     - 1
+     - all
+     - pads, test clock muxes at the four roots, scan output muxes, ``roc_core``
+   * - ``roc_core``
+     - 1
+     - all
+     - connects the units below
+   * - ``reset_ctrl``
+     - 1
+     - all
+     - chip and datapath resets per domain, soft reset sequence, forced ``busy``
+   * - ``hit_rx``
+     - 6
+     - bunch
+     - receiver of one link
+   * - ``col_fifo``
+     - 12
+     - bunch to core
+     - asynchronous FIFO on one SRAM wrapper
+   * - ``trig_ctrl``
+     - 1
+     - bunch to core
+     - trigger count, bunch counter, trigger FIFO, ``busy``
+   * - ``supervisor``
+     - 1
+     - core
+     - event table, record handling, allocation, timeout, close
+   * - ``arbiter``
+     - 1
+     - core
+     - drain of the oldest event, round-robin grant, read pointer skips, credits
+   * - ``framer``
+     - 1
+     - core
+     - read mux register, header, trailer, CRC-16
+   * - ``gearbox``
+     - 1
+     - core to link
+     - 16-word FIFO, 32-to-8 conversion, frame bit, idle bytes
+   * - ``spi_slave``
+     - 1
+     - SPI to core
+     - shift logic, held write, read handshake
+   * - ``reg_file``
+     - 1
+     - core and bunch
+     - registers, counters, error flags, shadows in the bunch domain
+   * - wrappers
+     -
+     -
+     - ``sram_2p_512x32``, ``sram_2p_256x16``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``scan_out_mux``
+
+``roc_pkg`` holds the shared constants: ``NUM_COLUMNS`` = 6, ``EVENT_DEPTH`` = 32 (24 to 48), and the field positions of hit words, records, headers and trailers.
+
+Every crossing between clocks goes through ``sync_2ff`` (levels, toggles and Gray pointers) or through a FIFO whose pointers do. Data words that cross next to a synchronized toggle (SPI read data, configuration shadows) are held stable by their source from before the toggle until after it is taken.
+
+Resets
+------
+
+``reset_ctrl`` takes ``rst_n`` from its pad. One ``reset_sync`` per domain gives the chip resets ``core_rst_n``, ``bunch_rst_n``, ``link_rst_n`` and ``spi_rst_n``. The datapath may start once all three datapath domains are out of reset and no soft reset is active, so ``dp_start`` is the AND of ``core_rst_n``, ``bunch_rst_n``, ``link_rst_n`` and the inverted soft-reset pulse. Three more reset synchronizers take ``dp_start`` into ``dp_core_rst_n``, ``dp_bunch_rst_n`` and ``dp_link_rst_n``. In test mode every reset synchronizer passes ``rst_n`` through.
+
+The soft reset runs in the core domain. A write of ``CONTROL`` bit 0 starts it: ``soft_busy`` rises, 184 core cycles later ``soft_active`` is high for 16 core cycles, and ``soft_busy`` falls when the bunch domain reports that every datapath domain has left reset. In the bunch domain, ``force_busy`` is high while ``dp_bunch_rst_n`` is low, while the synchronized ``dp_core_rst_n`` or ``dp_link_rst_n`` is low, or while the synchronized ``soft_busy`` is high. It resets high.
+
+.. list-table:: Which reset each unit takes
+   :header-rows: 1
+
+   * - Reset
+     - Units
+   * - ``core_rst_n``
+     - ``reg_file`` core side, ``spi_slave`` core side, soft reset sequence
+   * - ``bunch_rst_n``
+     - trigger count and bunch counter in ``trig_ctrl``, ``reg_file`` bunch shadows, ``busy`` register
+   * - ``spi_rst_n``
+     - held write and request toggles of ``spi_slave``
+   * - ``spi_cs_n`` high
+     - bit counter and shift register of ``spi_slave``
+   * - ``dp_bunch_rst_n``
+     - ``hit_rx``, FIFO write sides, trigger FIFO write side
+   * - ``dp_core_rst_n``
+     - FIFO read sides, ``supervisor``, ``arbiter``, ``framer``, gearbox write side
+   * - ``dp_link_rst_n``
+     - gearbox read side and link output registers
+
+Column FIFO
+-----------
+
+``col_fifo`` has parameters ``DATA_BITS`` (32 or 16) and ``ADDR_BITS`` (9 or 8), and picks the matching SRAM wrapper. Pointers have ``ADDR_BITS + 1`` bits and cross in Gray code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``wr_clk``, ``wr_rst_n``
+     - in
+     -
+     - write side
+   * - ``wr_en``, ``wr_data``
+     - in
+     - write
+     - write one word (ignored when full)
+   * - ``wr_level``
+     - out
+     - write
+     - words held, counted against the synchronized read pointer
+   * - ``wr_full``
+     - out
+     - write
+     - ``wr_level`` equals the depth
+   * - ``rd_clk``, ``rd_rst_n``
+     - in
+     -
+     - read side
+   * - ``rd_en``
+     - in
+     - read
+     - read the word at the read pointer: the SRAM samples the address at the next edge, and the read pointer advances at that edge
+   * - ``rd_skip``
+     - in
+     - read
+     - ``ADDR_BITS + 1`` bits added to the read pointer at the next edge, together with ``rd_en``
+   * - ``rd_data``
+     - out
+     - read
+     - capture register at the SRAM pins, loaded one edge after the SRAM edge
+   * - ``rd_valid``
+     - out
+     - read
+     - ``rd_en`` delayed by two edges, aligned with ``rd_data``
+   * - ``rd_level``
+     - out
+     - read
+     - words available, counted against the synchronized write pointer
+   * - ``test_mode``
+     - in
+     - static
+     - holds the SRAM enables low
+
+The write pointer is published in Gray code after the write edge, so the read side never reads a word that is still being written. A read or skip beyond ``rd_level`` is a caller's error and is caught by an assertion.
+
+Trigger control and back-pressure
+---------------------------------
+
+``trig_ctrl`` registers ``trigger`` and ``bcr``. Each trigger increments the 16-bit trigger count and is written as ``{count, bcid}`` (28 bits) into a 32-entry FIFO of flip-flops when it has room and ``dp_bunch_rst_n`` is high. The trigger count also crosses to the core in Gray code as ``issued``. ``busy`` is a register in the bunch domain, set while ``force_busy`` is high, any status FIFO's ``wr_level`` is at least the status threshold, or the trigger FIFO holds at least the trigger threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``trig_rd_en``
+     - core
+     - pop one trigger
+   * - ``trig_rd_data[27:0]``
+     - core
+     - trigger number (27:12) and BCID (11:0) at the head
+   * - ``trig_empty``
+     - core
+     - no trigger available
+   * - ``issued[15:0]``
+     - core
+     - synchronized trigger count (number of the next trigger)
+
+Receiver
+--------
+
+``hit_rx`` registers its link inputs on ``clk_bunch``, assembles words, and applies the receiver rules of the interface specification. It writes the data FIFO and, at the end of an event, the status FIFO. It reports each framing error, dropped hit, tag error and dropped event as a toggle of a register, which ``reg_file`` synchronizes and counts. Words arrive at most once every eight bunch cycles, so a toggle never changes faster than the synchronizer can follow.
+
+Supervisor
+----------
+
+The supervisor holds ``EVENT_DEPTH`` entries in a ring indexed by trigger number modulo ``EVENT_DEPTH``. Its state is the oldest live number ``head``, the next number to allocate ``alloc``, and for each column the last accepted number ``last[c]``, all 16 bits. An entry holds its BCID, allocation time, closed, lost, timeout, late and table-full flags, and per column a reported bit, a late bit, a 7-bit count, a 7-bit discard count and an overflow flag.
+
+Each column's record takes this path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Action
+   * - F0
+     - read request to the status FIFO when its ``rd_level`` is not zero and the head register will be free
+   * - F1
+     - the status SRAM samples the address
+   * - F2
+     - capture register at the SRAM pins
+   * - R0
+     - head register: the record, its 16-bit number from ``last[c]``, and its class against ``head``, ``alloc`` and ``issued``
+   * - R1
+     - table update (count, discard or wait), discard request, ``last[c]`` update, pop of the head register
+
+All six columns run this path side by side, and each updates only its own fields of an entry, so no two updates meet on one field. A record that waits stays in its head register and is classed again every cycle. The class in R0 is computed from registered state only. Where R1 of one cycle changes what R0 of the next cycle reads (an entry that closes, starts draining or is freed), R0 reads the state after that change, so a record is never classed against a stale entry.
+
+Allocation pops the trigger FIFO when the table has room. A trigger whose number is ahead of ``alloc`` makes the skipped numbers lost entries first, one per cycle, and is allocated after them. The first trigger after a reset is allocated at its own number, and ``head`` and ``alloc`` start there. Until then, ``alloc`` is ``issued`` as sampled when the reset ended, and ``last[c]`` is 128 below it.
+
+Each cycle every live entry compares the cycle counter minus its allocation time with ``TIMEOUT``, and checks whether every enabled column has reported. Either closes it at the next edge.
+
+.. list-table:: Supervisor to arbiter
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``head_ready``
+     - out
+     - the oldest entry is closed and not yet taken
+   * - ``head_tag``, ``head_bcid``, ``head_counts``, ``head_discards``, ``head_overflow``, ``head_flags``, ``head_reported``
+     - out
+     - fields of the oldest entry (flags: lost, timeout, late, table full)
+   * - ``drain_take``
+     - in
+     - the arbiter takes the oldest entry in this cycle; from this cycle on the entry is draining and its discard counts are frozen
+   * - ``drain_done``
+     - in
+     - the trailer slot is issued; the entry is freed at this edge
+   * - ``skip_valid[5:0]``, ``skip_count``
+     - out
+     - discard these words of a column at once (late records of a draining or freed entry, duplicate and future records)
+
+Readout
+-------
+
+The arbiter sends one slot per core cycle into a fixed pipeline: a header slot, one word slot per hit, then a trailer slot. A word slot is the grant of one column, registered at E0, which drives ``rd_en`` of that column's data FIFO. At drain start the arbiter adds each column's discard count to the FIFO's read pointer with ``rd_skip``, together with any ``skip_count`` from the supervisor for that column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Unit
+   * - E0
+     - slot (kind and column); for a word the grant, read pointer increment and credit
+     - ``arbiter``
+   * - E1
+     - SRAM port B samples address and read enable
+     - ``col_fifo``
+   * - E2
+     - capture register at the SRAM pins
+     - ``col_fifo``
+   * - E3
+     - six-to-one read mux register
+     - ``framer``
+   * - E4
+     - framer register: header, word or trailer, CRC update
+     - ``framer``
+   * - E5
+     - gearbox FIFO write
+     - ``gearbox``
+
+The grant for the next edge is decided in one cycle from registered state: the remaining count of each column, the round-robin pointer and the credits. A slot is issued only when the gearbox FIFO's write-side level plus the slots in E0 to E4 is below 16, so no stage ever stalls. The header and trailer carry the drained entry's fields, which the arbiter copies at ``drain_take`` and passes along the pipeline.
+
+.. list-table:: Arbiter, framer and gearbox
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``data_rd_en[5:0]``, ``data_rd_skip``
+     - arbiter
+     - data ``col_fifo``
+     - grant and skips
+   * - ``data_rd_data``, ``data_rd_level``
+     - data ``col_fifo``
+     - framer, arbiter
+     - capture registers and levels
+   * - ``slot_valid``, ``slot_kind``, ``slot_column``, event fields
+     - arbiter
+     - framer
+     - the slot at E0, delayed inside the framer to E3 and E4
+   * - ``gbx_wr_en``, ``gbx_wr_data``, ``gbx_wr_last``
+     - framer
+     - gearbox
+     - E5 write; ``last`` marks the trailer
+   * - ``gbx_wr_level``
+     - gearbox
+     - arbiter
+     - write-side level, 0 to 16
+
+The gearbox FIFO has 16 entries of 33 bits in flip-flops behind clock gates. Its read side sends four bytes per word, most significant first, with ``link_frame`` high, and after each trailer at least one idle byte ``8'hBC`` with ``link_frame`` low. It sends idle bytes whenever it is empty. ``link_data`` and ``link_frame`` leave from registers on ``clk_link``.
+
+SPI and registers
+-----------------
+
+``spi_slave`` shifts on ``clk_spi``. Its bit counter and shift register reset while ``spi_cs_n`` is high. After the eighth rising edge of a read it holds the address and toggles ``rd_req``. The core side synchronizes the toggle, reads the register with ``reg_rd_en`` and ``reg_rd_addr``, keeps ``reg_rd_data`` in a holding register and toggles ``rd_ack``. The SPI side synchronizes ``rd_ack`` on the turnaround edges and loads the shift register from the holding register on the falling edge after the 16th rising edge, when the acknowledge has arrived. After the 32nd rising edge of a write it stores address and data in held registers, which only ``spi_rst_n`` clears, and toggles ``wr_req``. The core side synchronizes it and writes with ``reg_wr_en``, ``reg_wr_addr`` and ``reg_wr_data``.
+
+``reg_file`` holds the registers of the interface specification. Hardware events reach it as pulses in the core domain (supervisor, arbiter) or as toggles from the bunch domain (receivers), which it synchronizes. It drives ``column_enable``, ``timeout`` and ``soft_reset_req`` in the core domain, and keeps shadows of ``column_enable``, the two thresholds and the ``error`` level in the bunch domain. A shadow is reloaded from a held copy of the core registers when a toggle from the core arrives, two bunch edges after the copy last changed.
