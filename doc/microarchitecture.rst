@@ -85,7 +85,7 @@ The soft reset runs in the core domain. A write of ``CONTROL`` bit 0 starts it: 
    * - ``core_rst_n``
      - ``reg_file`` core side, ``spi_slave`` core side, soft reset sequence
    * - ``bunch_rst_n``
-     - trigger count and bunch counter in ``trig_ctrl``, ``reg_file`` bunch shadows, ``busy`` register
+     - trigger count and bunch counter in ``trig_ctrl``, ``reg_file`` bunch shadows, ``busy`` register, error toggles of ``hit_rx``
    * - ``spi_rst_n``
      - held write and request toggles of ``spi_slave``
    * - ``spi_cs_n`` high
@@ -120,7 +120,7 @@ Column FIFO
    * - ``wr_level``
      - out
      - write
-     - words held, counted against the synchronized read pointer
+     - words held, counted against the synchronized read pointer (a register that already counts the write at the same edge)
    * - ``wr_full``
      - out
      - write
@@ -148,7 +148,7 @@ Column FIFO
    * - ``rd_level``
      - out
      - read
-     - words available, counted against the synchronized write pointer
+     - words available, counted against the synchronized write pointer (a register that already counts the read and skip at the same edge)
    * - ``test_mode``
      - in
      - static
@@ -179,6 +179,21 @@ Trigger control and back-pressure
    * - ``issued[15:0]``
      - core
      - synchronized trigger count (number of the next trigger)
+   * - ``trigger``, ``bcr``
+     - bunch
+     - from the pads, registered here
+   * - ``force_busy``
+     - bunch
+     - from ``reset_ctrl``
+   * - ``status_wr_level[5:0][8:0]``
+     - bunch
+     - ``wr_level`` of the six status FIFOs
+   * - ``status_threshold[8:0]``, ``trigger_threshold[5:0]``
+     - bunch
+     - shadows from ``reg_file``
+   * - ``busy``
+     - bunch
+     - register to the pad
 
 Receiver
 --------
