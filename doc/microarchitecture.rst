@@ -60,7 +60,7 @@ Hierarchy
    * - ``reg_file``
      - 1
      - core and bunch
-     - registers, counters, error flags, shadows in the bunch domain
+     - registers, counters, error flags, shadows in the bunch domain, ``error`` level on its own synchronizer
    * - wrappers
      -
      -

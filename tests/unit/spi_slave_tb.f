@@ -1,0 +1,3 @@
+rtl/sync_2ff.sv
+rtl/spi_slave.sv
+tests/unit/spi_slave_tb.sv
