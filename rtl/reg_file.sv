@@ -81,9 +81,9 @@ module reg_file
   endfunction
 
   // Write decode
-  function automatic logic written(input logic [6:0] address);
-    written = reg_wr_en && (reg_wr_addr == address);
-  endfunction
+  logic [127:0] write_strobe;
+
+  assign write_strobe = reg_wr_en ? (128'd1 << reg_wr_addr) : '0;
 
   // Receiver toggles
   localparam int TOGGLE_BITS = 4 * NUM_COLUMNS;
@@ -140,25 +140,25 @@ module reg_file
       scratch                <= '0;
       soft_reset_req         <= 1'b0;
     end else begin
-      if (written(ADDR_COLUMN_ENABLE)) begin
+      if (write_strobe[ADDR_COLUMN_ENABLE]) begin
         column_enable <= reg_wr_data[NUM_COLUMNS-1:0];
       end
-      if (written(ADDR_TIMEOUT)) begin
+      if (write_strobe[ADDR_TIMEOUT]) begin
         timeout <= reg_wr_data;
       end
-      if (written(ADDR_STATUS_THRESHOLD)) begin
+      if (write_strobe[ADDR_STATUS_THRESHOLD]) begin
         status_threshold_core <= reg_wr_data[8:0];
       end
-      if (written(ADDR_TRIGGER_THRESHOLD)) begin
+      if (write_strobe[ADDR_TRIGGER_THRESHOLD]) begin
         trigger_threshold_core <= reg_wr_data[5:0];
       end
-      if (written(ADDR_ERROR_MASK)) begin
+      if (write_strobe[ADDR_ERROR_MASK]) begin
         error_mask <= reg_wr_data[7:0];
       end
-      if (written(ADDR_SCRATCH)) begin
+      if (write_strobe[ADDR_SCRATCH]) begin
         scratch <= reg_wr_data;
       end
-      soft_reset_req <= written(ADDR_CONTROL) && reg_wr_data[0];
+      soft_reset_req <= write_strobe[ADDR_CONTROL] && reg_wr_data[0];
     end
   end
 
@@ -176,7 +176,7 @@ module reg_file
                      |tag_event,
                      |dropped_event,
                      |framing_event};
-  assign flag_clear = written(ADDR_ERROR_FLAGS) ? reg_wr_data[7:0] : 8'h00;
+  assign flag_clear = write_strobe[ADDR_ERROR_FLAGS] ? reg_wr_data[7:0] : 8'h00;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -192,7 +192,7 @@ module reg_file
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       peak_occupancy <= '0;
-    end else if (written(ADDR_PEAK_OCCUPANCY)) begin
+    end else if (write_strobe[ADDR_PEAK_OCCUPANCY]) begin
       peak_occupancy <= '0;
     end else if (occupancy > peak_occupancy) begin
       peak_occupancy <= occupancy;
@@ -211,7 +211,7 @@ module reg_file
   event_counter #(.STEP_BITS(1)) u_lost_triggers (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .clear (written(ADDR_LOST_TRIGGERS)),
+    .clear (write_strobe[ADDR_LOST_TRIGGERS]),
     .step  (lost_trigger),
     .count (lost_triggers)
   );
@@ -219,7 +219,7 @@ module reg_file
   event_counter #(.STEP_BITS(1)) u_events_sent (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .clear (written(ADDR_EVENTS_SENT)),
+    .clear (write_strobe[ADDR_EVENTS_SENT]),
     .step  (event_sent),
     .count (events_sent)
   );
@@ -227,7 +227,7 @@ module reg_file
   event_counter #(.STEP_BITS(STEP_BITS)) u_late_records (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .clear (written(ADDR_LATE_RECORDS)),
+    .clear (write_strobe[ADDR_LATE_RECORDS]),
     .step  (count_ones(late_record)),
     .count (late_records)
   );
@@ -235,7 +235,7 @@ module reg_file
   event_counter #(.STEP_BITS(STEP_BITS)) u_error_records (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .clear (written(ADDR_ERROR_RECORDS)),
+    .clear (write_strobe[ADDR_ERROR_RECORDS]),
     .step  (count_ones(error_record)),
     .count (error_records)
   );
@@ -244,7 +244,7 @@ module reg_file
     event_counter #(.STEP_BITS(1)) u_framing_errors (
       .clk   (clk_core),
       .rst_n (core_rst_n),
-      .clear (written(ADDR_FRAMING_ERRORS + 7'(c))),
+      .clear (write_strobe[ADDR_FRAMING_ERRORS + 7'(c)]),
       .step  (framing_event[c]),
       .count (framing_errors[c])
     );
@@ -252,7 +252,7 @@ module reg_file
     event_counter #(.STEP_BITS(1)) u_dropped_hits (
       .clk   (clk_core),
       .rst_n (core_rst_n),
-      .clear (written(ADDR_DROPPED_HITS + 7'(c))),
+      .clear (write_strobe[ADDR_DROPPED_HITS + 7'(c)]),
       .step  (dropped_event[c]),
       .count (dropped_hits[c])
     );
@@ -260,7 +260,7 @@ module reg_file
     event_counter #(.STEP_BITS(1)) u_tag_errors (
       .clk   (clk_core),
       .rst_n (core_rst_n),
-      .clear (written(ADDR_TAG_ERRORS + 7'(c))),
+      .clear (write_strobe[ADDR_TAG_ERRORS + 7'(c)]),
       .step  (tag_event[c]),
       .count (tag_errors[c])
     );
