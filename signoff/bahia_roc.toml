@@ -1,0 +1,44 @@
+# Sign-off configuration of the bahia_roc chip (one flat level)
+include = "signoff/bahia_roc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bahia_roc.v"
+def = "build/final/bahia_roc.def"
+gds = "build/final/bahia_roc.gds"
+
+# Pad cells are timed from the I/O library of each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Output pads drive the 10 pF board load, above their Liberty limit but inside their tables
+[[timing.macro_pin]]
+name = ["u_pad_link_clk_out/pad", "u_pad_link_data_*/pad", "u_pad_link_frame/pad", "u_pad_spi_miso/pad", "u_pad_busy/pad", "u_pad_error/pad"]
+reason = "each output pad drives a 10 pF board load, above the pad's 2.1 pF Liberty limit at the slow corner but inside its tables (1 to 15 pF)"
