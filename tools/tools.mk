@@ -1,0 +1,12 @@
+# Commands of the team's tools, included by the Makefile
+
+# Synthesis, with a run-time copy of the I/O Liberty that it can map against
+IO_LIBERTY_SOURCE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SYNTHESIZE = python3 tools/io_liberty.py $(IO_LIBERTY_SOURCE) $(IO_LIBERTY) && \
+    SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc gatesyn tools/synth.tcl
+
+# Layout: OpenROAD scripts, run in the router
+LAYOUT := laypnr -exit
+
+# Equivalence of a netlist with the RTL: $(call EQUIVALENCE,netlist,folder)
+EQUIVALENCE = tools/equivalence.sh $(1) $(2)
