@@ -1,0 +1,83 @@
+# bahia-roc build: synthesis, layout through global route, and the checks that CI runs
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := bahia_roc
+BUILD := build
+THREADS ?= 4
+# Empty until the outline is frozen: the floorplan then derives the core from 52% utilization.
+CORE_SIDE ?=
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+IO_LIBERTY := $(BUILD)/synth/sg13g2_io_slow.lib
+NETLIST := $(BUILD)/synth/$(TOP).v
+
+export PDK_ROOT THREADS CORE_SIDE IO_LIBERTY NETLIST
+export BUILD_DIR := $(BUILD)
+
+include tools/tools.mk
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
+
+.PHONY: all ci synth floorplan place groute early check check-bad eqcheck image clean
+
+all: groute check eqcheck early
+
+ci: place check check-bad eqcheck early
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/io_liberty.py design.json
+	mkdir -p $(BUILD)/synth
+	{ $(SYNTHESIZE); } 2>&1 | tee $(BUILD)/synth/synth.log
+	python3 scripts/cell_count.py $@ | tee $(BUILD)/synth/cells.txt
+
+# Layout stages, each from the database of the one before
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+$(BUILD)/floorplan/$(TOP).odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) constraints/func.sdc
+	mkdir -p $(BUILD)/floorplan
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
+
+place: $(BUILD)/place/$(TOP).odb
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/place
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
+
+groute: $(BUILD)/groute/$(TOP).odb
+
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/groute.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/groute
+	$(LAYOUT) flow/groute.tcl 2>&1 | tee $(BUILD)/groute/groute.log
+
+# Constraints and taps of the placed design in every mode
+early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+# Floorplan and scan targets of the placed design
+check: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --chains $(BUILD)/place/$(TOP).chains \
+	    --settings flow/settings.tcl --floorplan flow/floorplan.tcl
+
+# The same check must fail on a floorplan that breaks its targets
+check-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --chains tests/cases/bad_floorplan.chains \
+	    --settings flow/settings.tcl --floorplan flow/floorplan.tcl
+
+# Placed netlist against the RTL
+eqcheck: $(BUILD)/place/$(TOP).odb
+	$(call EQUIVALENCE,$(BUILD)/place/$(TOP).v,$(BUILD)/eqcheck)
+
+# Placement picture for the documents
+image: doc/layout_placed.png
+
+doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=$(BUILD)/place/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/image.tcl
+	python3 scripts/shrink_image.py $(BUILD)/place/$(TOP).png $@
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/groute $(BUILD)/eqcheck $(BUILD)/signoff/early

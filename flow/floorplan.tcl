@@ -1,0 +1,309 @@
+# Floorplan: outline, pad ring, SRAM stacks, keep-out and power grid
+source flow/setup.tcl
+source flow/settings.tcl
+
+read_verilog $::env(NETLIST)
+link_design $top
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+proc snap {value grid} {
+    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Core side from utilization
+# Flops are counted at the area of their scan twins, which replace them before placement.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+        set twin [regsub {^sg13g2_dfrbp} [$master getName] sg13g2_sdfrbp]
+        if {$twin ne [$master getName]} {
+            set twin_master [[ord::get_db] findMaster $twin]
+            set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / double($dbu * $dbu)}]
+        }
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set derived_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+if {$core_side_um eq ""} {
+    set core_side [snap $derived_side $core_grid_um]
+} else {
+    set core_side $core_side_um
+}
+# The core's corner sits on the site and row grid, so its far margins may be a little narrower.
+set margin [expr {$pad_ring_offset_um + $pad_height_um + $core_ring_band_um}]
+set margin_x [snap $margin 0.48]
+set margin_y [snap $margin 3.78]
+set die_side [snap [expr {$core_side + 2 * max($margin_x, $margin_y)}] 0.48]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, derived side %.1f um, core %.2f um, die %.2f um" \
+    $cell_area $macro_area $derived_side $core_side $die_side]
+
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_side}] [expr {$margin_y + $core_side}]]
+
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+# Routing tracks on the cells' grid
+make_tracks Metal1 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Pad order
+# Each edge is listed from its low end: west and east from south to north, south and north from west to east.
+# Supply pads sit between the groups, so that no two supply pads abut.
+set pad_order {
+    west  {vdd_w
+           hit0_data_0 hit0_data_1 hit0_data_2 hit0_data_3 hit0_frame
+           vss_w
+           hit1_data_0 hit1_data_1 hit1_data_2 hit1_data_3 hit1_frame
+           iovdd_w
+           hit2_data_0 hit2_data_1 hit2_data_2 hit2_data_3 hit2_frame
+           iovss_w}
+    south {vdd_s
+           hit3_data_0 hit3_data_1 hit3_data_2 hit3_data_3 hit3_frame
+           vss_s
+           hit4_data_0 hit4_data_1 hit4_data_2 hit4_data_3 hit4_frame
+           iovdd_s
+           hit5_data_0 hit5_data_1 hit5_data_2 hit5_data_3 hit5_frame
+           iovss_s}
+    east  {vdd_e iovss_e
+           clk_link link_data_0 link_data_1 link_data_2 link_data_3
+           link_clk_out
+           link_data_4 link_data_5 link_data_6 link_data_7 link_frame
+           iovdd_e vss_e}
+    north {vdd_n
+           clk_bunch trigger bcr busy error
+           vss_n
+           clk_core rst_n scan_en test_mode
+           iovdd_n
+           spi_sclk spi_cs_n spi_mosi spi_miso
+           iovss_n
+           mon_a mon_b}
+}
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+# Pad positions
+# West, south and north pads are spread evenly along their edge. The east link pads are packed
+# at 100 um around link_clk_out, level with the gearbox strip, and the supplies share the rest.
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
+    -corner_site sg13g2_cornerSite -offset $pad_ring_offset_um
+
+set row_names {west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH}
+set edge_start [expr {$pad_ring_offset_um + $pad_height_um}]
+set edge_end [expr {$die_side - $pad_ring_offset_um - $pad_height_um}]
+set pad_width 80.0
+
+foreach {edge pads} $pad_order {
+    set count [llength $pads]
+    set positions {}
+    if {$edge eq "east"} {
+        set link_center [expr {$core_y + 0.61 * $core_side}]
+        set link_pads [lrange $pads 2 end-2]
+        set first [expr {$link_center - 100.0 * ([llength $link_pads] - 1) / 2}]
+        set low_gap [expr {($first - $edge_start) / 3.0}]
+        set high_gap [expr {($edge_end - ($first + 100.0 * ([llength $link_pads] - 1))) / 3.0}]
+        lappend positions [expr {$edge_start + $low_gap}] [expr {$edge_start + 2 * $low_gap}]
+        for {set index 0} {$index < [llength $link_pads]} {incr index} {
+            lappend positions [expr {$first + 100.0 * $index}]
+        }
+        set last [lindex $positions end]
+        lappend positions [expr {$last + $high_gap}] [expr {$last + 2 * $high_gap}]
+    } else {
+        set pitch [expr {($edge_end - $edge_start) / $count}]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend positions [expr {$edge_start + $pitch * ($index + 0.5)}]
+        }
+    }
+    foreach pad $pads center $positions {
+        set location [expr {round($center - $pad_width / 2)}]
+        place_pad -row [dict get $row_names $edge] -location $location u_pad_$pad
+    }
+}
+
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+        sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+remove_io_rows
+
+# The chip's ports sit on the outer pins of their pads, where the bond pads join them
+place_io_terminals -allow_non_top_layer [get_pins u_pad_*/pad]
+
+# SRAM stacks
+# The stacks are built from the core's west, south and east edges. Every SRAM is in R0 with its
+# pin edge down, over a channel of its own that opens at both ends. Columns 0 to 2 hold their data
+# SRAMs in the west stack and 3 to 5 in the east stack. The status SRAMs of columns 0 to 3 are
+# stacked west of the supervisor and those of columns 4 and 5 east of it.
+proc column_of {inst} {
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> column]} {
+        flow_error "no column index in the SRAM name [$inst getName]"
+    }
+    return $column
+}
+
+proc place_sram {inst x y} {
+    global core_x core_y
+    set x [expr {$core_x + [snap [expr {$x - $core_x}] 0.48]}]
+    set y [expr {$core_y + [snap [expr {$y - $core_y}] 3.78]}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+
+set data_srams {}
+set status_srams {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        RM_IHPSG13_2P_512x32_c2_bm_bist { lappend data_srams [list [column_of $inst] $inst] }
+        RM_IHPSG13_2P_256x16_c2_bm_bist { lappend status_srams [list [column_of $inst] $inst] }
+    }
+}
+if {[llength $data_srams] != 6 || [llength $status_srams] != 6} {
+    flow_error "expected 6 data and 6 status SRAMs, found [llength $data_srams] and [llength $status_srams]"
+}
+
+set data_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set data_width [expr {[$data_master getWidth] / double($dbu)}]
+set data_height [expr {[$data_master getHeight] / double($dbu)}]
+set data_pitch [expr {[snap [expr {$data_height + $data_channel_um}] 3.78]}]
+set status_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x16_c2_bm_bist]
+set status_height [expr {[$status_master getHeight] / double($dbu)}]
+set status_pitch [expr {[snap [expr {$status_height + $status_channel_um}] 3.78]}]
+
+set east_x [expr {$core_right - $east_stack_inset_um - $data_width}]
+set status_base [expr {$core_y + 3 * $data_pitch}]
+
+foreach entry [lsort -integer -index 0 $data_srams] {
+    lassign $entry column inst
+    set level [expr {$column % 3}]
+    set x [expr {$column < 3 ? $core_x : $east_x}]
+    place_sram $inst $x [expr {$core_y + $level * $data_pitch + $data_channel_um}]
+}
+
+foreach entry [lsort -integer -index 0 $status_srams] {
+    lassign $entry column inst
+    if {$column < 4} {
+        set x $core_x
+        set level $column
+    } else {
+        set x $east_x
+        set level [expr {$column - 4}]
+    }
+    place_sram $inst $x [expr {$status_base + $level * $status_pitch + $status_channel_um}]
+}
+
+# Monitor keep-out
+# The north-east corner is kept free of cells and rows for the process and radiation monitor.
+set keepout_side [expr {$keepout_fraction * $core_side}]
+set keepout [list [expr {$core_right - $keepout_side}] [expr {$core_top - $keepout_side}] $core_right $core_top]
+create_blockage -region $keepout
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_low [expr {[$box yMin] / double($dbu)}]
+    set row_high [expr {[$box yMax] / double($dbu)}]
+    if {$row_high <= [lindex $keepout 1]} continue
+    set site [$row getSite]
+    set sites [expr {int(([um [lindex $keepout 0]] - [$box xMin]) / [$site getWidth])}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin [$row getOrigin]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Supply straps stop at the keep-out too, since the monitor brings its own supplies.
+set tech [ord::get_db_tech]
+foreach layer {Metal5 TopMetal1 TopMetal2} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout {um $value}]
+}
+
+cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
+
+# Power grid
+# TopMetal2 wires stay under 5 um wide, so the wide-line spacing rule of TopMetal2 never applies.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width_um \
+    -spacings $ring_spacing_um -core_offsets $ring_core_offset_um -connect_to_pads
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $topmetal1_strap_width_um \
+    -pitch $strap_pitch_um -offset [expr {$strap_pitch_um / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $topmetal2_strap_width_um \
+    -pitch $strap_pitch_um -offset [expr {$strap_pitch_um / 4}] -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# The SRAMs bring their supplies up on Metal4 bars, which Metal5 straps cross and join to TopMetal1.
+define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width_um -pitch $sram_strap_pitch_um \
+    -offset [expr {$sram_strap_pitch_um / 4}]
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Floorplan checks
+foreach entry [concat $data_srams $status_srams] {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX}} {
+        flow_error "[$inst getName] is in [$inst getOrient], not R0 or MX"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        flow_error "[$inst getName] leaves the core"
+    }
+    foreach other [concat $data_srams $status_srams] {
+        set other [lindex $other 1]
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            flow_error "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            flow_error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -dont_require_terminals -error_file [stage_file floorplan $net.grid.rpt]
+}
+
+save_stage floorplan

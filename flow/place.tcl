@@ -1,0 +1,79 @@
+# Placement: scan flops, chains by location, spare cells, timing-driven placement
+source flow/setup.tcl
+source flow/settings.tcl
+source flow/report.tcl
+source flow/scan.tcl
+
+read_db [stage_file floorplan odb]
+read_constraints constraints/func.sdc
+set_wire_models
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Scan flops, before any placement
+swap_scan_flops
+
+# First placement, which orders the chains
+global_placement -density $place_density
+stitch_scan_chains $scan_chains [stage_file place chains]
+
+# Spare cells for a later change
+# They sit beside the supervisor and the framer, where the trailer logic lives, and are made after
+# the first placement so that they land where that logic is.
+set spare_kinds {sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_xor2_1 2
+                 sg13g2_a21oi_1 2 sg13g2_dfrbpq_1 4}
+set block [ord::get_db_block]
+foreach unit {supervisor framer} {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst [$block getInsts] {
+        if {![string match "*u_$unit*" [$inst getName]] || ![$inst isPlaced]} continue
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        flow_error "no placed cell of u_$unit to put the spares beside"
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set number 0
+    foreach {kind copies} $spare_kinds {
+        set master [[ord::get_db] findMaster $kind]
+        for {set copy 0} {$copy < $copies} {incr copy} {
+            set spare [odb::dbInst_create $block $master spare_${unit}_$number]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_${unit}_tie_$number]
+            set tie_net [odb::dbNet_create $block spare_${unit}_tie_net_$number]
+            [$tie findITerm L_LO] connect $tie_net
+            foreach iterm [$spare getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+            }
+            foreach cell [list $spare $tie] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            # Spare gates keep their place and size; spare flops stay free, since a fixed flop stops the tree builder.
+            if {![string match *dfrbp* $kind]} {
+                set_dont_touch [get_cells [$spare getName]]
+            }
+            incr number
+        }
+    }
+    puts "SPARES $number cells beside u_$unit"
+}
+global_connect
+
+# Timing-driven placement
+global_placement -timing_driven -density $place_density -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Checks and figures
+check_constraints $async_inputs
+estimate_parasitics -placement
+report_stage place
+save_stage place

@@ -1,0 +1,37 @@
+# Layout settings by stage of the flow
+
+# Floorplan
+set core_utilization 0.52
+# A fixed core side in um overrides the one derived from utilization; empty until the outline is frozen.
+set core_side_um $::env(CORE_SIDE)
+set core_grid_um 30.24
+set pad_ring_offset_um 140.0
+set pad_height_um 180.0
+set core_ring_band_um 17.0
+set keepout_fraction 0.245
+set data_channel_um 80.0
+set status_channel_um 60.0
+set east_stack_inset_um 50.0
+set macro_halo_um 1.0
+
+# Power grid
+set ring_width_um 4.8
+set ring_spacing_um 2.4
+set ring_core_offset_um 3.0
+set topmetal1_strap_width_um 6.0
+set topmetal2_strap_width_um 4.8
+set strap_pitch_um 75.6
+set sram_strap_width_um 1.8
+set sram_strap_pitch_um 20.0
+
+# Placement
+# rst_n has no input delay in the functional mode: set_max_delay bounds it instead.
+set async_inputs {rst_n}
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.60
+set scan_chains 4
+set scan_balance 0.05
+
+# Global route
+set routing_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,58 @@
+# Libraries, corners and wire models shared by every layout stage
+set top bahia_roc
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+
+set_thread_count $::env(THREADS)
+
+# Physical views
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+
+# Timing views, slow corner
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(IO_LIBERTY)
+foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Routing layers and wire estimates
+# Layer values are the PDK's fit for placement estimates; Metal1 capacitance is kept just above zero.
+proc set_wire_models {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
+    set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
+    set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
+    set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+    set_wire_rc -signal -layers {Metal2 Metal3}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+# Cells the tools must never pick
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Stage folders
+set build_dir $::env(BUILD_DIR)
+
+proc stage_file {stage extension} {
+    global build_dir top
+    return $build_dir/$stage/$top.$extension
+}
+
+# Each stage leaves a database for the next and a DEF for sign-off and the checks
+proc save_stage {stage} {
+    file mkdir [file dirname [stage_file $stage odb]]
+    write_db [stage_file $stage odb]
+    write_def [stage_file $stage def]
+    write_verilog [stage_file $stage v]
+}
+
+# A stage stops at the first fault that the flow can see, so that CI fails on it
+proc flow_error {message} {
+    puts "FLOW ERROR: $message"
+    exit 1
+}
