@@ -1,0 +1,570 @@
+bahia-roc plan
+==============
+
+bahia-roc is the readout concentrator of one hybrid pixel module. Six front-end links bring zero-suppressed hit words in on the 40 MHz bunch clock. Each column buffers its hits and its per-event records in a pair of two-port SRAMs, a supervisor builds one event from each trigger out of the six columns, and the readout sends every event as one frame (header, hits, trailer with CRC-16) over an 8-bit, 80 MHz link to the module's serializer. The chip is built in IHP SG13G2 with a 72-pad wire-bonded ring, about 31,000 standard cells, 12 SRAM macros and a 115 MHz core clock.
+
+We lay the chip out flat, as one level. The router takes 31,000 cells and 12 macros in minutes, and the most critical logic (the six update ports of the event table and the readout mux) touches all six columns every cycle, so a partition boundary would cut through exactly the paths that have the least slack.
+
+What the chip does at its pads and registers is fixed in the interface specification. The microarchitecture description cuts the RTL into modules and names the signals between them. This plan gives the sizes, the floorplan, the clocks, resets and power, and derives the numbers behind them.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Instances
+     - Job
+     - Region
+   * - ``hit_rx``
+     - bunch
+     - 6
+     - deserializes one link, checks framing, writes hit words and event records
+     - west mouths (0 to 2), south of the readout (3 to 5)
+   * - ``col_fifo``
+     - bunch and core
+     - 12
+     - asynchronous FIFO around one SRAM, Gray pointers, write-side level
+     - SRAM channels
+   * - ``trig_ctrl``
+     - bunch
+     - 1
+     - trigger and bunch counters, 32-entry trigger FIFO of number and BCID, ``busy``
+     - north strip
+   * - ``supervisor``
+     - core
+     - 1
+     - event table, six record ports, timeout, allocation, close
+     - supervisor
+   * - ``arbiter``
+     - core
+     - 1
+     - drain of the oldest event, round-robin grant, read pointers, credits
+     - readout
+   * - ``framer``
+     - core
+     - 1
+     - six-to-one read mux register, header, trailer, CRC-16
+     - readout (mux), east end of the supervisor (framer register)
+   * - ``gearbox``
+     - core and link
+     - 1
+     - 16-word FIFO, 32-to-8 conversion, frame bit, idle bytes
+     - east strip
+   * - ``spi_slave``, ``reg_file``
+     - SPI, core and bunch
+     - 1
+     - configuration, status and counters
+     - north strip
+   * - ``reset_ctrl``
+     - all
+     - 1
+     - chip and datapath resets, soft reset sequence
+     - north strip
+
+A hit travels as follows. Take trigger 1000, whose tag is ``8'hE8``. Some microseconds later the front-end of column 2 sends, say, three hit words tagged ``E8`` and then an end-of-event word tagged ``E8``. The receiver of column 2 writes the three hits into its data FIFO and one record (tag ``E8``, count 3, no overflow) into its status FIFO. Meanwhile the trigger has crossed to the core through the trigger FIFO and the supervisor has allocated an entry for trigger 1000. When the record of column 2 reaches the head of its status FIFO, the supervisor extends its tag to the number 1000 and stores the count 3 in that entry. Once all six columns have reported, the entry is closed. When every older entry has been sent, the arbiter drains this one: a header, the hits of the six columns in round-robin order, and a trailer, each one slot per core cycle, into the gearbox and out on the link.
+
+The cell count is dominated by the event table, whose depth ``EVENT_DEPTH`` is the one sizing parameter. Each entry holds about 100 bits (BCID, allocation time, flags, and per column the reported and late bits, a 7-bit word count and the overflow flag) with the update logic of six record ports, so each step of eight entries moves the cell count by several thousand cells. The depth is planned at 32 and may lie from 24 to 48. At the first synthesis we count logic cells (buffers and ties aside) and set the depth within that range to come nearest 31,000 cells, but never below the bound derived in the section Event table depth.
+
+Event building
+--------------
+
+The rules of event building are those of the interface specification (sections Triggers and Event building). This section explains the design choices behind them.
+
+Each trigger crosses to the core as one entry of the trigger FIFO, which holds its 16-bit trigger number and its BCID together, so the two can never disagree. The supervisor allocates entries in trigger order while the table has room. A full table only delays allocation, and the timeout counts from allocation, so a late allocation never shortens the time that the columns get to report.
+
+Records carry an 8-bit tag, which the supervisor extends to the 16-bit trigger number by following each column's previous records. Comparing tags modulo 256 is not enough, because a column that lags by 128 triggers or more would have its records taken for an event 256 triggers later. With full numbers, a record is late, counted, ahead or in error by plain comparison against the oldest entry, the newest entry and the newest trigger issued.
+
+Events leave strictly in trigger order, because each data FIFO holds its words in event order. A younger event that closes first waits. A late record for a closed entry that is not yet draining stores its word count in that entry, and the drain skips those words before sending the event. A late record for a draining or freed entry discards its words at once, which is safe because the column has no counted words ahead of them. Either way the next record of the column is counted without waiting, so one late column does not hold up the events behind it.
+
+This record protocol is checked in two Murphi models before its RTL is written: one of the messages between receivers, FIFOs and the supervisor (``model/messages.m``) and one of the supervisor pipeline cycle by cycle (``model/pipeline.m``).
+
+Event table depth
+-----------------
+
+An entry is live from allocation until the trailer of its event is issued. Its life has two parts: waiting for all six columns to report (or for the timeout), and waiting in the drain queue behind older events.
+
+We assume that a front-end starts sending an event at most 4 us after the trigger. At 15 hits per event a column sends on average 2.5 hit words and one end-of-event word, which is 3.5 words of 200 ns (eight nibbles at 25 ns), or 0.7 us. The receiver, the status FIFO crossing and the record pipeline add about 0.1 us. So in normal running an entry closes about 4.8 us after its trigger. If a column that is enabled never reports (a broken link), every entry waits for the timeout instead, which is 1150 core cycles or 10 us.
+
+The drain is a single server, the output link. One event of 17 words plus the idle byte after the trailer is 69 bytes of 12.5 ns, which is 0.8625 us, so at 1 MHz the link is 86% busy. The arrivals are triggers, which we take as random (Poisson) at 1 MHz. The service time is nearly constant. With Poisson hits the frame time has a standard deviation of 0.19 us, a relative variance of 0.05. We therefore treat the drain as an M/D/1 queue. Because the close time is nearly the same for every event, the entries still waiting to close form an independent Poisson count (mean 4.8 in normal running, 10 with timeouts), and the occupancy is that count plus the M/D/1 queue length.
+
+The table below is printed by ``doc/occupancy.py``, which computes the M/D/1 distribution from its embedded Markov chain and convolves it with the Poisson count. A rate in the first table is the number of times per second that the occupancy rises above the depth D, that is the rate at which allocation has to wait for a free entry.
+
+.. list-table:: Times per second that more than D events are live
+   :header-rows: 1
+
+   * - Case
+     - Mean
+     - D = 24
+     - D = 32
+     - D = 48
+   * - drain queue alone
+     - 3.6
+     - 297
+     - 29
+     - 0.29
+   * - normal running, closed 4.8 us after the trigger
+     - 8.4
+     - 1,480
+     - 147
+     - 1.4
+   * - every event closed by the 10 us timeout
+     - 13.6
+     - 8,402
+     - 838
+     - 8.2
+
+At 86% load the queue tail falls by a factor of only 0.75 per event, so no depth in the accepted range keeps the table from ever filling. A full table costs nothing by itself, though. Allocation waits, the next event allocated carries the table-full flag, and the waiting triggers sit in the trigger FIFO. Only when 16 triggers wait there does ``busy`` rise and the trigger system pause, which is dead time. That happens when D + 16 events or more are pending:
+
+.. list-table:: Share of time with D + 16 events or more (busy)
+   :header-rows: 1
+
+   * - Case
+     - D = 24
+     - D = 32
+     - D = 48
+   * - normal running, closed 4.8 us after the trigger
+     - 5.8e-05
+     - 5.7e-06
+     - 5.7e-08
+   * - every event closed by the 10 us timeout
+     - 3.3e-04
+     - 3.3e-05
+     - 3.2e-07
+
+We require that occupancy alone raises ``busy`` for less than 1e-5 of the time in normal running at 1 MHz. The smallest depth that meets this is 31, which is the lower bound of ``EVENT_DEPTH``. A depth of 24 misses it by a factor of six. With one dead column that is still enabled, a depth of 32 gives 3.3e-5 of dead time until the column is disabled in ``COLUMN_ENABLE``.
+
+The model is slightly pessimistic in one respect. An entry is freed when its trailer slot is issued, not when the trailer leaves the link, so the gearbox FIFO holds up to 16 words (about one event) of the queue outside the table. The spread of the hit count works the other way and lengthens the queue by about 5% in the mean. The workload run of the testbench prints the peak occupancy that it saw, which can be held against the first table.
+
+Readout path and latency
+------------------------
+
+The arbiter issues one slot per core cycle into a fixed pipeline. A slot is a header, one hit word of one column, or a trailer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Where
+   * - E0
+     - grant register, read pointer increment, credit taken
+     - arbiter, north end of the readout
+   * - E1
+     - SRAM port B samples address and read enable
+     - data SRAM pins
+   * - E2
+     - capture register samples ``B_DOUT``
+     - data SRAM pin edge
+   * - E3
+     - six-to-one read mux register
+     - readout, between the data stacks
+   * - E4
+     - framer register: header or trailer insert, CRC-16 update
+     - east end of the supervisor
+   * - E5
+     - gearbox FIFO write
+     - east strip
+
+The grant is decided in one core cycle from registered state, and a word reaches the gearbox five cycles (43 ns) after its grant. Nothing in this pipeline stalls. Instead, the arbiter issues a slot only while the gearbox FIFO's write-side level plus the slots in E0 to E4 is below 16, so every slot in flight already owns a FIFO entry.
+
+Sixteen entries are far more than the link needs. The link takes one word every 50 ns, which is 5.75 core cycles. After a word leaves, the core side sees the freed entry about three core cycles later (Gray pointer synchronization), and a word granted in the next cycle lands at E5 five cycles after that. That loop of about nine cycles (78 ns) is 1.6 words of link time, so the link never waits for a word while the FIFO holds two words or more. The remaining entries cover the few cycles between the trailer of one event and the header of the next, and the level seen by the core is never too low because the read pointer it sees is late.
+
+Each word of the link is four bytes of 12.5 ns. An event of 15 hits is 17 words and one idle byte, 69 bytes or 0.8625 us, so at 1 MHz the link is loaded to 86% (85% without the idle byte). The largest rate that the link can carry at 15 hits per event is 1.16 MHz.
+
+Memories
+--------
+
+Each column has one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for its data FIFO (685.5 x 219.8 um) and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` for its status FIFO (420.0 x 137.0 um). Port A writes on the bunch clock and port B reads on the core clock. The macros have no conflict handling, so a FIFO publishes its write pointer only after the write edge and never reads an address that the synchronized write pointer has not passed. BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1, and every pin sits on the macro's lower edge.
+
+At the slow corner, ``B_CLK`` to ``B_DOUT`` of the 512x32 macro is 6.59 ns into 10 fF. With the 5% derate that is 6.91 ns, and with 0.26 ns of uncertainty and 0.19 ns of flip-flop setup, 1.33 ns of the 8.695 ns period remain. That leaves no room for logic or a long wire, so every read data bit is captured by a register right at the pin edge (E2). The 256x16 macro (5.10 ns) leaves 2.9 ns.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+     - Sinks
+   * - ``clk_core``
+     - ``clk_core``
+     - 8.695 ns
+     - supervisor, arbiter, framer, FIFO read sides, gearbox write side, registers
+   * - ``clk_bunch``
+     - ``clk_bunch``
+     - 25 ns
+     - receivers, FIFO write sides, trigger logic, ``busy`` and ``error``, register shadows
+   * - ``clk_link``
+     - ``clk_link``
+     - 12.5 ns
+     - gearbox read side, link output registers
+   * - ``clk_link_fwd``
+     - ``link_clk_out``
+     - 12.5 ns
+     - generated from ``clk_link`` and forwarded to the serializer
+   * - ``clk_spi``
+     - ``spi_sclk``
+     - 100 ns
+     - SPI shift logic, runs only during a transfer
+
+The four input clocks are asynchronous to each other. Every crossing goes through a two-stage synchronizer or a Gray-coded FIFO pointer. Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with 5% on-chip variation, at the corners slow_1p08V_125C (maximum RC, setup and hold), typ_1p20V_25C and fast_1p32V_m40C (minimum RC, hold).
+
+Each clock has its root (a ``clock_mux`` for test mode) next to its pad. The roots of ``clk_core``, ``clk_bunch`` and ``spi_sclk`` sit in the north strip, and the root of ``clk_link`` in the east strip with the link output registers. ``link_clk_out`` is taken straight from the ``clk_link`` root.
+
+Link data and frame leave from registers on the rising edge of ``clk_link``, and the forwarded clock is in phase. The serializer needs data from 1.0 ns after its edge to 5.0 ns before the next. At the fast corner into 10 pF the output pad rises in 1.81 ns and falls in 1.49 ns. A data bit that falls while the clock pad rises therefore arrives 0.33 ns early, so each data bit gets about 1.5 ns of delay cells at the fast corner, sized bit by bit. At the slow corner the same cells take about 3.2 ns, and the data still arrives about 3 ns before the serializer's setup limit (12.5 ns less 5.0 ns, less uncertainty and derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_core`` pad at 40 ns (25 MHz) drives every domain
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk_core`` pad at 40 ns drives every domain
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously at every flip-flop and released through one ``reset_sync`` per domain. The datapath has its own resets, which follow the chip resets and the soft reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Released
+     - Clears
+   * - ``core_rst_n``
+     - two ``clk_core`` edges after ``rst_n`` rises
+     - registers, SPI core side, soft reset sequence
+   * - ``bunch_rst_n``
+     - two ``clk_bunch`` edges after ``rst_n`` rises
+     - trigger and bunch counters, register shadows, ``busy`` register
+   * - ``link_rst_n``
+     - two ``clk_link`` edges after ``rst_n`` rises
+     - (only gates the datapath start)
+   * - ``spi_rst_n``
+     - two ``spi_sclk`` edges after ``rst_n`` rises
+     - SPI held write and request toggles
+   * - ``spi_cs_n`` high
+     - when ``spi_cs_n`` falls
+     - SPI bit counter and shift register
+   * - ``dp_core_rst_n``, ``dp_bunch_rst_n``, ``dp_link_rst_n``
+     - two edges of their clock after the core, bunch and link resets are all released and no soft reset is active
+     - receivers, all FIFOs, event table, arbiter, framer, gearbox
+
+The release order is fixed by this chain. The chip resets come out first, each on its own clock. The datapath start waits for the slowest of the three datapath clocks, and each datapath domain then comes out two of its own edges later. ``busy`` falls last, when the bunch domain has seen every datapath domain leave reset. With all clocks running that takes about 175 ns after ``rst_n`` rises: 50 ns for ``bunch_rst_n``, 50 ns for ``dp_bunch_rst_n``, 50 ns to synchronize the other datapath resets into the bunch domain and one bunch cycle for the ``busy`` register. A domain whose clock is absent stays in reset and holds the whole datapath in reset with ``busy`` high, while the registers stay reachable over SPI as long as ``clk_core`` runs.
+
+The SPI shift logic is reset by ``spi_cs_n`` and not by a synchronized reset, because ``spi_sclk`` runs only inside a transfer and a synchronizer on it would lose the first two bits of the first transfer. The held write and its request are cleared only by ``rst_n``, so a ``spi_cs_n`` that rises right after the last clock edge cannot clear a completed write before the core takes it.
+
+The minimum lengths in the interface specification follow from this structure:
+
+- ``rst_n`` low for 50 ns. Assertion is asynchronous, so the pulse only has to pass the input pad and the reset tree, which the constraints bound to 8 ns. 50 ns is six times that.
+- ``bcr`` for one bunch cycle, because it is sampled like any other front-end input.
+- ``spi_cs_n`` high for 100 ns, one ``spi_sclk`` period, which is ample for the asynchronous clear of the bit counter and shift register.
+- The soft reset is timed by the chip. Writing ``CONTROL`` bit 0 raises ``busy`` at once. 184 core cycles (1.6 us) later the datapath is reset in all three domains for 16 core cycles (139 ns), then released as after ``rst_n``. The 1.6 us lead covers the 16 bunch cycles (0.4 us) that the trigger system may take to stop after ``busy`` rises, plus the crossing of ``busy`` into the bunch domain, more than three times over, so no trigger normally arrives while the trigger FIFO is in reset. The 16 cycles of reset are far longer than the asynchronous assertion needs in any domain. The whole sequence keeps ``busy`` high for about 1.9 us.
+
+After a soft reset the table allocates from the first trigger that reaches the trigger FIFO, records of older triggers are late, a frame in flight is cut short with ``link_frame`` low, and each receiver starts again at the first word boundary where the frame bit rises after being low. ``busy`` resets high and stays high until every side of every datapath FIFO has left reset, so no trigger is accepted while the logic behind the trigger port is in reset.
+
+Test mode
+---------
+
+In test mode a clock mux at each domain root selects the ``clk_core`` pad, the reset synchronizers pass ``rst_n`` straight through, the SRAM enables are held low, and ``link_data[3:0]`` carry the scan outputs. Four chains start at ``hit0_data[0]``, ``hit1_data[0]``, ``hit3_data[0]`` and ``hit4_data[0]``. The chip has about 7,000 flip-flops, so a chain holds about 1,750 and a full load takes 70 us at 25 MHz. Chains are balanced within 5% and ordered by placement. A chain gets a lockup latch wherever it passes from one clock domain's tree to another, because in test mode the four trees share one source but not one latency. No chain ends on the first stage of a synchronizer. The SRAMs themselves are not tested by scan, since their BIST inputs are tied off.
+
+Floorplan
+---------
+
+The core is square and its side follows from 52% utilization, counting standard cells and macros over the whole core, keep-out included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - data SRAMs
+     - 6 x 685.49 x 219.77 um
+     - 0.904 mm2
+   * - status SRAMs
+     - 6 x 419.95 x 136.97 um
+     - 0.345 mm2
+   * - standard cells
+     - about 31,000 cells (estimate until the first synthesis)
+     - 0.60 mm2
+   * - core side
+     - sqrt(1.849 mm2 / 0.52)
+     - 1,886 um
+   * - core side as placed
+     - rounded up to 30.24 um (8 rows of 3.78 um and 63 Metal2 tracks)
+     - 1,905 um
+   * - keep-out
+     - 24.5% of each side in the north-east corner, 467 x 467 um
+     - 6.0% of the core
+   * - die side
+     - core + 2 x 337 um (bond pad and seal ring 140, pad 180, core ring band 17)
+     - 2,579 um
+   * - pad row
+     - die - 2 x (140 + 180) um between the corner cells, 19 pads of 80 um on the fullest edge
+     - 1,939 um, 419 um spare
+
+Outside the macros and the keep-out, the cells fill only 28% of the area, so the floorplan is set by the macros and their routing, not by cell area. The outline is provisional until RTL freeze, when the side is taken from the synthesized cell area and fixed.
+
+Every SRAM is placed in R0, so its pin edge faces south onto a channel of its own, and its Metal4 supply bars run vertically under the horizontal Metal5 straps. The SRAMs block Metal1 to Metal4, so each one is a wall for vertical routing and a barrier for Metal3. We keep full-height vertical passages between the stacks. The channel below each data SRAM is at least 80 um and below each status SRAM at least 60 um, rounded up to whole rows, and every channel opens at both ends.
+
+Coordinates below are for the 1,905 um core, from its lower left corner. The stacks keep their sizes if the side changes, and the strips and passages take up the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - west data stack
+     - 0 to 686
+     - 0 to 907
+     - data SRAMs of columns 0, 1, 2 at a pitch of 302.4 um, receivers 0 to 2 at the west mouths of their channels
+   * - west status stack
+     - 0 to 420
+     - 907 to 1,709
+     - status SRAMs of columns 0 to 3 at a pitch of 200.3 um, channels opening east
+   * - east data stack
+     - 1,170 to 1,855
+     - 0 to 907
+     - data SRAMs of columns 3, 4, 5, 50 um in from the east edge
+   * - east status stack
+     - 1,170 to 1,590
+     - 907 to 1,308
+     - status SRAMs of columns 4 and 5, channels opening west
+   * - readout
+     - 686 to 1,170
+     - 0 to 907
+     - receivers 3 to 5 at the south, capture buses, read mux, arbiter at the north end
+   * - supervisor
+     - 420 to 1,170
+     - 907 to 1,709
+     - event table between the status stacks, framer register at the east end
+   * - open area
+     - 1,170 to 1,438
+     - 1,308 to 1,709
+     - framer to gearbox bus, left to the placer
+   * - east strip
+     - 1,590 to 1,905
+     - 907 to 1,438
+     - gearbox, ``clk_link`` root, link output registers facing the link pads
+   * - north strip
+     - 0 to 1,438
+     - 1,709 to 1,905
+     - trigger control, SPI and registers, reset control, clock roots, ``busy`` and ``error``
+   * - keep-out
+     - 1,438 to 1,905
+     - 1,438 to 1,905
+     - process and radiation monitor, no cells and no rows
+
+Hits enter on the west and south, wait in the two data stacks, converge on the readout between them and leave through the east strip. The supervisor and framer sit between the status stacks, which is also where the late change (the trailer's mask of timed-out columns) will land. The monitor pads ``mon_a`` and ``mon_b`` are on the north edge facing the keep-out, and their core-side pins are brought to its edge.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+Vertical routes use Metal2 and Metal4 (pitch 0.48 um in x) and horizontal routes Metal3 and Metal5 (pitch 0.42 um in y), per the technology LEF. Over an SRAM only Metal5 is free. We count 15% of the tracks in the core area as lost to the via stacks that join the TopMetal1 straps to the Metal1 rails. Net counts come from the signals between the units in the microarchitecture description and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage or channel
+     - Size
+     - Layers
+     - Tracks
+     - Nets
+     - Use
+   * - readout passage, at its north end (y = 907)
+     - 484 um wide
+     - Metal2, Metal4
+     - 1,710
+     - about 370
+     - 22%
+   * - readout passage, above the lowest channels
+     - 484 um wide
+     - Metal2, Metal4
+     - 1,710
+     - about 270
+     - 16%
+   * - east passage
+     - 50 um wide
+     - Metal2, Metal4
+     - 175
+     - about 10
+     - 6%
+   * - supervisor to north strip (y = 1,709)
+     - 750 um wide
+     - Metal2, Metal4
+     - 2,650
+     - about 150
+     - 6%
+   * - data channel
+     - 82.6 um high
+     - Metal3, Metal5
+     - 330
+     - about 130
+     - 39%
+   * - status channel
+     - 60 um high
+     - Metal3, Metal5
+     - 240
+     - about 75
+     - 31%
+   * - open area above the east status stack
+     - 130 um high
+     - Metal3, Metal5
+     - 525
+     - about 45
+     - 9%
+   * - over one data SRAM
+     - 219.8 um high
+     - Metal5 only
+     - 430 (after SRAM straps)
+     - as needed
+     -
+
+The readout passage is the busy one. At its north end it carries the records of all six receivers up to their status FIFOs (6 x 18 nets, because the west data stack leaves the west receivers no way north), the fields of the oldest entry down to the arbiter (about 136), the slot fields and the read mux register up to the framer (about 80), the receivers' counter toggles and configuration shadows (about 30), and clocks, resets, scan and the gearbox level (about 20). Lower down, it carries the capture buses of the lowest channels to the read mux (2 x 32), the write data of receivers 4 and 5 to the east stack (2 x 34), four receivers' records, and the read controls and levels of two data FIFOs.
+
+A data channel is fullest at the mouth that faces the readout. There the write data and the captured read data (32 each for an east channel), the address and control bits of both ports, the FIFO pointers, the column's record and the column's clocks, resets and toggles all pass, plus five hit link wires in the lowest channel of a stack whose hit pads face it. A status channel carries the record in, the captured record out, both ports' addresses, the pointers and the write-side level that ``busy`` compares.
+
+Only supply pads and the monitor pads face the keep-out, because a signal pad there could reach the core only along the 17 um band under the core ring. The east strip faces 531 um of the east edge, which is room for about six pads, so the four east supply pads take the keep-out's side and the link pads that do not fit beside the strip face the east data stack. The east passage carries those up to the strip.
+
+Power
+-----
+
+The core has one supply (``VDD``, ``VSS``) at 1.2 V, and the pad ring has ``IOVDD`` and ``IOVSS`` at 3.3 V. The core ring and grid use TopMetal1 (vertical) and TopMetal2 (horizontal), with Metal1 followpins on the rows and Metal5 straps over every SRAM, and they are fed from the four ``VDD`` and four ``VSS`` pads.
+
+Core power
+~~~~~~~~~~
+
+The estimate below is for the typical corner at 1 MHz triggers and 15 hits per event. It will be replaced by a power analysis with the activity of the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power
+   * - ``clk_core`` and its flip-flops
+     - 5,300 flip-flops x 0.046 pJ per cycle x 115 MHz
+     - 28 mW
+   * - ``clk_bunch``
+     - 1,800 flip-flops x 0.046 pJ x 40 MHz
+     - 3.3 mW
+   * - ``clk_link``
+     - 100 flip-flops x 0.046 pJ x 80 MHz
+     - 0.4 mW
+   * - logic
+     - 24,000 gates x 0.1 transitions per cycle x 8 fJ x 115 MHz
+     - 2.2 mW
+   * - SRAM accesses
+     - 15 M words/s written (42 pJ) and read (36 pJ), 6 M records/s written (18 pJ) and read (14 pJ)
+     - 1.4 mW
+   * - leakage
+     - 31,000 cells at about 1 nW (slow corner, 125 C)
+     - below 0.1 mW
+   * - total
+     -
+     - 35 mW, 29 mA
+
+A flip-flop costs 0.032 pJ per clock cycle inside ``sg13g2_dfrbp_1`` (typical Liberty) plus about 10 fF of clock pin, wire and tree buffer at 1.2 V, which is 0.046 pJ. About 3,200 of the 7,000 flip-flops are the event table, and nearly all flip-flops on the core clock see every clock edge, which is why the clock dominates. The SRAM energies are the typical Liberty values of the two macros.
+
+We size the grid for 100 mA, about three times the estimate scaled to the fast corner (43 mW at 1.32 V, 32 mA). That puts 25 mA through each ``VDD`` pad and each ``VSS`` pad.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Layer
+     - Width
+     - Pitch
+   * - core ring, ``VDD`` and ``VSS``
+     - TopMetal1 on the east and west sides, TopMetal2 on the north and south
+     - 4.8 um, 2.4 um apart, 3.0 um off the core
+     -
+   * - core straps
+     - TopMetal1 (vertical)
+     - 6.0 um
+     - 75.6 um for each net, ``VDD`` and ``VSS`` alternating
+   * - core straps
+     - TopMetal2 (horizontal)
+     - 4.8 um
+     - 75.6 um for each net
+   * - SRAM straps
+     - Metal5 over each macro
+     - 1.8 um
+     - 20 um
+   * - row rails
+     - Metal1 followpins
+     - 0.44 um
+     - 3.78 um rows
+
+The ring takes 3.0 + 4.8 + 2.4 + 4.8 = 15.0 um of the 17 um band between core and pads. Every TopMetal2 shape of the grid is narrower than 5 um, so only the 2 um minimum spacing applies to it. Any wider TopMetal2 shape, such as a pad connection, must keep 5 um from a parallel TopMetal2 line where the two run side by side for more than 50 um.
+
+The data SRAM brings ``VDD!`` up on eight full-height Metal4 bars and 32 short ones in the lower 47 um, ``VDDARRAY!`` on 32 bars above 53 um, and ``VSS!`` on 40 full-height bars. The Metal5 straps at a 20 um pitch cross every kind, including the short bars, and join them to the TopMetal1 straps above. ``VDDARRAY!`` is tied to ``VDD``.
+
+The DC current limits are the ``DCCURRENTDENSITY`` values of the technology LEF: 1 mA/um for Metal1, 2 mA/um for Metal2 to Metal5, 15 mA/um for TopMetal1 and 16 mA/um for TopMetal2. The cut layers have 0.4 (Via1 to Via4), 1.4 (TopVia1) and 10 (TopVia2), which we read in the stricter way, as mA per um2 of cut (0.0144 mA for one 0.19 um Via1 cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Worst current
+     - Density
+     - Limit
+   * - core ring next to a pad
+     - 25 mA (one pad)
+     - 5.2 mA/um
+     - 15 mA/um
+   * - TopMetal1 strap next to a pad
+     - 12.5 mA (half a pad)
+     - 2.1 mA/um
+     - 15 mA/um
+   * - TopMetal2 strap next to a pad
+     - 12.5 mA
+     - 2.6 mA/um
+     - 16 mA/um
+   * - Metal5 straps over a data SRAM
+     - 4 mA (a read every core cycle) over 11 straps
+     - 0.2 mA/um
+     - 2 mA/um
+   * - Metal1 rail at a strap
+     - 0.026 mA
+     - 0.06 mA/um
+     - 1 mA/um
+   * - rail to strap via stack
+     - 0.053 mA over 14 cuts of each layer
+     - 0.004 mA per cut
+     - 0.0144 mA per cut
+
+The rail figures assume twice the average current density in the densest logic: 100 mA over the 2.16 mm2 outside macros and keep-out, doubled, is 9.2e-5 mA/um2. A ``VDD`` rail feeds two rows (7.56 um), so it takes 7.0e-4 mA per um of length, and half a strap pitch of it (37.8 um) flows into each strap.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail, 32 mV at the slow corner's 1.08 V. The straps act as two sheets: TopMetal1 gives 0.021 x 75.6 / 6.0 = 0.26 ohm per square north to south and TopMetal2 gives 0.0145 x 75.6 / 4.8 = 0.23 ohm per square east to west, which behave like one sheet of 0.25 ohm per square. Current spreading from a pad contact of half-width 35 um into a sheet that draws its load evenly drops::
+
+   I_pad x R_sheet / (a pi) x (ln(R / 35 um) - 1/2)
+
+where a is 1 for a pad in the middle of an edge (feeding a half disk of radius R = 760 um) and 1/2 for a pad near a corner (a quarter disk of R = 1,075 um). With 25 mA per pad that is 5.0 mV in the middle of an edge and 11.4 mV near a corner. The Metal1 rails add 0.15 mV (7.0e-4 mA/um x 75.6 um squared x 0.31 ohm/um / 8). We take the corner case, since the pad order may put a ``VDD`` or ``VSS`` pad near a corner, and expect about 12 mV per rail at the design current, under 40% of the limit, and about 3.5 mV at the estimated current. The sign-off run measures the real drop with the workload's activity.
