@@ -55,13 +55,16 @@ module trig_ctrl
 
   // Bunch and trigger counters
   // bcid is the counter's value for the cycle held in trigger_q and bcr_q, so a trigger
-  // sampled together with bcr gets 0.
+  // sampled together with bcr gets 0. The Gray count is taken from the next count, one
+  // bunch edge ahead of the FIFO pointer, so issued always covers every trigger popped.
   logic [BCID_BITS-1:0]   bunch_count;
   logic [BCID_BITS-1:0]   bcid;
   logic [NUMBER_BITS-1:0] trigger_count;
+  logic [NUMBER_BITS-1:0] trigger_count_next;
   logic [NUMBER_BITS-1:0] trigger_gray;
 
   assign bcid = bcr_q ? '0 : bunch_count + BCID_BITS'(1);
+  assign trigger_count_next = trigger_count + NUMBER_BITS'(trigger_q);
 
   always_ff @(posedge clk_bunch or negedge bunch_rst_n) begin
     if (!bunch_rst_n) begin
@@ -69,11 +72,9 @@ module trig_ctrl
       trigger_count <= '0;
       trigger_gray  <= '0;
     end else begin
-      bunch_count  <= bcid;
-      trigger_gray <= trigger_count ^ (trigger_count >> 1);
-      if (trigger_q) begin
-        trigger_count <= trigger_count + NUMBER_BITS'(1);
-      end
+      bunch_count   <= bcid;
+      trigger_count <= trigger_count_next;
+      trigger_gray  <= trigger_count_next ^ (trigger_count_next >> 1);
     end
   end
 
@@ -108,26 +109,23 @@ module trig_ctrl
   logic [PTR_BITS-1:0] rd_gray;
   logic [PTR_BITS-1:0] rd_gray_synced;
   logic [PTR_BITS-1:0] trigger_level;
-  logic [PTR_BITS-1:0] trigger_level_next;
   logic                trigger_full;
 
   assign write = trigger_q && write_open && !trigger_full;
   assign wr_ptr_next = wr_ptr + PTR_BITS'(write);
-  assign trigger_level_next = wr_ptr_next - PTR_BITS'(gray_to_binary(NUMBER_BITS'(rd_gray_synced)));
+  assign trigger_level = wr_ptr_next - PTR_BITS'(gray_to_binary(NUMBER_BITS'(rd_gray_synced)));
 
   always_ff @(posedge clk_bunch or negedge dp_bunch_rst_n) begin
     if (!dp_bunch_rst_n) begin
-      write_open    <= 1'b0;
-      wr_ptr        <= '0;
-      wr_gray       <= '0;
-      trigger_level <= '0;
-      trigger_full  <= 1'b0;
+      write_open   <= 1'b0;
+      wr_ptr       <= '0;
+      wr_gray      <= '0;
+      trigger_full <= 1'b0;
     end else begin
-      write_open    <= 1'b1;
-      wr_ptr        <= wr_ptr_next;
-      wr_gray       <= wr_ptr ^ (wr_ptr >> 1);
-      trigger_level <= trigger_level_next;
-      trigger_full  <= trigger_level_next == PTR_BITS'(TRIGGER_DEPTH);
+      write_open   <= 1'b1;
+      wr_ptr       <= wr_ptr_next;
+      wr_gray      <= wr_ptr ^ (wr_ptr >> 1);
+      trigger_full <= trigger_level == PTR_BITS'(TRIGGER_DEPTH);
     end
   end
 
@@ -139,16 +137,20 @@ module trig_ctrl
   );
 
   // Trigger FIFO read side
-  // trig_rd_data and trig_empty are registers that already show the entry after a pop.
-  logic [PTR_BITS-1:0] rd_ptr;
-  logic [PTR_BITS-1:0] rd_ptr_next;
-  logic [PTR_BITS-1:0] wr_gray_synced;
-  logic [PTR_BITS-1:0] wr_ptr_at_reader;
-  logic                pop;
+  // trig_rd_data and trig_empty are registers that already show the head after a pop.
+  // While the FIFO holds a head, the data register loads the entry behind it on a pop, so
+  // the late trig_rd_en only chooses between loading and holding.
+  logic [PTR_BITS-1:0]   rd_ptr;
+  logic [PTR_BITS-1:0]   rd_ptr_next;
+  logic [PTR_BITS-1:0]   wr_gray_synced;
+  logic [PTR_BITS-1:0]   wr_ptr_at_reader;
+  logic [INDEX_BITS-1:0] next_head;
+  logic                  pop;
 
   assign pop = trig_rd_en && !trig_empty;
   assign rd_ptr_next = rd_ptr + PTR_BITS'(pop);
   assign wr_ptr_at_reader = PTR_BITS'(gray_to_binary(NUMBER_BITS'(wr_gray_synced)));
+  assign next_head = rd_ptr[INDEX_BITS-1:0] + INDEX_BITS'(!trig_empty);
 
   always_ff @(posedge clk_core or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
@@ -163,7 +165,9 @@ module trig_ctrl
   end
 
   always_ff @(posedge clk_core) begin
-    trig_rd_data <= entry[rd_ptr_next[INDEX_BITS-1:0]];
+    if (pop || trig_empty) begin
+      trig_rd_data <= entry[next_head];
+    end
   end
 
   sync_2ff #(.WIDTH(PTR_BITS)) u_wr_ptr_sync (
@@ -197,6 +201,8 @@ module trig_ctrl
   end
 
   // Back-pressure
+  // The trigger level here already counts the write at this edge, so busy rises at the
+  // edge that stores the threshold's trigger and 16 more triggers still fit at the default.
   logic status_high;
 
   always_comb begin
