@@ -169,16 +169,16 @@ Trigger control and back-pressure
      - Meaning
    * - ``trig_rd_en``
      - core
-     - pop one trigger
+     - pop one trigger, in a cycle in which ``trig_empty`` is low
    * - ``trig_rd_data[27:0]``
      - core
-     - trigger number (27:12) and BCID (11:0) at the head
+     - trigger number (27:12) and BCID (11:0) at the head (a register, showing the next head from the edge that pops)
    * - ``trig_empty``
      - core
-     - no trigger available
+     - no trigger available (a register)
    * - ``issued[15:0]``
      - core
-     - synchronized trigger count (number of the next trigger)
+     - synchronized trigger count (number of the next trigger), which moves one bunch edge before the trigger's FIFO entry becomes visible, so every popped number is below it
    * - ``trigger``, ``bcr``
      - bunch
      - from the pads, registered here
@@ -193,7 +193,7 @@ Trigger control and back-pressure
      - shadows from ``reg_file``
    * - ``busy``
      - bunch
-     - register to the pad
+     - register to the pad, raised at the edge that writes the trigger bringing the FIFO to the threshold
 
 Receiver
 --------
