@@ -445,7 +445,9 @@ The readout passage is the busy one. At its north end it carries the records of 
 
 A data channel is fullest at the mouth that faces the readout. There the write data and the captured read data (32 each for an east channel), the address and control bits of both ports, the FIFO pointers, the column's record and the column's clocks, resets and toggles all pass, plus five hit link wires in the lowest channel of a stack whose hit pads face it. A status channel carries the record in, the captured record out, both ports' addresses, the pointers and the write-side level that ``busy`` compares.
 
-Only supply pads and the monitor pads face the keep-out, because a signal pad there could reach the core only along the 17 um band under the core ring. The east strip faces 531 um of the east edge, which is room for about six pads, so the four east supply pads take the keep-out's side and the link pads that do not fit beside the strip face the east data stack. The east passage carries those up to the strip.
+The pad order of the floorplan script spreads the west, south and north pads evenly along their edges and centers the link pads on the gearbox, 100 um apart. The east strip faces only 531 um of the east edge, so the link pads spill over on both sides. ``clk_link``, ``link_data[0]`` and ``link_data[1]`` face the east data stack and reach the strip through the east passage.
+
+Two more consequences of the pad order matter for routing. Most pads of hit links 1 and 2 face SRAMs of the west stacks, which block vertical routes along the west edge inside the core. Their wires reach the receivers either along the 17 um band outside the core (35 tracks on each vertical layer) or through the channels, the supervisor area and the readout passage (up to about 2.5 mm). At 40 MHz, with 13 ns left after the input budget, either way costs no timing. Five signal pads face the keep-out: ``link_data[6]``, ``link_data[7]`` and ``link_frame`` on the east edge, and ``spi_mosi`` and ``spi_miso`` on the north edge. The floorplan blocks the keep-out for cells only, so their wires may cross it. Whether the monitor can share the area with them is open until its layout is known.
 
 Power
 -----
@@ -567,4 +569,4 @@ The limit is 3% of the supply on each rail, 32 mV at the slow corner's 1.08 V. T
 
    I_pad x R_sheet / (a pi) x (ln(R / 35 um) - 1/2)
 
-where a is 1 for a pad in the middle of an edge (feeding a half disk of radius R = 760 um) and 1/2 for a pad near a corner (a quarter disk of R = 1,075 um). With 25 mA per pad that is 5.0 mV in the middle of an edge and 11.4 mV near a corner. The Metal1 rails add 0.15 mV (7.0e-4 mA/um x 75.6 um squared x 0.31 ohm/um / 8). We take the corner case, since the pad order may put a ``VDD`` or ``VSS`` pad near a corner, and expect about 12 mV per rail at the design current, under 40% of the limit, and about 3.5 mV at the estimated current. The sign-off run measures the real drop with the workload's activity.
+where a is 1 for a pad in the middle of an edge (feeding a half disk of radius R = 760 um) and 1/2 for a pad near a corner (a quarter disk of R = 1,075 um). With 25 mA per pad that is 5.0 mV in the middle of an edge and 11.4 mV near a corner. The Metal1 rails add 0.15 mV (7.0e-4 mA/um x 75.6 um squared x 0.31 ohm/um / 8). We take the corner case, since the pad order puts the ``VDD`` pads of the west, south and north edges next to a corner, and expect about 12 mV per rail at the design current, under 40% of the limit, and about 3.5 mV at the estimated current. The sign-off run measures the real drop with the workload's activity.

@@ -1,0 +1,526 @@
+bahia-roc integration notes
+===========================
+
+bahia-roc is a square die of about 2.58 mm in IHP SG13G2 with 72 wire-bonded pads, one per detector module. It takes six hit links from the front-end chips on the west and south edges, is configured over SPI on the north edge, and sends its frames to the module's serializer from the east edge. The outline is provisional until RTL freeze and is derived in the plan (section Floorplan).
+
+Port behavior and timing are fixed in the interface specification (sections Pads and ports, Output link, SPI and Resets). These notes cover what the module and its board need beyond that.
+
+Pads
+----
+
+All signal pads are 3.3 V cells from the kit's I/O library, driven from the 1.2 V core. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and the two monitor pads ``sg13g2_IOPadAnalog``. The ring has 19 pads on the west, south and north edges and 15 on the east edge, with one ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pad on each. The corner cells are ``sg13g2_Corner`` and the gaps are filled with ``sg13g2_Filler`` cells.
+
+The floorplan script (``flow/floorplan.tcl``) places every pad by its instance name in the order below. Each edge is listed from its low end, so the west and east edges run from south to north and the south and north edges from west to east. The center of each pad is measured along its edge from the die's lower left corner, for the 2,579 um die of the estimated outline. Centers move with the outline until RTL freeze, while the order stays. The west, south and north pads are spread evenly, and the east link pads are 100 um apart around ``link_clk_out``, level with the gearbox.
+
+.. list-table:: West edge, from the south end
+   :header-rows: 1
+
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Center (um)
+   * - 1
+     - ``VDD``
+     - ``u_pad_vdd_w``
+     - ``sg13g2_IOPadVdd``
+     - 371
+   * - 2
+     - ``hit0_data[0]``
+     - ``u_pad_hit0_data_0``
+     - ``sg13g2_IOPadIn``
+     - 473
+   * - 3
+     - ``hit0_data[1]``
+     - ``u_pad_hit0_data_1``
+     - ``sg13g2_IOPadIn``
+     - 575
+   * - 4
+     - ``hit0_data[2]``
+     - ``u_pad_hit0_data_2``
+     - ``sg13g2_IOPadIn``
+     - 677
+   * - 5
+     - ``hit0_data[3]``
+     - ``u_pad_hit0_data_3``
+     - ``sg13g2_IOPadIn``
+     - 779
+   * - 6
+     - ``hit0_frame``
+     - ``u_pad_hit0_frame``
+     - ``sg13g2_IOPadIn``
+     - 881
+   * - 7
+     - ``VSS``
+     - ``u_pad_vss_w``
+     - ``sg13g2_IOPadVss``
+     - 983
+   * - 8
+     - ``hit1_data[0]``
+     - ``u_pad_hit1_data_0``
+     - ``sg13g2_IOPadIn``
+     - 1,085
+   * - 9
+     - ``hit1_data[1]``
+     - ``u_pad_hit1_data_1``
+     - ``sg13g2_IOPadIn``
+     - 1,188
+   * - 10
+     - ``hit1_data[2]``
+     - ``u_pad_hit1_data_2``
+     - ``sg13g2_IOPadIn``
+     - 1,290
+   * - 11
+     - ``hit1_data[3]``
+     - ``u_pad_hit1_data_3``
+     - ``sg13g2_IOPadIn``
+     - 1,392
+   * - 12
+     - ``hit1_frame``
+     - ``u_pad_hit1_frame``
+     - ``sg13g2_IOPadIn``
+     - 1,494
+   * - 13
+     - ``IOVDD``
+     - ``u_pad_iovdd_w``
+     - ``sg13g2_IOPadIOVdd``
+     - 1,596
+   * - 14
+     - ``hit2_data[0]``
+     - ``u_pad_hit2_data_0``
+     - ``sg13g2_IOPadIn``
+     - 1,698
+   * - 15
+     - ``hit2_data[1]``
+     - ``u_pad_hit2_data_1``
+     - ``sg13g2_IOPadIn``
+     - 1,800
+   * - 16
+     - ``hit2_data[2]``
+     - ``u_pad_hit2_data_2``
+     - ``sg13g2_IOPadIn``
+     - 1,902
+   * - 17
+     - ``hit2_data[3]``
+     - ``u_pad_hit2_data_3``
+     - ``sg13g2_IOPadIn``
+     - 2,004
+   * - 18
+     - ``hit2_frame``
+     - ``u_pad_hit2_frame``
+     - ``sg13g2_IOPadIn``
+     - 2,106
+   * - 19
+     - ``IOVSS``
+     - ``u_pad_iovss_w``
+     - ``sg13g2_IOPadIOVss``
+     - 2,208
+
+.. list-table:: South edge, from the west end
+   :header-rows: 1
+
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Center (um)
+   * - 1
+     - ``VDD``
+     - ``u_pad_vdd_s``
+     - ``sg13g2_IOPadVdd``
+     - 371
+   * - 2
+     - ``hit3_data[0]``
+     - ``u_pad_hit3_data_0``
+     - ``sg13g2_IOPadIn``
+     - 473
+   * - 3
+     - ``hit3_data[1]``
+     - ``u_pad_hit3_data_1``
+     - ``sg13g2_IOPadIn``
+     - 575
+   * - 4
+     - ``hit3_data[2]``
+     - ``u_pad_hit3_data_2``
+     - ``sg13g2_IOPadIn``
+     - 677
+   * - 5
+     - ``hit3_data[3]``
+     - ``u_pad_hit3_data_3``
+     - ``sg13g2_IOPadIn``
+     - 779
+   * - 6
+     - ``hit3_frame``
+     - ``u_pad_hit3_frame``
+     - ``sg13g2_IOPadIn``
+     - 881
+   * - 7
+     - ``VSS``
+     - ``u_pad_vss_s``
+     - ``sg13g2_IOPadVss``
+     - 983
+   * - 8
+     - ``hit4_data[0]``
+     - ``u_pad_hit4_data_0``
+     - ``sg13g2_IOPadIn``
+     - 1,085
+   * - 9
+     - ``hit4_data[1]``
+     - ``u_pad_hit4_data_1``
+     - ``sg13g2_IOPadIn``
+     - 1,188
+   * - 10
+     - ``hit4_data[2]``
+     - ``u_pad_hit4_data_2``
+     - ``sg13g2_IOPadIn``
+     - 1,290
+   * - 11
+     - ``hit4_data[3]``
+     - ``u_pad_hit4_data_3``
+     - ``sg13g2_IOPadIn``
+     - 1,392
+   * - 12
+     - ``hit4_frame``
+     - ``u_pad_hit4_frame``
+     - ``sg13g2_IOPadIn``
+     - 1,494
+   * - 13
+     - ``IOVDD``
+     - ``u_pad_iovdd_s``
+     - ``sg13g2_IOPadIOVdd``
+     - 1,596
+   * - 14
+     - ``hit5_data[0]``
+     - ``u_pad_hit5_data_0``
+     - ``sg13g2_IOPadIn``
+     - 1,698
+   * - 15
+     - ``hit5_data[1]``
+     - ``u_pad_hit5_data_1``
+     - ``sg13g2_IOPadIn``
+     - 1,800
+   * - 16
+     - ``hit5_data[2]``
+     - ``u_pad_hit5_data_2``
+     - ``sg13g2_IOPadIn``
+     - 1,902
+   * - 17
+     - ``hit5_data[3]``
+     - ``u_pad_hit5_data_3``
+     - ``sg13g2_IOPadIn``
+     - 2,004
+   * - 18
+     - ``hit5_frame``
+     - ``u_pad_hit5_frame``
+     - ``sg13g2_IOPadIn``
+     - 2,106
+   * - 19
+     - ``IOVSS``
+     - ``u_pad_iovss_s``
+     - ``sg13g2_IOPadIOVss``
+     - 2,208
+
+.. list-table:: East edge, from the south end
+   :header-rows: 1
+
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Center (um)
+   * - 1
+     - ``VDD``
+     - ``u_pad_vdd_e``
+     - ``sg13g2_IOPadVdd``
+     - 546
+   * - 2
+     - ``IOVSS``
+     - ``u_pad_iovss_e``
+     - ``sg13g2_IOPadIOVss``
+     - 773
+   * - 3
+     - ``clk_link``
+     - ``u_pad_clk_link``
+     - ``sg13g2_IOPadIn``
+     - 999
+   * - 4
+     - ``link_data[0]``
+     - ``u_pad_link_data_0``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,099
+   * - 5
+     - ``link_data[1]``
+     - ``u_pad_link_data_1``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,199
+   * - 6
+     - ``link_data[2]``
+     - ``u_pad_link_data_2``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,299
+   * - 7
+     - ``link_data[3]``
+     - ``u_pad_link_data_3``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,399
+   * - 8
+     - ``link_clk_out``
+     - ``u_pad_link_clk_out``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,499
+   * - 9
+     - ``link_data[4]``
+     - ``u_pad_link_data_4``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,599
+   * - 10
+     - ``link_data[5]``
+     - ``u_pad_link_data_5``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,699
+   * - 11
+     - ``link_data[6]``
+     - ``u_pad_link_data_6``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,799
+   * - 12
+     - ``link_data[7]``
+     - ``u_pad_link_data_7``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,899
+   * - 13
+     - ``link_frame``
+     - ``u_pad_link_frame``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,999
+   * - 14
+     - ``IOVDD``
+     - ``u_pad_iovdd_e``
+     - ``sg13g2_IOPadIOVdd``
+     - 2,086
+   * - 15
+     - ``VSS``
+     - ``u_pad_vss_e``
+     - ``sg13g2_IOPadVss``
+     - 2,172
+
+.. list-table:: North edge, from the west end
+   :header-rows: 1
+
+   * - Order
+     - Pad
+     - Instance
+     - Cell
+     - Center (um)
+   * - 1
+     - ``VDD``
+     - ``u_pad_vdd_n``
+     - ``sg13g2_IOPadVdd``
+     - 371
+   * - 2
+     - ``clk_bunch``
+     - ``u_pad_clk_bunch``
+     - ``sg13g2_IOPadIn``
+     - 473
+   * - 3
+     - ``trigger``
+     - ``u_pad_trigger``
+     - ``sg13g2_IOPadIn``
+     - 575
+   * - 4
+     - ``bcr``
+     - ``u_pad_bcr``
+     - ``sg13g2_IOPadIn``
+     - 677
+   * - 5
+     - ``busy``
+     - ``u_pad_busy``
+     - ``sg13g2_IOPadOut16mA``
+     - 779
+   * - 6
+     - ``error``
+     - ``u_pad_error``
+     - ``sg13g2_IOPadOut16mA``
+     - 881
+   * - 7
+     - ``VSS``
+     - ``u_pad_vss_n``
+     - ``sg13g2_IOPadVss``
+     - 983
+   * - 8
+     - ``clk_core``
+     - ``u_pad_clk_core``
+     - ``sg13g2_IOPadIn``
+     - 1,085
+   * - 9
+     - ``rst_n``
+     - ``u_pad_rst_n``
+     - ``sg13g2_IOPadIn``
+     - 1,188
+   * - 10
+     - ``scan_en``
+     - ``u_pad_scan_en``
+     - ``sg13g2_IOPadIn``
+     - 1,290
+   * - 11
+     - ``test_mode``
+     - ``u_pad_test_mode``
+     - ``sg13g2_IOPadIn``
+     - 1,392
+   * - 12
+     - ``IOVDD``
+     - ``u_pad_iovdd_n``
+     - ``sg13g2_IOPadIOVdd``
+     - 1,494
+   * - 13
+     - ``spi_sclk``
+     - ``u_pad_spi_sclk``
+     - ``sg13g2_IOPadIn``
+     - 1,596
+   * - 14
+     - ``spi_cs_n``
+     - ``u_pad_spi_cs_n``
+     - ``sg13g2_IOPadIn``
+     - 1,698
+   * - 15
+     - ``spi_mosi``
+     - ``u_pad_spi_mosi``
+     - ``sg13g2_IOPadIn``
+     - 1,800
+   * - 16
+     - ``spi_miso``
+     - ``u_pad_spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+     - 1,902
+   * - 17
+     - ``IOVSS``
+     - ``u_pad_iovss_n``
+     - ``sg13g2_IOPadIOVss``
+     - 2,004
+   * - 18
+     - ``mon_a``
+     - ``u_pad_mon_a``
+     - ``sg13g2_IOPadAnalog``
+     - 2,106
+   * - 19
+     - ``mon_b``
+     - ``u_pad_mon_b``
+     - ``sg13g2_IOPadAnalog``
+     - 2,208
+
+Inputs have no pull-up or pull-down. Every input must be driven on the board, and ``test_mode`` and ``scan_en`` must be tied low for operation.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Pads
+     - Current (estimate)
+   * - ``VDD``, ``VSS``
+     - 1.2 V (1.08 V to 1.32 V over the corners)
+     - 4 each, one per edge
+     - 29 mA typical at 1 MHz triggers, grid sized for 100 mA
+   * - ``IOVDD``, ``IOVSS``
+     - 3.3 V
+     - 4 each, one per edge
+     - about 9 mA while the link runs
+
+The core figure is the estimate of the plan (section Power), about 35 mW, and will be replaced by the power analysis of the workload run. The I/O figure counts the ten link outputs switching 10 pF at 3.3 V. ``link_clk_out`` at 80 MHz takes 8.7 mW, and each of the nine data and frame bits, which change on about half of the bytes, takes 2.2 mW, about 28 mW in all. Every ``VDD`` pad feeds the core ring, so all four must be bonded.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Frequency
+     - Notes
+   * - ``clk_core``
+     - 115 MHz
+     - 25 MHz in test mode, where it clocks every domain
+   * - ``clk_bunch``
+     - 40 MHz
+     - the front-ends' bunch clock, which also times ``trigger``, ``bcr``, the hit links, ``busy`` and ``error``
+   * - ``clk_link``
+     - 80 MHz
+     - output link clock, forwarded back on ``link_clk_out``
+   * - ``spi_sclk``
+     - up to 10 MHz
+     - runs only while ``spi_cs_n`` is low
+
+The four clocks need no phase or frequency relation to each other, and any of them may start first. A clock that is absent holds the datapath in reset with ``busy`` high. The registers stay reachable over SPI as long as ``clk_core`` runs.
+
+Board loads
+-----------
+
+Every output is timed into 10 pF. That is above the 2.1 pF limit that the pad's Liberty gives at the slow corner, but inside its delay tables (1 to 15 pF), so sign-off checks these pins against the tables as board loads. Inputs are timed with a strong driver at the pad (the constraints use ``sg13g2_buf_4``). A load above 10 pF, or a weaker input driver, uses up margin that sign-off has not seen.
+
+Output link timing
+------------------
+
+``link_data[7:0]`` and ``link_frame`` are launched on the rising edge of ``clk_link``, and ``link_clk_out`` is ``clk_link`` forwarded through the same kind of output pad, in phase with the data. The serializer samples on the rising edge of ``link_clk_out``. At the pads, each data bit is stable from 1.0 ns after that edge until 5.0 ns before the next one.
+
+.. list-table:: Output pad delay into 10 pF
+   :header-rows: 1
+
+   * - Corner
+     - Rising
+     - Falling
+   * - slow_1p08V_125C
+     - 4.24 ns
+     - 4.05 ns
+   * - fast_1p32V_m40C
+     - 1.81 ns
+     - 1.49 ns
+
+Because the pad falls faster than it rises, each data bit carries about 1.5 ns of delay at the fast corner (about 3.2 ns at the slow corner), sized bit by bit, which keeps the 1.0 ns hold. The window holds at the die's pads. The board traces of ``link_clk_out`` and of the nine data and frame lines should be matched, because any skew between them comes straight out of the serializer's window.
+
+Reset and start-up
+------------------
+
+Hold ``rst_n`` low for at least 50 ns with the supplies up. After ``rst_n`` rises, ``busy`` stays high until every datapath clock domain has left reset, which takes about 175 ns when all clocks run. The trigger system must not send triggers while ``busy`` is high. Configuration over SPI can start as soon as ``clk_core`` has taken up the release, two core cycles after ``rst_n`` rises. The register defaults (all six columns enabled, a 10 us timeout, thresholds of 128 records and 16 triggers) are meant for operation, so a module can take data without any write.
+
+Test mode
+---------
+
+For scan test, ``test_mode`` is high and the ``clk_core`` pad runs at 25 MHz for every clock domain. ``scan_en`` high shifts the four chains, which start at ``hit0_data[0]``, ``hit1_data[0]``, ``hit3_data[0]`` and ``hit4_data[0]`` and end on ``link_data[3:0]``. Each chain holds about 1,750 flip-flops, so one load takes about 70 us. In test mode the SRAMs are disabled, the reset synchronizers pass ``rst_n`` straight through, and ``link_clk_out`` carries the ``clk_core`` pad's clock. The other link outputs are not part of the scan interface.
+
+Monitor
+-------
+
+``mon_a`` and ``mon_b`` are analog pads (``sg13g2_IOPadAnalog``) on the north edge. Their core-side pins are wired to the edge of the north-east keep-out, 24.5% of the core side square (467 um for the 1,905 um core), where the process and radiation monitor is placed. The keep-out holds no cells of this design.
+
+Frame format after the late change
+----------------------------------
+
+A change planned after sign-off puts the mask of columns that timed out into trailer bits 21:16, which are reserved and sent as zero until then. Software that reads the frames should ignore these bits until the change is delivered.
+
+Hand-off
+--------
+
+For the database frozen at sign-off and for the database after the late change, make will build these views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - full chip with pad ring, seal ring and metal fill
+   * - LEF
+     - abstract of the die with its outline and pad pins
+   * - Liberty
+     - timing model of the chip at its pads, one per corner (slow, typical, fast)
+   * - netlist
+     - Verilog of the routed chip with its pads
+   * - SPEF
+     - extracted parasitics for each RC corner (maximum, nominal, minimum)
+   * - SDC
+     - constraints for the modes ``func``, ``shift`` and ``capture``
+
+Timing and static IR drop reports of both databases come with the views, together with this pad list.
