@@ -199,7 +199,7 @@ A record has 16 bits: tag in bits 15:8, stored hit count in bits 7:1, overflow f
 
 Before the first word of an event, the receiver checks that the status FIFO (256 records) has room for a record. If it has none, every word of the event is dropped, its hits are counted as dropped, no record is written, and the ``EVENT_DROPPED`` error flag is set. Since the receiver is the only writer of its status FIFO, the record always finds room at the end of an admitted event.
 
-A column whose bit in ``COLUMN_ENABLE`` is 0 ignores its link: it stores nothing and writes no record. Its receiver is out of step when it is enabled again.
+A column whose bit in ``COLUMN_ENABLE`` is 0 ignores its link: it stores nothing and writes no record. If it has an open event when it is disabled, it writes that event's record at once (open tag, stored hits, overflow flag set), so every stored word stays accounted for. Its receiver is out of step when it is enabled again.
 
 Triggers
 --------
@@ -450,7 +450,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - a framing error is found on any link
    * - 1
      - ``HIT_DROPPED``
-     - a hit is dropped for the 127-hit limit or a full data FIFO
+     - a hit is dropped for the 127-hit limit, a full data FIFO or a full status FIFO
    * - 2
      - ``TAG``
      - a tag error is counted
