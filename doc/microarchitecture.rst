@@ -213,15 +213,15 @@ Each column's record takes this path:
    * - Stage
      - Action
    * - F0
-     - read request to the status FIFO when its ``rd_level`` is not zero and the head register will be free
+     - read request to the status FIFO (a register) when its ``rd_level`` is not zero and the column holds no record
    * - F1
      - the status SRAM samples the address
    * - F2
      - capture register at the SRAM pins
    * - R0
-     - head register: the record, its 16-bit number from ``last[c]``, and its class against ``head``, ``alloc`` and ``issued``
+     - head register: the record and its 16-bit number from ``last[c]``. Every cycle a lookup register takes the number's position against ``head``, the live count and ``issued``, and its entry index
    * - R1
-     - table update (count, discard or wait), discard request, ``last[c]`` update, pop of the head register
+     - class from the lookup register, corrected for a free at the last edge, and from the entry's flags in this cycle, where a ``drain_take`` in this cycle counts as draining. Table update (count, discard or wait), skip request, ``last[c]`` update, pop of the head register
 
 All six columns run this path side by side, and each updates only its own fields of an entry, so no two updates meet on one field. A record that waits stays in its head register and is classed again every cycle. The class in R0 is computed from registered state only. Where R1 of one cycle changes what R0 of the next cycle reads (an entry that closes, starts draining or is freed), R0 reads the state after that change, so a record is never classed against a stale entry.
 
@@ -240,16 +240,28 @@ Each cycle every live entry compares the cycle counter minus its allocation time
      - the oldest entry is closed and not yet taken
    * - ``head_tag``, ``head_bcid``, ``head_counts``, ``head_discards``, ``head_overflow``, ``head_flags``, ``head_reported``
      - out
-     - fields of the oldest entry (flags: lost, timeout, late, table full)
+     - fields of the oldest entry (flags: lost, timeout, late, table full). The arbiter copies tag, BCID and counts at ``drain_take``, and overflow and flags at ``drain_done``, so that the trailer also shows a late record taken during the drain
    * - ``drain_take``
      - in
      - the arbiter takes the oldest entry in this cycle; from this cycle on the entry is draining and its discard counts are frozen
    * - ``drain_done``
      - in
      - the trailer slot is issued; the entry is freed at this edge
-   * - ``skip_valid[5:0]``, ``skip_count``
+   * - ``skip_valid[5:0]``, ``skip_count`` (6 x 7)
      - out
      - discard these words of a column at once (late records of a draining or freed entry, duplicate and future records)
+   * - ``status_rd_en[5:0]``, ``status_rd_data`` (6 x 16), ``status_rd_valid[5:0]``, ``status_rd_level`` (6 x 9)
+     - out, in
+     - read side of the six status FIFOs
+   * - ``occupancy[5:0]``, ``table_full``
+     - out
+     - live entries, and all ``EVENT_DEPTH`` entries live (to ``reg_file``)
+   * - ``late_record[5:0]``, ``error_record[5:0]``
+     - out
+     - one-cycle pulse per column for each late record, and for each duplicate or future record when it is discarded (to ``reg_file``)
+   * - ``lost_alloc``, ``timeout_close``
+     - out
+     - one-cycle pulse for each lost entry allocated, and for any entry closed by timeout (to ``reg_file``)
 
 Readout
 -------
@@ -298,10 +310,10 @@ The grant for the next edge is decided in one cycle from registered state: the r
      - data ``col_fifo``
      - framer, arbiter
      - capture registers and levels
-   * - ``slot_valid``, ``slot_kind``, ``slot_column``, event fields
+   * - ``slot_valid``, ``slot_kind``, ``slot_column``, ``slot_tag``, ``slot_bcid``, ``slot_hits[9:0]``, ``slot_overflow``, ``slot_flags``
      - arbiter
      - framer
-     - the slot at E0, delayed inside the framer to E3 and E4
+     - the slot at E0 with the event fields of its header or trailer, delayed inside the framer to E3 and E4
    * - ``gbx_wr_en``, ``gbx_wr_data``, ``gbx_wr_last``
      - framer
      - gearbox
@@ -309,7 +321,11 @@ The grant for the next edge is decided in one cycle from registered state: the r
    * - ``gbx_wr_level``
      - gearbox
      - arbiter
-     - write-side level, 0 to 16
+     - write-side level, 0 to 16, counting a word from the edge that writes it
+   * - ``draining``
+     - arbiter
+     - ``reg_file``
+     - an entry is taken and its trailer slot is not yet issued
 
 The gearbox FIFO has 16 entries of 33 bits in flip-flops behind clock gates. Its read side sends four bytes per word, most significant first, with ``link_frame`` high, and after each trailer at least one idle byte ``8'hBC`` with ``link_frame`` low. It sends idle bytes whenever it is empty. ``link_data`` and ``link_frame`` leave from registers on ``clk_link``.
 

@@ -1,0 +1,119 @@
+// One entry of the event table
+module event_entry
+  import roc_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // Allocation
+  input  logic                                   allocate,
+  input  logic                                   alloc_lost,
+  input  logic                                   alloc_table_full,
+  input  logic [BCID_BITS-1:0]                   alloc_bcid,
+  input  logic [15:0]                            cycle,
+
+  // Configuration
+  input  logic [NUM_COLUMNS-1:0]                 column_enable,
+  input  logic [15:0]                            timeout,
+
+  // Record updates
+  input  logic [NUM_COLUMNS-1:0]                 count_write,
+  input  logic [NUM_COLUMNS-1:0]                 late_write,
+  input  logic [NUM_COLUMNS-1:0][COUNT_BITS-1:0] record_count,
+  input  logic [NUM_COLUMNS-1:0]                 record_overflow,
+
+  // Drain
+  input  logic                                   take,
+  input  logic                                   free,
+
+  output logic                                   valid,
+  output logic                                   closed,
+  output logic                                   taken,
+  output logic                                   lost,
+  output logic                                   timed_out,
+  output logic                                   table_full,
+  output logic [BCID_BITS-1:0]                   bcid,
+  output logic [NUM_COLUMNS-1:0]                 reported,
+  output logic [NUM_COLUMNS-1:0]                 late,
+  output logic [NUM_COLUMNS-1:0]                 overflow,
+  output logic [NUM_COLUMNS-1:0][COUNT_BITS-1:0] words,
+  output logic [NUM_COLUMNS-1:0]                 holds,
+  output logic                                   timeout_close
+);
+
+  logic [15:0] alloc_time;
+  logic [15:0] age;
+  logic        expired;
+  logic        all_reported;
+  logic        close;
+
+  // Close on all reported or timeout
+  assign age = cycle - alloc_time;
+  assign expired = age >= timeout;
+  assign all_reported = &(reported | ~column_enable);
+  assign close = valid & ~closed & (all_reported | expired);
+
+  // Column words still to be read
+  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_holds
+    assign holds[c] = valid & reported[c] & (words[c] != '0);
+  end
+
+  // Control state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid         <= 1'b0;
+      closed        <= 1'b0;
+      taken         <= 1'b0;
+      lost          <= 1'b0;
+      timed_out     <= 1'b0;
+      table_full    <= 1'b0;
+      reported      <= '0;
+      late          <= '0;
+      overflow      <= '0;
+      timeout_close <= 1'b0;
+    end else if (allocate) begin
+      valid         <= 1'b1;
+      closed        <= alloc_lost;
+      taken         <= 1'b0;
+      lost          <= alloc_lost;
+      timed_out     <= 1'b0;
+      table_full    <= alloc_table_full;
+      reported      <= '0;
+      late          <= '0;
+      overflow      <= '0;
+      timeout_close <= 1'b0;
+    end else begin
+      if (free) begin
+        valid <= 1'b0;
+        taken <= 1'b0;
+      end else if (take) begin
+        taken <= 1'b1;
+      end
+      if (close) begin
+        closed    <= 1'b1;
+        timed_out <= ~all_reported;
+      end
+      timeout_close <= close & ~all_reported;
+      reported      <= reported | count_write;
+      late          <= late | late_write;
+      overflow      <= overflow | (count_write & record_overflow);
+    end
+  end
+
+  // Event data
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      bcid       <= alloc_bcid;
+      alloc_time <= cycle;
+    end
+  end
+
+  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_words
+    always_ff @(posedge clk) begin
+      if (count_write[c] || late_write[c]) begin
+        words[c] <= record_count[c];
+      end
+    end
+  end
+
+endmodule
