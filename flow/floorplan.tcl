@@ -197,10 +197,10 @@ if {[llength $data_srams] != 6 || [llength $status_srams] != 6} {
 set data_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set data_width [expr {[$data_master getWidth] / double($dbu)}]
 set data_height [expr {[$data_master getHeight] / double($dbu)}]
-set data_pitch [expr {[snap [expr {$data_height + $data_channel_um}] 3.78]}]
+set data_pitch [expr {[snap $data_height 3.78] + [snap $data_channel_um 3.78]}]
 set status_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x16_c2_bm_bist]
 set status_height [expr {[$status_master getHeight] / double($dbu)}]
-set status_pitch [expr {[snap [expr {$status_height + $status_channel_um}] 3.78]}]
+set status_pitch [expr {[snap $status_height 3.78] + [snap $status_channel_um 3.78]}]
 
 set east_x [expr {$core_right - $east_stack_inset_um - $data_width}]
 set status_base [expr {$core_y + 3 * $data_pitch}]

@@ -14,9 +14,14 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file [stage_file groute congestion.rpt] -allow_congestion -verbose
+file mkdir [file dirname [stage_file groute odb]]
+with_output_to_variable route_log {
+    global_route -congestion_report_file [stage_file groute congestion.rpt] -allow_congestion -verbose
+}
+puts -nonewline $route_log
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    flow_error "no congestion summary in the global route report"
+}
 estimate_parasitics -global_routing
-
-set overflow [grt::get_global_route_overflow]
 report_stage groute $overflow
 save_stage groute

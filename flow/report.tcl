@@ -6,7 +6,7 @@ proc clock_slacks {} {
     set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach path_end $ends {
         set clock [$path_end target_clk]
-        set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+        set name [expr {$clock eq "NULL" ? "max_delay_only" : [get_name $clock]}]
         set slack [expr {[$path_end slack] * 1e9}]
         lassign [expr {[dict exists $figures $name] ? [dict get $figures $name] : {1e30 0.0}}] worst total
         dict set figures $name [list [expr {min($worst, $slack)}] [expr {$total + min($slack, 0.0)}]]
