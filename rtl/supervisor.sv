@@ -280,8 +280,8 @@ module supervisor
     logic                   older;
     logic                   in_table;
     logic                   active;
-    logic                   sel_closed;
-    logic                   sel_taken;
+    logic                   target_closed;
+    logic                   target_taken;
     logic                   marked;
     logic                   counted;
     logic                   late_stored;
@@ -362,14 +362,14 @@ module supervisor
     assign in_table = lookup_in_table[c] & ~freed_here;
     assign active = record_valid[c] & lookup_ok[c] & ~error_held[c];
 
-    assign sel_closed = entry_closed[lookup_index[c]];
-    assign sel_taken = entry_taken[lookup_index[c]] | (drain_take & (lookup_index[c] == head_index));
+    assign target_closed = entry_closed[lookup_index[c]];
+    assign target_taken = entry_taken[lookup_index[c]] | (drain_take & (lookup_index[c] == head_index));
     assign marked = entry_reported[lookup_index[c]][c] | entry_late[lookup_index[c]][c];
 
     assign late_older    = active & older;
-    assign counted       = active & in_table & ~sel_closed & ~marked;
-    assign late_stored   = active & in_table & sel_closed & ~sel_taken & ~marked;
-    assign late_draining = active & in_table & sel_closed & sel_taken & ~marked;
+    assign counted       = active & in_table & ~target_closed & ~marked;
+    assign late_stored   = active & in_table & target_closed & ~target_taken & ~marked;
+    assign late_draining = active & in_table & target_closed & target_taken & ~marked;
     assign duplicate     = active & in_table & marked;
     assign future        = active & ~older & ~in_table & lookup_future[c];
 

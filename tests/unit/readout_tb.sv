@@ -287,7 +287,8 @@ module readout_tb
     check(crc_word(16'hFFFF, 32'h00000000) == 16'h84C0, "reference CRC of 32'h00000000");
     check(crc_word(16'hFFFF, 32'h12345678) == 16'h30EC, "reference CRC of 32'h12345678");
 
-    cycles(3);
+    // Long enough that the framer's latency check looks back only into reset
+    cycles(8);
     rst_n = 1'b1;
     cycles(3);
 
