@@ -203,7 +203,7 @@ Receiver
 Supervisor
 ----------
 
-The supervisor holds ``EVENT_DEPTH`` entries in a ring indexed by trigger number modulo ``EVENT_DEPTH``. Its state is the oldest live number ``head``, the next number to allocate ``alloc``, and for each column the last accepted number ``last[c]``, all 16 bits. An entry holds its BCID, allocation time, closed, lost, timeout, late and table-full flags, and per column a reported bit, a late bit, a 7-bit count, a 7-bit discard count and an overflow flag.
+The supervisor holds ``EVENT_DEPTH`` entries in a ring indexed by trigger number modulo ``EVENT_DEPTH``. Its state is the oldest live number ``head``, the next number to allocate ``alloc``, and for each column the last accepted number ``last[c]``, all 16 bits. An entry holds its BCID, allocation time, closed, lost, timeout, late and table-full flags, and per column a reported bit, a late bit, one 7-bit word count and an overflow flag. The word count is the column's hit count when the column has reported and its discard count when it has sent a late record; a column can never be both.
 
 Each column's record takes this path:
 
@@ -223,9 +223,9 @@ Each column's record takes this path:
    * - R1
      - class from the lookup register, corrected for a free at the last edge, and from the entry's flags in this cycle, where a ``drain_take`` in this cycle counts as draining. Table update (count, discard or wait), skip request, ``last[c]`` update, pop of the head register
 
-All six columns run this path side by side, and each updates only its own fields of an entry, so no two updates meet on one field. A record that waits stays in its head register and is classed again every cycle. The class in R0 is computed from registered state only. Where R1 of one cycle changes what R0 of the next cycle reads (an entry that closes, starts draining or is freed), R0 reads the state after that change, so a record is never classed against a stale entry.
+All six columns run this path side by side, and each updates only its own fields of an entry, so no two updates meet on one field. A record that waits stays in its head register and is classed again every cycle. The class in R1 is computed from the lookup register and the entry's registered flags. Where an edge changes what the lookup register holds (an entry freed at that edge), R1 corrects for it, and a ``drain_take`` in the same cycle counts as draining, so a record is never classed against a stale entry.
 
-Allocation pops the trigger FIFO when the table has room. A trigger whose number is ahead of ``alloc`` makes the skipped numbers lost entries first, one per cycle, and is allocated after them. The first trigger after a reset is allocated at its own number, and ``head`` and ``alloc`` start there. Until then, ``alloc`` is ``issued`` as sampled when the reset ended, and ``last[c]`` is 128 below it.
+Allocation pops the trigger FIFO when the table has room. A trigger whose number is ahead of ``alloc`` makes the skipped numbers lost entries first, one per cycle, and is allocated after them. The first trigger after a reset is allocated at its own number, and ``head`` and ``alloc`` start there. Until then, ``head`` and ``alloc`` follow ``issued`` in every cycle, and ``last[c]`` is 128 below it.
 
 Each cycle every live entry compares the cycle counter minus its allocation time with ``TIMEOUT``, and checks whether every enabled column has reported. Either closes it at the next edge.
 
