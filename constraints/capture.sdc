@@ -15,6 +15,9 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
+# The monitor pads have delay tables at the typical corner only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
 
 # Test controls
 # test_mode is held high by the tester, which selects the test clock at every root mux.
