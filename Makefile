@@ -74,10 +74,12 @@ eqcheck: $(BUILD)/place/$(TOP).odb
 # Placement picture for the documents
 image: doc/layout_placed.png
 
+# Generated from the placed DEF by flow/image.tcl. Standard cells are drawn only from about 3.5 um
+# a pixel down, so the picture is taken there and reduced to 32 colors to stay small.
 doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
-	DEF=$(BUILD)/place/$(TOP).def IMAGE=$(BUILD)/place/$(TOP).png QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=$(BUILD)/place/$(TOP).png RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/image.tcl
-	python3 scripts/shrink_image.py $(BUILD)/place/$(TOP).png $@
+	convert $(BUILD)/place/$(TOP).png -colors 32 $@
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/groute $(BUILD)/eqcheck $(BUILD)/signoff/early

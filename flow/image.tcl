@@ -8,13 +8,9 @@ foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal5 TopMetal1 TopMetal2} {
-    gui::set_display_controls "Layers/$layer" visible true
+# The supply grid would hide the cells, so its wires leave this session's copy
+foreach net [[ord::get_db_block] getNets] {
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
+
 save_image -resolution $::env(RESOLUTION) $::env(IMAGE)

@@ -1,0 +1,35 @@
+First synthesis
+===============
+
+The first synthesis of the full RTL, with ``EVENT_DEPTH`` at 32, gave 35,004 cells at the slow corner. The plan expects about 31,000 logic cells, buffers and ties aside. The count below comes from ``scripts/cell_count.py`` on the synthesized netlist (``make synth``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - First run
+     - After the RTL updates of the same day
+   * - logic cells
+     - 33,342
+     - 33,503
+   * - buffers
+     - 1,576
+     - 1,590
+   * - ties
+     - 2
+     - 2
+   * - flops
+     - 8,194
+     - 8,219
+   * - pads and SRAMs
+     - 84
+     - 84
+   * - all cells
+     - 35,004
+     - 35,179
+
+Synthesis estimated that clk_core is met with 0.05 ns to spare (0.02 ns after the updates), on the path from the supervisor's timeout counters to ``timeout_close``::
+
+    Note: [FLOW-040] 35004 cells, 8194 of them registers, area 2937102.4; the clock of 8.69 ns is met with 0.05 ns to spare
+
+The logic count is 8% over the plan, so ``EVENT_DEPTH`` can come down within 24 to 48 once the occupancy bound of the specification allows it. The standard cells take 0.65 mm2, or 0.77 mm2 with every flop counted as its scan twin. With the SRAMs' 1.249 mm2 at 52% the core is 1,971 um on a side, which the floorplan rounds up to 1,995.84 um on its 30.24 um grid. The die is then 2,676 um, against about 2,560 um in the plan. Both are provisional until the depth is set and the outline frozen.
