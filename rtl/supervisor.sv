@@ -96,6 +96,8 @@ module supervisor
   logic [NUMBER_BITS-1:0]                      record_number [NUM_COLUMNS];
   logic [NUMBER_BITS-1:0]                      last [NUM_COLUMNS];
   logic [NUM_COLUMNS-1:0]                      fresh;
+  logic [NUM_COLUMNS-1:0]                      enable_last;
+  logic [NUM_COLUMNS-1:0]                      enable_rise;
   logic [NUM_COLUMNS-1:0]                      lookup_ok;
   logic [NUM_COLUMNS-1:0]                      lookup_older;
   logic [NUM_COLUMNS-1:0]                      lookup_in_table;
@@ -395,11 +397,25 @@ module supervisor
       end
     end
 
-    // Last accepted number; future records leave it alone
+    // Last accepted number; future records leave it alone.
+    // A column enabled again starts 128 below the next allocation, so that a column
+    // switched off for a long time does not read its new records against an old number.
+    assign enable_rise[c] = column_enable[c] & ~enable_last[c];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_last[c] <= 1'b1;
+      end else begin
+        enable_last[c] <= column_enable[c];
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fresh[c] <= 1'b1;
         last[c]  <= '0;
+      end else if (enable_rise[c] && started) begin
+        last[c] <= alloc - TAG_WINDOW;
       end else if (pop[c] && !(error_future[c] || future)) begin
         fresh[c] <= 1'b0;
         last[c]  <= record_number[c];
