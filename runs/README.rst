@@ -51,3 +51,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - not run
      - 52.1%
      - `groute-channels <groute-channels.rst>`_
+   * - place 4
+     - global route
+     - +0.65
+     - 0
+     - 0.00
+     - 0
+     - not run
+     - 52.1%
+     - `groute-routability <groute-routability.rst>`_
