@@ -9,4 +9,4 @@ SYNTHESIZE = python3 tools/io_liberty.py $(IO_LIBERTY_SOURCE) $(IO_LIBERTY) && \
 LAYOUT := laypnr -exit
 
 # Equivalence of a netlist with the RTL: $(call EQUIVALENCE,netlist,folder)
-EQUIVALENCE = tools/equivalence.sh $(1) $(2)
+EQUIVALENCE = STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(1) $(2)
