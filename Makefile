@@ -20,7 +20,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
-.PHONY: all ci synth floorplan place groute early check check-bad eqcheck image clean
+.PHONY: all ci synth floorplan place clock groute early check check-bad eqcheck bench image clean
 
 all: groute check eqcheck early
 
@@ -53,6 +53,17 @@ $(BUILD)/groute/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/groute.tcl $(FLOW_COM
 	mkdir -p $(BUILD)/groute
 	$(LAYOUT) flow/groute.tcl 2>&1 | tee $(BUILD)/groute/groute.log
 
+# Clock tree, not yet part of the judged flow
+clock: $(BUILD)/clock/$(TOP).odb
+
+$(BUILD)/clock/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/clock
+	$(LAYOUT) flow/clock.tcl 2>&1 | tee $(BUILD)/clock/clock.log
+
+# Sources, specification files and the testbench
+bench:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
 # Constraints and taps of the placed design in every mode
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
@@ -82,4 +93,5 @@ doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
 	convert $(BUILD)/place/$(TOP).png -colors 32 $@
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/groute $(BUILD)/eqcheck $(BUILD)/signoff/early
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/groute $(BUILD)/eqcheck \
+	    $(BUILD)/signoff/early $(BUILD)/signoff/bench

@@ -1,6 +1,7 @@
 # Floorplan: outline, pad ring, SRAM stacks, keep-out and power grid
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/report.tcl
 
 read_verilog $::env(NETLIST)
 link_design $top
@@ -276,34 +277,7 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # Floorplan checks
-foreach entry [concat $data_srams $status_srams] {
-    set inst [lindex $entry 1]
-    set box [$inst getBBox]
-    if {[$inst getOrient] ni {R0 MX}} {
-        flow_error "[$inst getName] is in [$inst getOrient], not R0 or MX"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        flow_error "[$inst getName] leaves the core"
-    }
-    foreach other [concat $data_srams $status_srams] {
-        set other [lindex $other 1]
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            flow_error "[$inst getName] overlaps [$other getName]"
-        }
-    }
-}
-
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            flow_error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-        }
-    }
-}
-foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning -dont_require_terminals -error_file [stage_file floorplan $net.grid.rpt]
-}
+check_macros [lmap entry [concat $data_srams $status_srams] { lindex $entry 1 }]
+check_supplies
 
 save_stage floorplan

@@ -81,3 +81,38 @@ proc read_constraints {file} {
         flow_error "$file holds constraints that match nothing or do nothing"
     }
 }
+
+# Every macro in R0 or MX, inside the core and clear of the others
+proc check_macros {macros} {
+    set core [[ord::get_db_block] getCoreArea]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ni {R0 MX}} {
+            flow_error "[$inst getName] is in [$inst getOrient], not R0 or MX"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            flow_error "[$inst getName] leaves the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                flow_error "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+}
+
+# Every supply pin on a net, and each core supply one connected grid
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                flow_error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -floorplanning -dont_require_terminals
+    }
+}
