@@ -251,6 +251,25 @@ foreach layer {Metal5 TopMetal1 TopMetal2} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout {um $value}]
 }
 
+# Monitor pads
+# Their core-side pins are carried on Metal2, the pins' own layer, across the ring band to the keep-out's north edge,
+# where the monitor will pick them up. The wires are special so that the router leaves them alone.
+foreach pad {u_pad_mon_a u_pad_mon_b} {
+    set pin [[$block findInst $pad] findITerm padres]
+    set net [odb::dbNet_create $block [string range $pad 6 end]_monitor]
+    $net setSpecial
+    $net setSigType ANALOG
+    $pin connect $net
+    set box [$pin getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$center < [um [lindex $keepout 0]] || $center > [um [lindex $keepout 2]]} {
+        flow_error "$pad does not stand over the keep-out"
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire [$tech findLayer Metal2] [expr {$center - [um 1.0]}] [um [expr {[lindex $keepout 3] - 2.0}]] \
+        [expr {$center + [um 1.0]}] [$box yMax] STRIPE
+}
+
 cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
 
 # Power grid

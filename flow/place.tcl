@@ -66,7 +66,7 @@ foreach unit {supervisor framer} {
 global_connect
 
 # Timing-driven placement
-global_placement -timing_driven -routability_driven -density $place_density -incremental
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density -incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement

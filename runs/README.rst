@@ -60,3 +60,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - not run
      - 52.1%
      - `groute-routability <groute-routability.rst>`_
+   * - place 5
+     - global route
+     - +0.67
+     - 0
+     - 0.00
+     - 0
+     - not run
+     - 52.1%
+     - `groute-routability <groute-routability.rst>`_
