@@ -19,7 +19,8 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
-cp "$netlist" "$work/in/layout.v"
+# The monitor pads' core-side pins carry a wire to the keep-out in the layout alone, with no logic on it
+sed -e 's/\.padres([^)]*)/.padres()/' "$netlist" > "$work/in/layout.v"
 cp "$NETLIST" "$work/in/synth.v"
 cp -r "$STAGES" "$work/in/stages"
 cp "$stdcell" "${srams[@]}" "$work/in/"
