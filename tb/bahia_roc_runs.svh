@@ -1,6 +1,118 @@
 // Runs of the chip-level testbench, included in bahia_roc_tb
 
+//----------------------------------------------------------------------
+// Helpers
+//----------------------------------------------------------------------
+
+task automatic set_traffic(input int period, input int hits_min, input int hits_max);
+  event_hits_min = hits_min;
+  event_hits_max = hits_max;
+  trigger_period_count = 0;
+  trigger_period = period;
+endtask
+
+task automatic stop_traffic();
+  trigger_period = 0;
+  trigger_requests = 0;
+endtask
+
+// One trigger whose words the run sends itself
+task automatic fire_bare(output int serial);
+  skip_plans++;
+  fire_trigger(serial);
+endtask
+
+// One trigger and the given hits on every enabled column, sent at once
+task automatic fire_event(input int hits[COLUMNS], output int serial);
+  fire_bare(serial);
+  for (int column = 0; column < COLUMNS; column++)
+    if (model.column_enable[column])
+      push_event(column, serial, hits[column]);
+endtask
+
+task automatic fire_uniform(input int hits, output int serial);
+  int counts[COLUMNS];
+  for (int column = 0; column < COLUMNS; column++)
+    counts[column] = hits;
+  fire_event(counts, serial);
+endtask
+
+// The words of the first trigger after a reset, ready to leave in the first
+// bunch cycle that busy is seen low, together with that trigger
+task automatic first_access_event(input int hits, output int serial);
+  bit [7:0] tag = model.trigger_count[7:0];
+  int total = 0;
+  for (int column = 0; column < COLUMNS; column++)
+    if (model.column_enable[column]) begin
+      for (int index = 0; index < hits; index++)
+        push_word(column, model.make_hit(column, tag, -1), 8'h01, -1, 0, 0, 1);
+      push_word(column, {tag, 24'h0}, 8'hFF, -1, 0, 0, 1);
+      total += hits;
+    end
+  skip_plans++;
+  fire_trigger(serial);
+  sent_hits[serial] = total;
+  if (tag_of(serial) != tag)
+    fail_now("bench: the first trigger after a reset did not get the expected tag");
+endtask
+
+// A delivered frame with every enabled column counted and no flag
+function automatic void check_complete(int serial, string context_text);
+  trigger_info event_trigger = model.triggers[serial];
+  if (!event_trigger.delivered || event_trigger.lost || event_trigger.trailer_bits[15:6] != 0
+      || event_trigger.hit_count != sent_hits[serial] || event_trigger.counted != event_trigger.enable)
+    fail_now($sformatf("%s: trigger %0d delivered %0b, trailer flags %03h, %0d of %0d hits, columns %b of %b", context_text,
+                       event_trigger.number, event_trigger.delivered, event_trigger.trailer_bits[15:6], event_trigger.hit_count,
+                       sent_hits[serial], event_trigger.counted, event_trigger.enable));
+endfunction
+
+task automatic expect_busy(input bit value, input string context_text);
+  @(negedge clk_bunch);
+  if (busy !== value)
+    fail_now($sformatf("%s: busy is %b, expected %b", context_text, busy, value));
+endtask
+
+task automatic hold_busy(input bit value, input realtime duration, input string context_text);
+  realtime start = $realtime;
+  while ($realtime - start < duration) begin
+    @(negedge clk_bunch);
+    if (busy !== value) begin
+      fail_now($sformatf("%s: busy is %b, expected %b", context_text, busy, value));
+      return;
+    end
+  end
+endtask
+
+task automatic check_value(input int address, input bit [15:0] expected_value, input string context_text);
+  bit [15:0] value;
+  spi_read(address, value);
+  if (value !== expected_value)
+    fail_now($sformatf("%s: register %02h reads %04h, expected %04h", context_text, address, value, expected_value));
+endtask
+
+task automatic wait_sent(input int column);
+  while (link_queue[column].size() > 0 || link_nibble[column] > 0)
+    @(posedge clk_bunch);
+endtask
+
+function automatic bit listed(int address);
+  return address <= REG_ERROR_RECORDS || (address >= REG_FRAMING_ERRORS && address < REG_FRAMING_ERRORS + COLUMNS)
+         || (address >= REG_DROPPED_HITS && address < REG_DROPPED_HITS + COLUMNS)
+         || (address >= REG_TAG_ERRORS && address < REG_TAG_ERRORS + COLUMNS) || address == REG_SCRATCH;
+endfunction
+
+task automatic restore_defaults();
+  spi_write(REG_COLUMN_ENABLE, 16'h003F);
+  spi_write(REG_TIMEOUT, 16'd1150);
+  spi_write(REG_STATUS_THRESHOLD, 16'd128);
+  spi_write(REG_TRIGGER_THRESHOLD, 16'd16);
+  spi_write(REG_ERROR_MASK, 16'h00FF);
+endtask
+
+//----------------------------------------------------------------------
 // Sustained workload: 1 MHz triggers, 15 hits per event over the six columns
+//----------------------------------------------------------------------
+
 task automatic run_workload();
   bit [15:0] peak;
   int first_serial;
@@ -15,10 +127,8 @@ task automatic run_workload();
 
   startup();
   check_register(REG_CHIP_ID, "workload");
-  event_hits_min = 15;
-  event_hits_max = 15;
   gap_max = 1;
-  trigger_period = 40;
+  set_traffic(40, 15, 15);
 
   // warm-up, then a steady-state window of 100 triggers
   wait_ns(20000.0);
@@ -34,7 +144,7 @@ task automatic run_workload();
   last_serial_in_window = model.triggers.size() - 1;
   load_pct = 100.0 * (model.frame_cycles - frame_cycles_start) / (model.link_cycles - link_cycles_start);
   spi_read(REG_PEAK_OCCUPANCY, peak);
-  trigger_period = 0;
+  stop_traffic();
   drain(100000.0, "workload");
 
   // every event of the window complete and in order
@@ -43,8 +153,7 @@ task automatic run_workload();
     if (!event_trigger.delivered || event_trigger.lost || event_trigger.trailer_bits[15:6] != 0
         || event_trigger.hit_count != sent_hits[serial]) begin
       complete = 0;
-      fail_now($sformatf("workload: trigger %0d delivered %0b, trailer flags %03h, %0d of %0d hits", event_trigger.number,
-                         event_trigger.delivered, event_trigger.trailer_bits[15:6], event_trigger.hit_count, sent_hits[serial]));
+      check_complete(serial, "workload");
     end
   end
   rate_khz = 1.0e6 * (last_serial_in_window - first_serial)
@@ -59,9 +168,949 @@ task automatic run_workload();
   $display("FIGURE workload_end_ns %0.0f", window_end);
 endtask
 
+//----------------------------------------------------------------------
+// Every register over SPI, transfers cut by spi_cs_n, late spi_cs_n rise
+//----------------------------------------------------------------------
+
+task automatic run_registers();
+  int rw_address[6] = '{REG_COLUMN_ENABLE, REG_TIMEOUT, REG_STATUS_THRESHOLD, REG_TRIGGER_THRESHOLD, REG_ERROR_MASK, REG_SCRATCH};
+  bit [15:0] rw_default[6] = '{16'h003F, 16'd1150, 16'd128, 16'd16, 16'h00FF, 16'h0000};
+  bit [15:0] rw_mask[6] = '{16'h003F, 16'hFFFF, 16'h01FF, 16'h003F, 16'h00FF, 16'hFFFF};
+  bit [15:0] patterns[5] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A, 16'h1234};
+  int read_only[4] = '{REG_CHIP_ID, REG_STATUS, REG_OCCUPANCY, REG_TRIGGER_COUNT};
+  bit [15:0] value;
+  int serial;
+  bit [7:0] tag;
+  realtime clear_edge;
+  int frames_before;
+
+  startup();
+
+  // reset value of every address
+  for (int address = 0; address < 128; address++)
+    check_register(address, "after reset");
+  check_value(REG_STATUS, 0, "idle after reset");
+  check_value(REG_OCCUPANCY, 0, "idle after reset");
+  check_value(REG_PEAK_OCCUPANCY, 0, "idle after reset");
+
+  // read-write registers and their unused bits
+  foreach (rw_address[index]) begin
+    foreach (patterns[pattern]) begin
+      spi_write(rw_address[index], patterns[pattern]);
+      check_register(rw_address[index], "pattern");
+      // any level is at least a threshold of 0
+      if (rw_address[index] == REG_STATUS_THRESHOLD || rw_address[index] == REG_TRIGGER_THRESHOLD) begin
+        wait_bunch(6);
+        expect_busy((patterns[pattern] & rw_mask[index]) == 0, $sformatf("threshold %02h at %04h", rw_address[index],
+                    patterns[pattern] & rw_mask[index]));
+      end
+    end
+    spi_write(rw_address[index], rw_default[index]);
+  end
+  expect_busy(0, "thresholds restored");
+
+  // read-only registers ignore writes, CONTROL reads 0 and only bit 0 acts
+  foreach (read_only[index]) begin
+    spi_write(read_only[index], 16'hFFFF);
+    check_register(read_only[index], "after a write to a read-only register");
+  end
+  spi_write(REG_CONTROL, 16'hFFFE);
+  check_register(REG_CONTROL, "CONTROL");
+  hold_busy(0, 3000.0, "CONTROL written without bit 0");
+
+  // unlisted addresses ignore writes and alias no listed register
+  for (int address = 0; address < 128; address++)
+    if (!listed(address))
+      spi_write(address, 16'hFFFF);
+  for (int address = 0; address < 128; address++)
+    check_register(address, "after writes to unlisted addresses");
+
+  // traffic that moves every counter
+  spi_write(REG_TIMEOUT, 16'd300);
+  gap_max = 1;
+  fire_event('{2, 1, 0, 3, 1, 2}, serial);
+  wait_ns(3000.0);
+  fire_bare(serial);
+  tag = tag_of(serial);
+  push_event(0, serial, 1);
+  push_word(1, model.make_hit(1, tag, serial), 8'h03, serial);
+  push_word(1, model.make_hit(1, tag, serial), 8'h01, serial, 0, 3);
+  push_event(1, serial, 1);
+  push_word(2, model.make_hit(2, tag, serial), 8'h01, serial);
+  push_word(2, model.make_hit(2, tag + 8'd5, serial), 8'h01, serial);
+  push_event(2, serial, 1);
+  push_event(3, serial, 130);
+  push_event(4, serial, 0);
+  push_event(5, serial, 1);
+  push_word(5, {tag, 24'h0}, 8'hFF, serial);
+  wait_ns(8000.0);
+  fire_bare(serial);
+  for (int column = 0; column < COLUMNS; column++)
+    push_event(column, serial, 2, serial, column == 4 ? $realtime + 6000.0 : 0);
+  wait_ns(3000.0);
+  fire_uniform(1, serial);
+  drain(60000.0, "registers");
+  check_counters("after error traffic");
+  check_error_pad("after error traffic");
+
+  // the error pad follows the mask bit by bit
+  for (int flag = 0; flag < 8; flag++) begin
+    spi_write(REG_ERROR_MASK, 16'h0001 << flag);
+    check_error_pad($sformatf("mask bit %0d", flag));
+  end
+  spi_write(REG_ERROR_MASK, 16'h0000);
+  check_error_pad("mask 0");
+  spi_write(REG_ERROR_MASK, 16'h00FF);
+
+  // ERROR_FLAGS clears where a 1 is written
+  for (int flag = 0; flag < 8; flag++) begin
+    spi_write(REG_ERROR_FLAGS, 16'h0001 << flag);
+    check_register(REG_ERROR_FLAGS, $sformatf("after clearing flag %0d", flag));
+  end
+  check_error_pad("flags cleared");
+
+  // a write of any value clears a counter
+  for (int address = REG_LOST_TRIGGERS; address <= REG_ERROR_RECORDS; address++)
+    spi_write(address, 16'h5A5A);
+  for (int column = 0; column < COLUMNS; column++) begin
+    spi_write(REG_FRAMING_ERRORS + column, 16'h0001);
+    spi_write(REG_DROPPED_HITS + column, 16'h8000);
+    spi_write(REG_TAG_ERRORS + column, 16'hFFFF);
+  end
+  check_counters("after clearing");
+
+  // EVENTS_SENT cleared while frames go out
+  spi_write(REG_TIMEOUT, 16'd1150);
+  set_traffic(40, 6, 10);
+  wait_ns(10000.0);
+  spi_write(REG_EVENTS_SENT, 0);
+  wait_ns(10000.0);
+  stop_traffic();
+  drain(60000.0, "registers");
+  check_register(REG_EVENTS_SENT, "cleared during traffic");
+
+  // a transfer cut by spi_cs_n before its 32nd edge does nothing
+  spi_write(REG_SCRATCH, 16'h1357);
+  for (int edges = 0; edges < 32; edges++) begin
+    spi_transfer(0, REG_SCRATCH, 16'hECA8 ^ 16'(edges), value, edges);
+    check_register(REG_SCRATCH, $sformatf("after a write cut after %0d edges", edges));
+  end
+  for (int edges = 27; edges < 32; edges++) begin
+    spi_transfer(0, REG_CONTROL, 16'h0001, value, edges);
+    hold_busy(0, 2500.0, $sformatf("soft reset cut after %0d edges", edges));
+  end
+  for (int edges = 8; edges < 32; edges += 5) begin
+    spi_transfer(1, REG_CHIP_ID, 0, value, edges);
+    check_register(REG_CHIP_ID, $sformatf("after a read cut after %0d edges", edges));
+  end
+
+  // spi_cs_n rising 0 to 40 ns after the last spi_sclk edge still completes a write
+  for (int delay = 0; delay <= 40; delay += 10) begin
+    spi_write(REG_SCRATCH, 16'h2460 + 16'(delay), delay);
+    check_register(REG_SCRATCH, $sformatf("spi_cs_n %0d ns after the last edge", delay));
+    spi_write(REG_TIMEOUT, 16'd1000 + 16'(delay), delay);
+    check_register(REG_TIMEOUT, $sformatf("spi_cs_n %0d ns after the last edge", delay));
+  end
+  restore_defaults();
+  check_counters("end of registers");
+endtask
+
+//----------------------------------------------------------------------
+// Triggers on every phase of the core clock, BCR in traffic, BCID wrap
+//----------------------------------------------------------------------
+
+task automatic run_bcid();
+  int phase_count[16];
+  int serial;
+  int empty_bins = 0;
+  real phase;
+
+  startup();
+  gap_max = 1;
+  event_hits_min = 0;
+  event_hits_max = 2;
+
+  // random spacing sweeps the trigger over the core clock; BCR now and then
+  for (int index = 0; index < 320; index++) begin
+    wait_bunch($urandom_range(30, 1));
+    #(1.0);
+    if ($urandom_range(30) == 0)
+      bcr_requests = $urandom_range(2, 1);
+    trigger_requests++;
+  end
+
+  // back-to-back triggers
+  repeat (4) begin
+    trigger_requests += 10;
+    wait_bunch(80);
+  end
+
+  // BCR in the same cycle as the trigger and in the cycles before it
+  for (int offset = 0; offset < 6; offset++) begin
+    @(posedge clk_bunch);
+    #(1.0);
+    bcr_requests = 1;
+    if (offset == 0)
+      trigger_requests++;
+    else begin
+      wait_bunch(offset);
+      #(1.0);
+      trigger_requests++;
+    end
+    wait_bunch(40);
+  end
+
+  // a BCR three cycles long with a trigger in its middle
+  @(posedge clk_bunch);
+  #(1.0);
+  bcr_requests = 3;
+  wait_bunch(1);
+  #(1.0);
+  trigger_requests++;
+  wait_bunch(40);
+
+  // the counter wraps from 4095 to 0
+  @(posedge clk_bunch);
+  #(1.0);
+  bcr_requests = 1;
+  repeat (16) begin
+    wait_bunch(280);
+    #(1.0);
+    trigger_requests++;
+  end
+  drain(60000.0, "bcid");
+
+  // phase of each trigger edge within the core clock
+  foreach (phase_count[bin])
+    phase_count[bin] = 0;
+  foreach (model.triggers[index]) begin
+    phase = (model.triggers[index].t_trig - core_phase) / core_period;
+    phase = phase - $floor(phase);
+    phase_count[int'($floor(phase * 16))]++;
+  end
+  foreach (phase_count[bin])
+    if (phase_count[bin] == 0)
+      empty_bins++;
+  if (empty_bins > 0)
+    fail_now($sformatf("bcid: %0d of 16 core clock phases saw no trigger", empty_bins));
+  check_counters("end of bcid");
+endtask
+
+//----------------------------------------------------------------------
+// rst_n at its minimum length in mid-traffic, in each cycle of a crossing
+//----------------------------------------------------------------------
+
+task automatic run_rst();
+  int serial;
+  int first_serials[$];
+  int records_before;
+  int triggers_before;
+  realtime anchor;
+  realtime target;
+
+  startup();
+  gap_max = 1;
+  set_traffic(80, 2, 8);
+  for (int iteration = 0; iteration < 48; iteration++) begin
+    int kind = iteration % 4;
+    int offset = iteration / 4;
+
+    // configuration that rst_n must clear
+    spi_write(REG_SCRATCH, 16'h0F0F);
+    spi_write(REG_TIMEOUT, 16'd900);
+    wait_ns(2000.0 + $urandom_range(2000));
+
+    // aim the reset at one cycle of a crossing between clocks
+    case (kind)
+      0: begin
+        triggers_before = model.triggers.size();
+        while (model.triggers.size() == triggers_before)
+          @(posedge clk_bunch);
+        anchor = model.triggers[$].t_trig;
+      end
+      1: begin
+        records_before = model.records_total;
+        while (model.records_total == records_before)
+          @(posedge clk_bunch);
+        anchor = $realtime;
+      end
+      2: begin
+        int writes_before = spi_writes_done;
+        fork
+          spi_write(REG_SCRATCH, 16'h1111);
+        join_none
+        while (spi_writes_done == writes_before)
+          #(1.0);
+        anchor = last_edge_32;
+      end
+      default: begin
+        @(posedge link_frame);
+        anchor = $realtime;
+      end
+    endcase
+    target = anchor + offset * core_period + (iteration % 3) * 1.1;
+    if (target > $realtime)
+      #(target - $realtime);
+    stop_traffic();
+    pulse_rst(50.0);
+    for (int column = 0; column < COLUMNS; column++)
+      link_queue[column].clear();
+
+    // first accesses: SPI as rst_n rises, a trigger and its words in the first cycle of busy low
+    fork
+      begin
+        if (kind == 1)
+          spi_write(REG_TIMEOUT, 16'd777);
+        else
+          check_register(REG_TIMEOUT, "first read after rst_n");
+      end
+      begin
+        first_access_event(2, serial);
+        first_serials.push_back(serial);
+      end
+    join
+    check_register(REG_SCRATCH, "after rst_n");
+    check_register(REG_COLUMN_ENABLE, "after rst_n");
+    check_register(REG_TRIGGER_COUNT, "after rst_n");
+    bcr_requests = 1;
+    set_traffic(80, 2, 8);
+  end
+  stop_traffic();
+  drain(60000.0, "rst");
+  foreach (first_serials[index])
+    check_complete(first_serials[index], "first event after rst_n");
+  check_counters("end of rst");
+
+  // an SPI write while rst_n is low does nothing
+  fork
+    pulse_rst(4000.0);
+    begin
+      #(10.0);
+      spi_write(REG_SCRATCH, 16'hBEEF);
+    end
+  join
+  wait_ready();
+  check_register(REG_SCRATCH, "write while rst_n was low");
+endtask
+
+//----------------------------------------------------------------------
+// Soft reset in mid-traffic; the first event after it is complete
+//----------------------------------------------------------------------
+
+task automatic run_soft_reset();
+  int serial;
+  int first_serials[$];
+
+  startup();
+  spi_write(REG_TIMEOUT, 16'd2000);
+  spi_write(REG_ERROR_MASK, 16'h007F);
+  spi_write(REG_STATUS_THRESHOLD, 16'd200);
+  gap_max = 2;
+  for (int column = 0; column < COLUMNS; column++)
+    lag_ns[column] = $urandom_range(1500);
+  for (int iteration = 0; iteration < 14; iteration++) begin
+    busy_reaction = $urandom_range(16, 1);
+    set_traffic(60, 4, 12);
+    wait_ns(3000.0 + $urandom_range(3000) + iteration * core_period / 3);
+    soft_reset();
+    wait_ns(1000.0);
+    stop_traffic();
+    busy_reaction = 1;
+    // every other time the front-ends fall silent, so the first event's words start in the first cycle
+    if (iteration % 2 == 0)
+      for (int column = 0; column < COLUMNS; column++)
+        link_queue[column].clear();
+    wait_ready();
+    first_access_event(3, serial);
+    first_serials.push_back(serial);
+    check_register(REG_TIMEOUT, "configuration kept by the soft reset");
+    check_register(REG_ERROR_MASK, "configuration kept by the soft reset");
+  end
+
+  // triggers that ignore busy through the soft reset are lost without a frame
+  set_traffic(60, 2, 4);
+  obey_busy = 0;
+  wait_ns(4000.0);
+  soft_reset();
+  wait_ns(4000.0);
+  obey_busy = 1;
+  wait_ns(5000.0);
+  stop_traffic();
+  for (int column = 0; column < COLUMNS; column++)
+    lag_ns[column] = 0;
+  drain(80000.0, "soft reset");
+  foreach (first_serials[index])
+    check_complete(first_serials[index], "first event after a soft reset");
+  check_register(REG_TRIGGER_COUNT, "end of soft reset");
+  check_register(REG_STATUS_THRESHOLD, "end of soft reset");
+endtask
+
+//----------------------------------------------------------------------
+// Clocks that start late, and all resets together
+//----------------------------------------------------------------------
+
+task automatic run_clocks();
+  int serial;
+  int first_serials[$];
+  bit [15:0] value;
+
+  // clk_core starts 10 us after rst_n rises: busy holds, and no trigger is lost while busy is low
+  core_running = 0;
+  rst_n = 0;
+  model.rst_asserted(0);
+  #(100.0);
+  rst_n = 1;
+  rst_release_time = $realtime;
+  gap_max = 1;
+  obey_busy = 0;
+  fork
+    hold_busy(1, 10000.0, "clk_core absent");
+    begin
+      wait_bunch(10);
+      set_traffic(25, 0, 3);
+    end
+  join
+  model.link_checking = 1;
+  obey_busy = 1;
+  core_running = 1;
+  wait_ready();
+  set_traffic(40, 2, 6);
+  wait_ns(20000.0);
+  stop_traffic();
+  drain(60000.0, "clk_core late");
+  bcr_requests = 1;
+  check_register(REG_TRIGGER_COUNT, "clk_core late");
+
+  // no clk_link through rst_n: busy holds, the registers still answer
+  link_running = 0;
+  pulse_rst(50.0);
+  fork
+    hold_busy(1, 8000.0, "clk_link absent");
+    begin
+      spi_write(REG_SCRATCH, 16'h600D);
+      check_register(REG_SCRATCH, "clk_link absent");
+    end
+  join
+  link_running = 1;
+  first_access_event(2, serial);
+  first_serials.push_back(serial);
+  drain(60000.0, "clk_link late");
+
+  // no clk_bunch through rst_n
+  bunch_running = 0;
+  pulse_rst(50.0);
+  spi_write(REG_SCRATCH, 16'h0B0B);
+  check_register(REG_SCRATCH, "clk_bunch absent");
+  bunch_running = 1;
+  hold_busy(1, 100.0, "clk_bunch restarted");
+  first_access_event(2, serial);
+  first_serials.push_back(serial);
+  drain(60000.0, "clk_bunch late");
+  bcr_requests = 1;
+
+  // soft reset, rst_n, BCR and spi_cs_n together at their minimum lengths
+  for (int position = 0; position < 8; position++) begin
+    set_traffic(60, 2, 6);
+    wait_ns(3000.0);
+    spi_write(REG_TIMEOUT, 16'd600);
+    soft_reset();
+    wait_ns(position * 300.0);
+    stop_traffic();
+    fork
+      begin
+        bcr_requests = 1;
+        pulse_rst(50.0);
+      end
+      begin
+        // a transfer cut by spi_cs_n as rst_n falls
+        spi_transfer(0, REG_SCRATCH, 16'hDEAD, value, 3 + position);
+      end
+    join
+    for (int column = 0; column < COLUMNS; column++)
+      link_queue[column].clear();
+    fork
+      check_register(REG_TIMEOUT, "together: first read after rst_n");
+      begin
+        bcr_requests = 1;
+        first_access_event(2, serial);
+        first_serials.push_back(serial);
+      end
+    join
+    check_register(REG_SCRATCH, "together");
+  end
+  stop_traffic();
+  drain(60000.0, "together");
+  foreach (first_serials[index])
+    check_complete(first_serials[index], "first event after a late clock or all resets");
+  check_counters("end of clocks");
+endtask
+
+//----------------------------------------------------------------------
+// Output link stopped: full table, lost triggers, full data and status FIFOs
+//----------------------------------------------------------------------
+
+task automatic run_link_stall();
+  int serial;
+  int first;
+  int lost_before;
+  int stored;
+  int dropped_serial;
+  bit [15:0] value;
+  bit [15:0] counter_sum;
+  bit [7:0] tag;
+  int hits[COLUMNS];
+
+  startup();
+  gap_max = 0;
+
+  // the first event outlasts the gearbox, so no entry is freed while the link stands
+  link_running = 0;
+  wait_ns(200.0);
+  fire_event('{40, 0, 0, 0, 0, 0}, first);
+  wait_ns(2000.0);
+  obey_busy = 0;
+  event_hits_min = 1;
+  event_hits_max = 1;
+  for (int index = 1; index < 84; index++) begin
+    @(posedge clk_bunch);
+    #(1.0);
+    trigger_requests++;
+    wait_bunch(4);
+    // busy follows the trigger FIFO level: 31 entries in the table, index - 31 waiting
+    if (index == 31 + 15) begin
+      wait_bunch(3);
+      if (busy_seen !== 1'b0)
+        fail_now("busy rose with 15 triggers waiting, threshold 16");
+    end
+    if (index == 31 + 16) begin
+      wait_bunch(3);
+      if (busy_seen !== 1'b1)
+        fail_now("busy low with 16 triggers waiting, threshold 16");
+    end
+  end
+  wait_ns(2000.0);
+  check_value(REG_OCCUPANCY, 16'd32, "table full");
+  check_value(REG_PEAK_OCCUPANCY, 16'd32, "table full");
+  check_value(REG_STATUS, 16'h0007, "table full with the link stopped");
+  check_register(REG_TRIGGER_COUNT, "table full");
+  obey_busy = 1;
+  lost_before = model.frames_lost;
+  link_running = 1;
+  // lost triggers are allocated when a later trigger arrives
+  wait_ns(20000.0);
+  fire_uniform(1, serial);
+  drain(80000.0, "link released");
+  if (model.frames_lost - lost_before != 20)
+    fail_now($sformatf("link stall: %0d triggers lost, expected the 20 beyond 32 entries and 32 waiting", model.frames_lost - lost_before));
+  check_counters("after the table was full");
+
+  // worst trigger reaction: triggers every cycle, stopped 16 cycles after busy
+  link_running = 0;
+  fire_event('{40, 0, 0, 0, 0, 0}, first);
+  busy_reaction = 16;
+  event_hits_min = 0;
+  event_hits_max = 1;
+  lost_before = model.frames_lost;
+  trigger_period = 1;
+  first = model.triggers.size();
+  while (busy_seen !== 1'b1)
+    @(posedge clk_bunch);
+  $display("bench: busy seen high after %0d of the triggers that follow the table's 32 entries",
+           model.triggers.size() - first - (EVENT_DEPTH - 1));
+  wait_ns(6000.0);
+  stop_traffic();
+  busy_reaction = 1;
+  link_running = 1;
+  wait_ns(20000.0);
+  fire_uniform(1, serial);
+  drain(80000.0, "reaction");
+  if (model.frames_lost != lost_before)
+    fail_now($sformatf("%0d triggers lost with busy obeyed within 16 cycles", model.frames_lost - lost_before));
+
+  // full data FIFO: an open oldest event keeps 635 hits of column 0 in the chip
+  spi_write(REG_TIMEOUT, 16'hFFFF);
+  clear_counters();
+  link_paused[5] = 1;
+  fire_uniform(0, first);
+  stored = 0;
+  repeat (5)
+    fire_event('{127, 0, 0, 0, 0, 0}, serial);
+  wait_sent(0);
+  wait_ns(2000.0);
+  link_paused[5] = 0;
+  drain(200000.0, "full data FIFO");
+  for (int index = first + 1; index <= first + 5; index++)
+    stored += model.triggers[index].words[0];
+  $display("bench: the data FIFO of column 0 held %0d words", stored);
+  if (stored != 512 && stored != 511)
+    fail_now($sformatf("full data FIFO: %0d words kept of 635, expected the FIFO depth", stored));
+  check_counters("after the full data FIFO");
+  spi_write(REG_TIMEOUT, 16'd1150);
+
+  // full status FIFO: a duplicate record waits at the head while the link stands
+  clear_counters();
+  link_running = 0;
+  fire_event('{40, 0, 0, 0, 0, 0}, first);
+  tag = tag_of(first);
+  wait_sent(0);
+  wait_ns(2000.0);
+  for (int index = 0; index < 300; index++)
+    push_word(0, {tag, 24'h0}, 8'hFF, -1);
+  wait_bunch(8 * 140 + 20);
+  if (busy_seen !== 1'b1)
+    fail_now("busy low with more than 128 records in a status FIFO");
+  wait_sent(0);
+  obey_busy = 0;
+  fire_event('{5, 1, 1, 1, 1, 1}, dropped_serial);
+  obey_busy = 1;
+  wait_ns(3000.0);
+  spi_read(REG_ERROR_FLAGS, value);
+  if (!value[FLAG_EVENT_DROPPED])
+    fail_now("EVENT_DROPPED not set with a full status FIFO");
+  link_running = 1;
+  drain(120000.0, "full status FIFO");
+  wait_ns(20000.0);
+  spi_read(REG_ERROR_RECORDS, counter_sum);
+  spi_read(REG_LATE_RECORDS, value);
+  $display("bench: full status FIFO: ERROR_RECORDS %0d, LATE_RECORDS %0d", counter_sum, value);
+  counter_sum += value;
+  if (counter_sum != 256)
+    fail_now($sformatf("full status FIFO: %0d duplicate records admitted, expected 256", counter_sum));
+  check_value(REG_DROPPED_HITS, 16'd5, "event dropped for a full status FIFO");
+  check_counters("after the full status FIFO");
+
+  // soft reset with the link stopped in the middle of a frame
+  set_traffic(40, 8, 12);
+  wait_ns(5000.0);
+  @(posedge link_frame);
+  wait_ns(100.0);
+  link_running = 0;
+  stop_traffic();
+  soft_reset();
+  hold_busy(1, 5000.0, "soft reset with clk_link stopped");
+  link_running = 1;
+  wait_ready();
+  first_access_event(2, serial);
+  drain(60000.0, "soft reset with the link stopped");
+  check_complete(serial, "first event after a soft reset with the link stopped");
+endtask
+
+//----------------------------------------------------------------------
+// Record rules: late, future, duplicate, timeouts just missed or changed
+//----------------------------------------------------------------------
+
+task automatic run_records();
+  int serial;
+  bit [7:0] tag;
+  realtime deadline;
+  int offsets[10] = '{-2500, -1200, -500, -200, 0, 200, 500, 1200, 2500, 6000};
+
+  startup();
+  spi_write(REG_TIMEOUT, 16'd400);
+  gap_max = 1;
+
+  // late records of column 2, well after the timeout
+  for (int index = 0; index < 3; index++) begin
+    fire_bare(serial);
+    for (int column = 0; column < COLUMNS; column++)
+      push_event(column, serial, column == 2 ? 2 : 1, serial, column == 2 ? $realtime + 400 * core_period + 1500.0 * (index + 1) : 0);
+    wait_ns(2000.0);
+  end
+  wait_ns(12000.0);
+  fire_uniform(2, serial);
+  wait_ns(5000.0);
+
+  // (3) end-of-event tags beyond the issued triggers, with and without hits
+  foreach (offsets[variant]) begin
+    if (variant > 3)
+      break;
+    fire_bare(serial);
+    tag = tag_of(serial);
+    for (int column = 0; column < COLUMNS; column++)
+      if (column != 4)
+        push_event(column, serial, 1);
+    case (variant)
+      0: push_word(4, {tag + 8'd10, 24'h0}, 8'hFF, serial);
+      1: push_word(4, {tag + 8'd200, 24'h0}, 8'hFF, serial);
+      2: push_word(4, {tag - 8'd50, 24'h0}, 8'hFF, serial);
+      default: begin
+        push_word(4, model.make_hit(4, tag, serial), 8'h01, serial);
+        push_word(4, model.make_hit(4, tag, serial), 8'h01, serial);
+        push_word(4, {tag + 8'd10, 24'h0}, 8'hFF, serial);
+        sent_hits[serial] += 2;
+      end
+    endcase
+    wait_ns(6000.0);
+    fire_uniform(1, serial);
+    wait_ns(4000.0);
+  end
+
+  // duplicate records, empty and with hits, while column 5 keeps the entry open
+  fire_bare(serial);
+  tag = tag_of(serial);
+  for (int column = 0; column < COLUMNS; column++)
+    push_event(column, serial, 1, serial, column == 5 ? $realtime + 2500.0 : 0);
+  push_word(1, {tag, 24'h0}, 8'hFF, serial);
+  wait_ns(5000.0);
+  fire_bare(serial);
+  for (int column = 0; column < COLUMNS; column++)
+    push_event(column, serial, 2, serial, column == 5 ? $realtime + 2500.0 : 0);
+  push_event(3, serial, 3);
+  wait_ns(6000.0);
+  fire_uniform(1, serial);
+  wait_ns(5000.0);
+
+  // column 3 answers around the timeout
+  foreach (offsets[index]) begin
+    fire_bare(serial);
+    for (int column = 0; column < COLUMNS; column++)
+      if (column != 3)
+        push_event(column, serial, 1);
+    tag = tag_of(serial);
+    push_word(3, model.make_hit(3, tag, serial), 8'h01, serial);
+    deadline = model.triggers[serial].t_trig + 400 * core_period + offsets[index] - 8 * BUNCH_PERIOD;
+    push_word(3, {tag, 24'h0}, 8'hFF, serial, deadline);
+    sent_hits[serial] += 1;
+    wait_ns(400 * core_period + 9000.0);
+  end
+
+  // TIMEOUT changed while entries are open: column 5 answers 6 us after its trigger
+  lag_ns[5] = 6000.0;
+  set_traffic(100, 1, 3);
+  wait_ns(3000.0);
+  spi_write(REG_TIMEOUT, 16'd2000);
+  wait_ns(20000.0);
+  spi_write(REG_TIMEOUT, 16'd100);
+  wait_ns(15000.0);
+  spi_write(REG_TIMEOUT, 16'd0);
+  wait_ns(8000.0);
+  spi_write(REG_TIMEOUT, 16'd1150);
+  wait_ns(8000.0);
+  stop_traffic();
+  lag_ns[5] = 0;
+  drain(80000.0, "timeout changes");
+
+  // column 2 disabled with an open event writes its record at once; in the first
+  // pass column 5 holds the entry open, so the record is counted
+  for (int variant = 0; variant < 2; variant++) begin
+    fire_bare(serial);
+    tag = tag_of(serial);
+    for (int column = 0; column < COLUMNS; column++)
+      if (column != 2)
+        push_event(column, serial, 1, serial, column == 5 && variant == 0 ? $realtime + 8000.0 : 0);
+    for (int index = 0; index < 3; index++)
+      push_word(2, model.make_hit(2, tag, serial), 8'h01, serial);
+    sent_hits[serial] += 3;
+    wait_sent(2);
+    wait_ns(200.0);
+    spi_write(REG_COLUMN_ENABLE, 16'h003B);
+    wait_ns(1000.0);
+    push_word(2, {tag, 24'h0}, 8'hFF, -1);
+    wait_ns(6000.0);
+    // counted with its three words and the overflow flag, no timeout
+    if (variant == 0 && (!model.triggers[serial].counted[2] || model.triggers[serial].words[2] != 3
+                         || model.triggers[serial].trailer_bits[15:6] != 10'h040))
+      fail_now($sformatf("column disabled with an open event: %0d words of column 2, trailer flags %03h",
+                         model.triggers[serial].words[2], model.triggers[serial].trailer_bits[15:6]));
+    set_traffic(80, 1, 3);
+    wait_ns(10000.0);
+    stop_traffic();
+    wait_ns(2000.0);
+    spi_write(REG_COLUMN_ENABLE, 16'h003F);
+    set_traffic(80, 1, 3);
+    wait_ns(10000.0);
+    stop_traffic();
+    wait_ns(3000.0);
+  end
+  drain(80000.0, "records");
+  check_counters("end of records");
+endtask
+
+//----------------------------------------------------------------------
+// Receiver rules: framing, hit limit, empty columns, missing end-of-event, bad tags
+//----------------------------------------------------------------------
+
+task automatic run_receiver();
+  int serial;
+  bit [7:0] tag;
+  bit [7:0] bad_patterns[4] = '{8'h03, 8'h07, 8'h3F, 8'h7F};
+  int sizes[3] = '{127, 128, 512};
+
+  startup();
+  gap_max = 0;
+
+  // framing errors on column 1, between events and inside one
+  foreach (bad_patterns[index]) begin
+    fire_bare(serial);
+    tag = tag_of(serial);
+    for (int column = 0; column < COLUMNS; column++)
+      if (column != 1)
+        push_event(column, serial, 1);
+    push_word(1, model.make_hit(1, tag, serial), 8'h01, serial);
+    push_word(1, model.make_hit(1, tag, serial), bad_patterns[index], serial);
+    push_word(1, model.make_hit(1, tag, serial), 8'h01, serial, 0, 2);
+    push_word(1, {tag, 24'h0}, 8'hFF, serial);
+    sent_hits[serial] += 2;
+    wait_ns(3000.0);
+  end
+  // the low bits of an end-of-event word are ignored
+  fire_bare(serial);
+  tag = tag_of(serial);
+  push_word(1, {tag, 24'hABCDEF}, 8'hFF, serial);
+  for (int column = 0; column < COLUMNS; column++)
+    if (column != 1)
+      push_event(column, serial, 1);
+  wait_ns(4000.0);
+
+  // 127, 128 and 512 hits of one event in column 0
+  spi_write(REG_TIMEOUT, 16'd20000);
+  foreach (sizes[index]) begin
+    fire_event('{sizes[index], 1, 0, 2, 0, 1}, serial);
+    wait_sent(0);
+    wait_ns(2000.0);
+  end
+  spi_write(REG_TIMEOUT, 16'd1150);
+
+  // empty columns
+  fire_uniform(0, serial);
+  fire_event('{0, 0, 0, 4, 0, 0}, serial);
+  fire_uniform(0, serial);
+  wait_ns(3000.0);
+
+  // a missing end-of-event word on column 3, after an event with hits and after an empty one
+  for (int variant = 0; variant < 2; variant++) begin
+    fire_bare(serial);
+    for (int column = 0; column < COLUMNS; column++)
+      if (column != 3)
+        push_event(column, serial, 1);
+    tag = tag_of(serial);
+    for (int index = 0; index < variant * 2; index++)
+      push_word(3, model.make_hit(3, tag, serial), 8'h01, serial);
+    wait_ns(1000.0);
+    fire_uniform(2, serial);
+    wait_ns(1000.0);
+    fire_uniform(1, serial);
+    wait_ns(14000.0);
+  end
+
+  // (2) a hit with a corrupted tag inside an event drops that hit only
+  for (int variant = 0; variant < 3; variant++) begin
+    fire_bare(serial);
+    tag = tag_of(serial);
+    for (int column = 0; column < COLUMNS; column++)
+      if (column != 4)
+        push_event(column, serial, 2);
+    push_word(4, model.make_hit(4, tag, serial), 8'h01, serial);
+    push_word(4, model.make_hit(4, tag ^ (8'h01 << variant), serial), 8'h01, serial);
+    push_word(4, model.make_hit(4, tag, serial), 8'h01, serial);
+    push_word(4, {tag, 24'h0}, 8'hFF, serial);
+    sent_hits[serial] += 2;
+    wait_ns(1000.0);
+    repeat (3) begin
+      fire_uniform(2, serial);
+      wait_ns(1000.0);
+    end
+  end
+
+  // column 5 disabled while idle, then enabled again
+  wait_ns(5000.0);
+  spi_write(REG_COLUMN_ENABLE, 16'h001F);
+  set_traffic(60, 1, 6);
+  wait_ns(10000.0);
+  stop_traffic();
+  wait_ns(3000.0);
+  spi_write(REG_COLUMN_ENABLE, 16'h003F);
+  link_need_low[5] = 1;
+  set_traffic(60, 1, 6);
+  wait_ns(10000.0);
+  stop_traffic();
+  drain(150000.0, "receiver");
+  check_counters("end of receiver");
+endtask
+
+//----------------------------------------------------------------------
+// (1) A column 130 and then 260 triggers behind: its records are late
+//----------------------------------------------------------------------
+
+task automatic run_lagging();
+  int serial;
+  int phase_start;
+
+  startup();
+  spi_write(REG_TIMEOUT, 16'd150);
+  gap_max = 0;
+  set_traffic(12, 0, 2);
+  wait_ns(10000.0);
+  lag_triggers[0] = 130;
+  wait_ns(60000.0);
+  lag_triggers[0] = 260;
+  wait_ns(110000.0);
+  stop_traffic();
+  lag_triggers[0] = 0;
+  link_queue[0].release_all();
+  wait_sent(0);
+  wait_ns(3000.0);
+  spi_write(REG_TIMEOUT, 16'd1150);
+  phase_start = model.triggers.size();
+  set_traffic(40, 2, 6);
+  wait_ns(10000.0);
+  stop_traffic();
+  drain(100000.0, "lagging");
+  for (int index = phase_start; index < model.triggers.size(); index++)
+    check_complete(index, "column 0 back in step");
+  check_counters("end of lagging");
+endtask
+
+//----------------------------------------------------------------------
+// Random traffic with faults of the front-ends, link stalls and soft resets
+//----------------------------------------------------------------------
+
+task automatic run_random();
+  startup();
+  random_faults = 1;
+  gap_max = 3;
+  for (int step = 0; step < 24; step++) begin
+    int choice = $urandom_range(9);
+    busy_reaction = $urandom_range(16, 1);
+    set_traffic($urandom_range(200, 30), 0, $urandom_range(24));
+    for (int column = 0; column < COLUMNS; column++)
+      lag_ns[column] = $urandom_range(5) == 0 ? $urandom_range(15000) : $urandom_range(800);
+    case (choice)
+      0: spi_write(REG_TIMEOUT, 16'($urandom_range(1500, 300)));
+      1: begin
+        wait_ns($urandom_range(4000));
+        link_running = 0;
+        wait_ns($urandom_range(6000, 500));
+        link_running = 1;
+      end
+      2: if (step > 4 && step < 20)
+        soft_reset();
+      3: bcr_requests = 1;
+      default: ;
+    endcase
+    wait_ns($urandom_range(15000, 5000));
+  end
+  stop_traffic();
+  random_faults = 0;
+  for (int column = 0; column < COLUMNS; column++)
+    lag_ns[column] = 0;
+  drain(150000.0, "random");
+  check_counters("end of random");
+endtask
+
 task automatic run_selected();
   case (test_name)
     "workload": run_workload();
+    "registers": run_registers();
+    "bcid": run_bcid();
+    "rst": run_rst();
+    "soft_reset": run_soft_reset();
+    "clocks": run_clocks();
+    "link_stall": run_link_stall();
+    "records": run_records();
+    "receiver": run_receiver();
+    "lagging": run_lagging();
+    "random": run_random();
     default: fail_now($sformatf("no run named %s", test_name));
   endcase
 endtask

@@ -27,8 +27,10 @@ module bahia_roc_tb;
   realtime core_phase = 0;
   realtime bunch_phase = 0;
   realtime link_phase = 0;
+  bit clocks_configured = 0;
 
   initial begin
+    wait (clocks_configured);
     #(core_phase);
     forever begin
       wait (core_running);
@@ -40,6 +42,7 @@ module bahia_roc_tb;
   end
 
   initial begin
+    wait (clocks_configured);
     #(bunch_phase);
     forever begin
       wait (bunch_running);
@@ -51,6 +54,7 @@ module bahia_roc_tb;
   end
 
   initial begin
+    wait (clocks_configured);
     #(link_phase);
     forever begin
       wait (link_running);
@@ -131,7 +135,7 @@ module bahia_roc_tb;
     if (rst_n && !rst_seen_high) begin
       rst_seen_high = 1;
       rst_release_edge = bunch_edge;
-      model.rst_released(bunch_edge);
+      model.rst_released(bunch_edge, $realtime);
     end
     model.soft_reset_tick($realtime);
     if (rst_n === 1'b1) begin
@@ -163,14 +167,17 @@ module bahia_roc_tb;
       busy_high_cycles = 0;
     if (rst_n === 1'b0 && $realtime - model.last_reset_request > BUNCH_PERIOD && busy !== 1'b1)
       fail_now("busy is low while rst_n is low");
-    if (model.soft_pending || ($realtime > soft_busy_from && $realtime < soft_busy_until))
-      if (busy !== 1'b1)
-        fail_now("busy is low while a soft reset is requested or running");
+    if ($realtime > soft_busy_from && $realtime < soft_busy_until && busy !== 1'b1)
+      fail_now($sformatf("busy is low %0.1f ns after a soft reset was written", $realtime - model.soft_written));
     if (busy_must_stay_low && busy !== 1'b0)
       fail_now("busy rose during the steady-state window");
     if (model.reset_pending && busy === 1'b0 && rst_n === 1'b1 && !model.soft_pending
-        && $realtime > soft_busy_until && $realtime > rst_release_time + 2 * BUNCH_PERIOD)
+        && $realtime > soft_busy_until && $realtime > rst_release_time + 2 * BUNCH_PERIOD) begin
       model.datapath_ready($realtime);
+      // receivers are out of step now, so each front-end leaves a low cycle before its next word
+      for (int column = 0; column < COLUMNS; column++)
+        link_need_low[column] = 1;
+    end
   end
 
   //--------------------------------------------------------------------
@@ -217,8 +224,9 @@ module bahia_roc_tb;
     end else begin
       trigger = 0;
     end
-    bcr = bcr_requests > 0;
-    if (bcr_requests > 0)
+    // BCR, like a trigger, is held while the bunch counter may be in reset
+    bcr = bcr_requests > 0 && rst_n === 1'b1 && bunch_edge >= rst_release_edge + 6;
+    if (bcr)
       bcr_requests--;
   end
 
@@ -352,6 +360,32 @@ module bahia_roc_tb;
     sent_hits[serial] += hits;
   endfunction
 
+  // Front-end faults: a hit with a bad tag, a framing error, and a missing,
+  // repeated or future end-of-event word
+  function automatic void push_faulty_event(int column, int serial, int hits, realtime not_before);
+    bit [7:0] tag = tag_of(serial);
+    int fault = $urandom_range(80);
+    for (int index = 0; index < hits; index++) begin
+      if (index > 0 && $urandom_range(40) == 0)
+        push_word(column, model.make_hit(column, tag ^ (8'h01 << $urandom_range(7)), serial), 8'h01, serial, not_before);
+      else
+        push_word(column, model.make_hit(column, tag, serial), 8'h01, serial, not_before, $urandom_range(gap_max));
+      if ($urandom_range(60) == 0) begin
+        push_word(column, model.make_hit(column, tag, serial), 8'h03, serial, not_before);
+        push_word(column, model.make_hit(column, tag, serial), 8'h01, serial, not_before, 2);
+      end
+    end
+    case (fault)
+      0: ;
+      1: begin
+        push_word(column, {tag, 24'h0}, 8'hFF, serial, not_before);
+        push_word(column, {tag, 24'h0}, 8'hFF, serial, not_before);
+      end
+      2: push_word(column, {tag + 8'd100, 24'h0}, 8'hFF, serial, not_before);
+      default: push_word(column, {tag, 24'h0}, 8'hFF, serial, not_before, $urandom_range(gap_max));
+    endcase
+  endfunction
+
   function automatic int queued_words();
     int count = 0;
     for (int column = 0; column < COLUMNS; column++)
@@ -370,12 +404,18 @@ module bahia_roc_tb;
   realtime lag_ns [COLUMNS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
   int gap_max = 2;
   int sent_hits[int];
+  int skip_plans = 0;
+  bit random_faults = 0;
 
   function automatic void plan_event(int serial);
     int hits[COLUMNS] = '{0, 0, 0, 0, 0, 0};
     int total;
     int enabled[$];
     sent_hits[serial] = 0;
+    if (skip_plans > 0) begin
+      skip_plans--;
+      return;
+    end
     if (!auto_events)
       return;
     for (int column = 0; column < COLUMNS; column++)
@@ -388,7 +428,10 @@ module bahia_roc_tb;
       hits[enabled[$urandom_range(enabled.size() - 1)]]++;
     foreach (enabled[position]) begin
       int column = enabled[position];
-      push_event(column, serial, hits[column], serial + lag_triggers[column], $realtime + lag_ns[column], gap_max);
+      if (random_faults)
+        push_faulty_event(column, serial, hits[column], $realtime + lag_ns[column]);
+      else
+        push_event(column, serial, hits[column], serial + lag_triggers[column], $realtime + lag_ns[column], gap_max);
     end
   endfunction
 
@@ -398,6 +441,8 @@ module bahia_roc_tb;
 
   bit spi_in_use = 0;
   int rst_low_count = 0;
+  realtime last_edge_32 = 0;
+  int spi_writes_done = 0;
 
   // A transfer of 32 bits, or one cut after stop_after rising edges
   task automatic spi_transfer(input bit read, input int address, input bit [15:0] data, output bit [15:0] result,
@@ -420,8 +465,11 @@ module bahia_roc_tb;
         received[31 - index] = spi_miso;
       else if (spi_miso !== 1'b0 && rst_n === 1'b1)
         fail_now($sformatf("spi_miso is %b outside the read data, bit %0d of a transfer to %02h", spi_miso, 31 - index, address));
-      if (index == 31)
+      if (index == 31) begin
         edge_32 = $realtime;
+        last_edge_32 = edge_32;
+        spi_writes_done++;
+      end
       #(SPI_HALF);
       spi_sclk = 0;
       if (index < 31)
@@ -455,6 +503,7 @@ module bahia_roc_tb;
     bit [15:0] must_set;
     bit [15:0] may_set;
     spi_read(address, value);
+    model.refresh($realtime);
     if (!model.expected(address, expected, must_set, may_set))
       return;
     if (address == REG_ERROR_FLAGS) begin
@@ -555,8 +604,6 @@ module bahia_roc_tb;
     soft_busy_from = 0;
     soft_busy_until = 0;
     rst_seen_high = 0;
-    for (int column = 0; column < COLUMNS; column++)
-      link_need_low[column] = 1;
     #(length);
     rst_n = 1;
     rst_release_time = $realtime;
@@ -566,8 +613,6 @@ module bahia_roc_tb;
     spi_write(REG_CONTROL, 16'h0001, cs_delay);
     soft_busy_from = model.soft_written + WRITE_EFFECT + 4 * BUNCH_PERIOD;
     soft_busy_until = model.windows[$].start_min + SOFT_RESET_LENGTH * core_period;
-    for (int column = 0; column < COLUMNS; column++)
-      link_need_low[column] = 1;
   endtask
 
   task automatic startup();
@@ -611,14 +656,16 @@ module bahia_roc_tb;
     core_phase = $urandom_range(8000) / 1000.0;
     bunch_phase = $urandom_range(24000) / 1000.0;
     link_phase = $urandom_range(12000) / 1000.0;
+    clocks_configured = 1;
     model = new(core_period);
     model.verbose = $test$plusargs("verbose");
     watchdog_ns = 3.0e6;
-    $display("bench: run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    $display("bench: run %s, seed %0d, core period %0.3f ns, clock phases %0.3f %0.3f %0.3f ns", test_name, seed, core_period,
+             core_phase, bunch_phase, link_phase);
     if (crc16_word(16'hFFFF, 32'h00000000) != 16'h84C0 || crc16_word(16'hFFFF, 32'h12345678) != 16'h30EC)
       fail_now("CRC-16 of the bench disagrees with the examples of the specification");
     run_selected();
-    model.final_checks();
+    model.final_checks($realtime);
     model.summary();
     finish_run();
   end

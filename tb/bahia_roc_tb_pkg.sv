@@ -59,7 +59,7 @@ package bahia_roc_tb_pkg;
   localparam realtime FREE_LAG = 300.0;         // trailer on the link to its entry freed
   localparam realtime WRITE_EFFECT = 300.0;     // 32nd SPI edge to the register updated
   localparam realtime POINTER_SYNC = 150.0;     // a FIFO side sees the other side's pointer this late
-  localparam realtime TRIGGER_VISIBLE = 200.0;  // trigger sampled to its number seen by the supervisor
+  localparam realtime TRIGGER_VISIBLE = 150.0;  // trigger sampled to its number seen by the supervisor
   localparam realtime NEVER = 1.0e15;
 
   // Hit word status
@@ -100,6 +100,33 @@ package bahia_roc_tb_pkg;
     return $sformatf("%0d..%0d", value.low, value.high);
   endfunction
 
+  // A counter the model can only bound: low and high values
+  class tally;
+    longint low = 0;
+    longint high = 0;
+
+    function void add(int low_step, int high_step);
+      low = low + low_step;
+      high = high + high_step;
+      if (low > 16'hFFFF)
+        low = 16'hFFFF;
+      if (high > 16'hFFFF)
+        high = 16'hFFFF;
+    endfunction
+
+    function void clear();
+      low = 0;
+      high = 0;
+    endfunction
+
+    function range_t value();
+      range_t result;
+      result.low = low;
+      result.high = high;
+      return result;
+    endfunction
+  endclass
+
   class hit_info;
     bit [31:0] word;
     int column;
@@ -118,6 +145,7 @@ package bahia_roc_tb_pkg;
     bit dropped_maybe;
     bit tag_error;
     bit forced_overflow;
+    int reference = -1000000;
     int offered;
     hit_info hits[$];
     int kind;
@@ -201,11 +229,17 @@ package bahia_roc_tb_pkg;
     int read_words[$];
     realtime done_time[$];
     hit_info seen[$];
+    int words_stored = 0;
+    int records_written = 0;
+    int records_done = 0;
 
     function void clear_fifo();
       read_time.delete();
       read_words.delete();
       done_time.delete();
+      words_stored = 0;
+      records_written = 0;
+      records_done = 0;
     endfunction
 
     function void add_record(record_info record);
@@ -253,14 +287,14 @@ package bahia_roc_tb_pkg;
     endfunction
 
     // words and records that the write side sees leave by now
-    function void settle(realtime now, ref int words, ref int done);
+    function void settle(realtime now);
       while (read_time.size() > 0 && read_time[0] <= now) begin
-        words -= read_words[0];
+        words_stored -= read_words[0];
         void'(read_time.pop_front());
         void'(read_words.pop_front());
       end
       while (done_time.size() > 0 && done_time[0] <= now) begin
-        done++;
+        records_done++;
         void'(done_time.pop_front());
       end
     endfunction
@@ -280,15 +314,17 @@ package bahia_roc_tb_pkg;
     bit [15:0] error_mask;
     bit [15:0] scratch;
     timeout_change timeouts[$];
+    realtime enable_times[$];
+    bit [5:0] enable_masks[$];
 
     // counters and flags, low and high bounds
-    range_t lost_triggers;
-    range_t events_sent;
-    range_t late_records;
-    range_t error_records;
-    range_t framing_errors[COLUMNS];
-    range_t dropped_hits[COLUMNS];
-    range_t tag_errors[COLUMNS];
+    tally lost_triggers = new;
+    tally events_sent = new;
+    tally late_records = new;
+    tally error_records = new;
+    tally framing_errors[COLUMNS];
+    tally dropped_hits[COLUMNS];
+    tally tag_errors[COLUMNS];
     bit [7:0] flags_set;
     bit [7:0] flags_maybe;
 
@@ -309,6 +345,8 @@ package bahia_roc_tb_pkg;
     // resets
     bit reset_pending = 0;
     bit soft_pending = 0;
+    realtime activate_at = NEVER;
+    realtime epoch_ready[int];
     realtime soft_written = 0;
     realtime ready_time = 0;
     realtime last_reset_request = 0;
@@ -323,6 +361,7 @@ package bahia_roc_tb_pkg;
     bit [7:0] rx_pattern[COLUMNS];
     realtime rx_word_start[COLUMNS];
     bit rx_open[COLUMNS];
+    int pending_reference[COLUMNS];
     bit rx_event_uncertain[COLUMNS];
     record_info rx_record[COLUMNS];
     hit_info registry[bit [31:0]];
@@ -333,10 +372,7 @@ package bahia_roc_tb_pkg;
     int last_accepted[COLUMNS];
     bit last_valid[COLUMNS];
 
-    // FIFO occupancy bookkeeping for the receivers' room checks
-    int words_stored_max[COLUMNS];
-    int records_written[COLUMNS];
-    int records_done[COLUMNS];
+    int records_total = 0;
 
     // output link
     longint link_edge = 0;
@@ -344,6 +380,7 @@ package bahia_roc_tb_pkg;
     bit [7:0] frame_bytes[$];
     longint frame_start_edge = 0;
     realtime frame_start_time = 0;
+    realtime frame_last_time = 0;
     bit link_checking = 0;
     longint frame_cycles = 0;
     longint link_cycles = 0;
@@ -359,6 +396,9 @@ package bahia_roc_tb_pkg;
     function new(realtime core_period);
       this.core_period = core_period;
       for (int column = 0; column < COLUMNS; column++) begin
+        framing_errors[column] = new;
+        dropped_hits[column] = new;
+        tag_errors[column] = new;
         hit_sequence[column] = 0;
         lanes[column] = new;
         last_frame_high[column] = -1.0e9;
@@ -368,11 +408,9 @@ package bahia_roc_tb_pkg;
         rx_nibble[column] = 0;
         rx_open[column] = 0;
         classify_next[column] = 0;
+        pending_reference[column] = -1000000;
         last_accepted[column] = 0;
         last_valid[column] = 0;
-        words_stored_max[column] = 0;
-        records_written[column] = 0;
-        records_done[column] = 0;
       end
       numbering = 0;
       epoch = 0;
@@ -405,14 +443,18 @@ package bahia_roc_tb_pkg;
       change.value = 1150;
       timeouts.delete();
       timeouts.push_back(change);
-      lost_triggers = '{0, 0};
-      events_sent = '{0, 0};
-      late_records = '{0, 0};
-      error_records = '{0, 0};
+      enable_times.delete();
+      enable_masks.delete();
+      enable_times.push_back(0);
+      enable_masks.push_back(6'h3F);
+      lost_triggers.clear();
+      events_sent.clear();
+      late_records.clear();
+      error_records.clear();
       for (int column = 0; column < COLUMNS; column++) begin
-        framing_errors[column] = '{0, 0};
-        dropped_hits[column] = '{0, 0};
-        tag_errors[column] = '{0, 0};
+        framing_errors[column].clear();
+        dropped_hits[column].clear();
+        tag_errors[column].clear();
       end
       flags_set = 0;
       flags_maybe = 0;
@@ -420,13 +462,19 @@ package bahia_roc_tb_pkg;
       bcid_known = 0;
     endfunction
 
-    function void add(ref range_t value, input int low, input int high);
-      value.low = value.low + low;
-      value.high = value.high + high;
-      if (value.low > 16'hFFFF)
-        value.low = 16'hFFFF;
-      if (value.high > 16'hFFFF)
-        value.high = 16'hFFFF;
+    realtime cleared_at[int];
+
+    // An event at [first, last] counts unless a clear of the counter may have come after it
+    function void count_event(tally counter, int address, realtime first, realtime last);
+      realtime clear_time = cleared_at.exists(address) ? cleared_at[address] : -1.0e9;
+      if (first > clear_time + WRITE_EFFECT)
+        counter.add(1, 1);
+      else if (last >= clear_time)
+        counter.add(0, 1);
+    endfunction
+
+    function void add(tally counter, int low, int high);
+      counter.add(low, high);
     endfunction
 
     function void raise_flag(int index, bit sure);
@@ -455,13 +503,15 @@ package bahia_roc_tb_pkg;
       epoch++;
       epoch_start_header = now;
       counting_from_edge = -1;
+      activate_at = NEVER;
       clear_datapath(now);
     endfunction
 
     // The trigger counter leaves reset two bunch edges after rst_n rises, so
     // the bench issues no trigger in the first four edges.
-    function void rst_released(longint bunch_edge);
+    function void rst_released(longint bunch_edge, realtime now);
       counting_from_edge = bunch_edge + 4;
+      activate_at = now;
     endfunction
 
     function void soft_reset_written(realtime now);
@@ -471,6 +521,9 @@ package bahia_roc_tb_pkg;
       window.end_max = window.start_max + SOFT_RESET_LENGTH * core_period + 4 * BUNCH_PERIOD;
       windows.push_back(window);
       mark_outstanding_missing();
+      // frames in the gearbox and lost entries of the old table may never show
+      add(events_sent, 0, EVENT_DEPTH);
+      add(lost_triggers, 0, EVENT_DEPTH);
       reset_pending = 1;
       soft_pending = 1;
       soft_written = now;
@@ -483,6 +536,7 @@ package bahia_roc_tb_pkg;
         soft_pending = 0;
         epoch++;
         epoch_start_header = windows[$].start_max;
+        activate_at = windows[$].start_min + SOFT_RESET_LENGTH * core_period;
         clear_datapath(now);
       end
     endfunction
@@ -498,33 +552,24 @@ package bahia_roc_tb_pkg;
         rx_in_step[column] = 0;
         rx_open[column] = 0;
         rx_nibble[column] = 0;
-        words_stored_max[column] = 0;
         lanes[column].clear_fifo();
-        records_written[column] = 0;
-        records_done[column] = 0;
       end
     endfunction
 
-    // busy seen low after a reset: the datapath is out of reset
+    // busy seen low after a reset: the datapath is out of reset for sure
     function void datapath_ready(realtime now);
       reset_pending = 0;
       ready_time = now;
-      for (int column = 0; column < COLUMNS; column++) begin
-        // a word already under way may have been received, which the model cannot see
-        if (now - last_frame_high[column] < 9 * BUNCH_PERIOD) begin
-          add(late_records, 0, 1);
-          raise_flag(FLAG_LATE_RECORD, 0);
-        end
-        rx_active[column] = 1;
-        rx_in_step[column] = 0;
-        rx_open[column] = 0;
-        rx_nibble[column] = 0;
-      end
+      epoch_ready[epoch] = now;
     endfunction
 
     function bit in_reset_window(realtime moment);
+      return in_reset_interval(moment, moment);
+    endfunction
+
+    function bit in_reset_interval(realtime first, realtime last);
       foreach (windows[index])
-        if (moment >= windows[index].start_min - LINK_PERIOD && moment <= windows[index].end_max + 2 * LINK_PERIOD)
+        if (last >= windows[index].start_min - LINK_PERIOD && first <= windows[index].end_max + 2 * LINK_PERIOD)
           return 1;
       return 0;
     endfunction
@@ -533,20 +578,41 @@ package bahia_roc_tb_pkg;
     // Configuration writes and expected register values
     //------------------------------------------------------------------
 
+    // Columns an entry waits for: always (low) and at some time of its life (high)
+    function void required_columns(trigger_info trigger, output bit [5:0] always_required, output bit [5:0] ever_required);
+      always_required = 6'h3F;
+      ever_required = 0;
+      for (int index = 0; index < enable_times.size(); index++) begin
+        realtime from = enable_times[index];
+        realtime upto = index + 1 < enable_times.size() ? enable_times[index + 1] + WRITE_EFFECT : NEVER;
+        if (upto < trigger.alloc_min || from > trigger.header_time)
+          continue;
+        always_required &= enable_masks[index];
+        ever_required |= enable_masks[index];
+      end
+    endfunction
+
     function int timeout_now();
       return timeouts[$].value;
     endfunction
 
     function void spi_written(int address, bit [15:0] data, realtime now);
+      cleared_at[address] = now;
       case (address)
         REG_CONTROL:
           if (data[0])
             soft_reset_written(now);
         REG_COLUMN_ENABLE: begin
-          for (int column = 0; column < COLUMNS; column++)
+          for (int column = 0; column < COLUMNS; column++) begin
             if (column_enable[column] && !data[column])
               column_disabled(column, now);
+            // a column enabled again reads its records against the next allocation
+            if (!column_enable[column] && data[column])
+              pending_reference[column] = trigger_count;
+          end
           column_enable = data[5:0];
+          enable_times.push_back(now);
+          enable_masks.push_back(data[5:0]);
         end
         REG_TIMEOUT: begin
           timeout_change change = new;
@@ -566,22 +632,22 @@ package bahia_roc_tb_pkg;
         REG_ERROR_MASK:
           error_mask = {8'h00, data[7:0]};
         REG_LOST_TRIGGERS:
-          lost_triggers = '{0, 0};
+          lost_triggers.clear();
         REG_EVENTS_SENT:
-          events_sent = '{0, 0};
+          events_sent.clear();
         REG_LATE_RECORDS:
-          late_records = '{0, 0};
+          late_records.clear();
         REG_ERROR_RECORDS:
-          error_records = '{0, 0};
+          error_records.clear();
         REG_SCRATCH:
           scratch = data;
         default: begin
           if (address >= REG_FRAMING_ERRORS && address < REG_FRAMING_ERRORS + COLUMNS)
-            framing_errors[address - REG_FRAMING_ERRORS] = '{0, 0};
+            framing_errors[address - REG_FRAMING_ERRORS].clear();
           if (address >= REG_DROPPED_HITS && address < REG_DROPPED_HITS + COLUMNS)
-            dropped_hits[address - REG_DROPPED_HITS] = '{0, 0};
+            dropped_hits[address - REG_DROPPED_HITS].clear();
           if (address >= REG_TAG_ERRORS && address < REG_TAG_ERRORS + COLUMNS)
-            tag_errors[address - REG_TAG_ERRORS] = '{0, 0};
+            tag_errors[address - REG_TAG_ERRORS].clear();
         end
       endcase
     endfunction
@@ -607,18 +673,18 @@ package bahia_roc_tb_pkg;
         REG_ERROR_MASK: value = '{error_mask, error_mask};
         REG_STATUS, REG_OCCUPANCY, REG_PEAK_OCCUPANCY: return 0;
         REG_TRIGGER_COUNT: value = '{trigger_count & 16'hFFFF, trigger_count & 16'hFFFF};
-        REG_LOST_TRIGGERS: value = lost_triggers;
-        REG_EVENTS_SENT: value = events_sent;
-        REG_LATE_RECORDS: value = late_records;
-        REG_ERROR_RECORDS: value = error_records;
+        REG_LOST_TRIGGERS: value = lost_triggers.value();
+        REG_EVENTS_SENT: value = events_sent.value();
+        REG_LATE_RECORDS: value = late_records.value();
+        REG_ERROR_RECORDS: value = error_records.value();
         REG_SCRATCH: value = '{scratch, scratch};
         default: begin
           if (address >= REG_FRAMING_ERRORS && address < REG_FRAMING_ERRORS + COLUMNS)
-            value = framing_errors[address - REG_FRAMING_ERRORS];
+            value = framing_errors[address - REG_FRAMING_ERRORS].value();
           if (address >= REG_DROPPED_HITS && address < REG_DROPPED_HITS + COLUMNS)
-            value = dropped_hits[address - REG_DROPPED_HITS];
+            value = dropped_hits[address - REG_DROPPED_HITS].value();
           if (address >= REG_TAG_ERRORS && address < REG_TAG_ERRORS + COLUMNS)
-            value = tag_errors[address - REG_TAG_ERRORS];
+            value = tag_errors[address - REG_TAG_ERRORS].value();
         end
       endcase
       must_set = 16'hFFFF;
@@ -636,7 +702,7 @@ package bahia_roc_tb_pkg;
         record.forced_overflow = 1;
         record.t_write = now + WRITE_EFFECT;
         lanes[column].add_record(record);
-        records_written[column]++;
+        lanes[column].records_written++;
       end
       rx_open[column] = 0;
       rx_in_step[column] = 0;
@@ -716,6 +782,13 @@ package bahia_roc_tb_pkg;
       bit start;
       if (frame)
         last_frame_high[column] = now;
+      // the receivers may leave reset from here on; the model follows them from then
+      if (!rx_active[column] && now >= activate_at) begin
+        rx_active[column] = 1;
+        rx_in_step[column] = 0;
+        rx_open[column] = 0;
+        rx_nibble[column] = 0;
+      end
       if (!rx_active[column] || !column_enable[column]) begin
         rx_in_step[column] = 0;
         rx_open[column] = 0;
@@ -745,7 +818,7 @@ package bahia_roc_tb_pkg;
     endfunction
 
     function void settle_fifo_reads(int column, realtime now);
-      lanes[column].settle(now, words_stored_max[column], records_done[column]);
+      lanes[column].settle(now);
     endfunction
 
     function void schedule_read(int column, realtime moment, int words);
@@ -761,7 +834,7 @@ package bahia_roc_tb_pkg;
       bit [31:0] word = rx_shift[column];
       bit [6:0] tail = rx_pattern[column][7:1];
       bit [7:0] tag = word[31:24];
-      bit uncertain = (rx_word_start[column] < ready_time + BUNCH_PERIOD) || in_reset_window(rx_word_start[column]);
+      bit uncertain = 0;
       hit_info hit;
       if (tail != 7'h00 && tail != 7'h7F) begin
         add(framing_errors[column], 1, 1);
@@ -804,16 +877,18 @@ package bahia_roc_tb_pkg;
       record.t_start = rx_word_start[column];
       record.uncertain = uncertain;
       record.kind = RECORD_OPEN;
+      record.reference = pending_reference[column];
+      pending_reference[column] = -1000000;
       rx_record[column] = record;
       rx_open[column] = 1;
-      occupancy = records_written[column] - records_done[column];
+      occupancy = lanes[column].records_written - lanes[column].records_done;
       if (occupancy >= STATUS_FIFO_RECORDS)
         record.dropped_maybe = 1;
     endfunction
 
     function void store_hit(int column, hit_info hit);
       record_info record = rx_record[column];
-      int occupancy = words_stored_max[column];
+      int occupancy = lanes[column].words_stored;
       int low = record.stored_min();
       int high = record.stored_max();
       record.offered++;
@@ -826,10 +901,10 @@ package bahia_roc_tb_pkg;
         hit.status = HIT_MAYBE;
         add(dropped_hits[column], 0, 1);
         raise_flag(FLAG_HIT_DROPPED, 0);
-        words_stored_max[column]++;
+        lanes[column].words_stored++;
       end else begin
         hit.status = HIT_STORED;
-        words_stored_max[column]++;
+        lanes[column].words_stored++;
       end
       if (record.dropped_maybe) begin
         add(dropped_hits[column], 0, 1);
@@ -851,7 +926,8 @@ package bahia_roc_tb_pkg;
         raise_flag(FLAG_EVENT_DROPPED, 0);
       end
       lanes[column].add_record(record);
-      records_written[column]++;
+      lanes[column].records_written++;
+      records_total++;
       if (verbose)
         $display("%0t record: column %0d tag %0d hits %0d..%0d overflow %b", now, column, record.tag, record.stored_min(),
                  record.stored_max(), record.tag_error || record.offered > record.stored_max());
@@ -940,6 +1016,7 @@ package bahia_roc_tb_pkg;
       trigger.drain_min = link_time(trigger.header_edge - GEARBOX_SPAN);
       if (previous != null && previous.drain_min > trigger.drain_min)
         trigger.drain_min = previous.drain_min;
+      trigger.free_min = link_time(trigger.trailer_edge - GEARBOX_SPAN);
       trigger.free_max = trigger.end_time + FREE_LAG;
     endfunction
 
@@ -970,14 +1047,17 @@ package bahia_roc_tb_pkg;
     function void drain_wait(int column, record_info record, ref realtime wait_min, ref realtime wait_max);
       for (int position = delivered_list.size() - 1; position >= 0 && position >= delivered_list.size() - 3 * EVENT_DEPTH; position--) begin
         trigger_info holder = delivered_list[position];
+        bit holds;
         if (holder.epoch != record.epoch)
           break;
-        if (!holder.counted[column] || holder.words[column] == 0)
+        // the entry under check may hold words of a record that is not settled yet
+        holds = holder.delivered ? holder.counted[column] && holder.words[column] > 0 : lanes[column].seen_count() > 0;
+        if (!holds)
           continue;
         if (holder.free_max > wait_max)
           wait_max = holder.free_max;
-        if (holder.drain_min > wait_min)
-          wait_min = holder.drain_min;
+        if (holder.free_min > wait_min)
+          wait_min = holder.free_min;
       end
     endfunction
 
@@ -1003,6 +1083,15 @@ package bahia_roc_tb_pkg;
         if (!last_valid[column]) begin
           last_accepted[column] = epoch_first[record.epoch] - 128;
           last_valid[column] = 1;
+        end
+        if (record.reference > -1000000)
+          last_accepted[column] = record.reference - 128;
+        if (!epoch_ready.exists(record.epoch) || record.t_start < epoch_ready[record.epoch] + BUNCH_PERIOD) begin
+          // the receiver may have left reset during or after this event's first word
+          record.dropped_maybe = 1;
+          foreach (record.hits[index])
+            if (record.hits[index].status == HIT_STORED)
+              record.hits[index].status = HIT_MAYBE;
         end
         head_min = record.t_write;
         head_max = record.t_write + RECORD_MAX;
@@ -1037,7 +1126,7 @@ package bahia_roc_tb_pkg;
           record.kind = RECORD_FUTURE;
           record.p_min = wait_min;
           record.p_max = wait_max;
-          add(error_records, 1, 1);
+          count_event(error_records, REG_ERROR_RECORDS, record.p_min, record.p_max);
           raise_flag(FLAG_RECORD_ERROR, 1);
           discard_words(record, record.p_max);
           schedule_record_done(column, record.p_max + POINTER_SYNC);
@@ -1048,7 +1137,7 @@ package bahia_roc_tb_pkg;
           record.p_min = head_min;
           record.p_max = head_max;
           late_record(record, 1);
-        end else if (target.delivered && head_min > target.free_max) begin
+        end else if (target.position >= 0 && head_min > target.free_max) begin
           // the entry has been freed: older than the oldest entry
           record.kind = RECORD_LATE;
           record.p_min = head_min;
@@ -1061,14 +1150,14 @@ package bahia_roc_tb_pkg;
           record.kind = RECORD_ERROR;
           record.p_min = wait_min;
           record.p_max = wait_max;
-          if (target.delivered && head_max >= target.free_min) begin
+          if (target.position >= 0 && head_max >= target.free_min) begin
             // the entry may already be freed, which makes the record late instead
             add(error_records, 0, 1);
             add(late_records, 0, 1);
             raise_flag(FLAG_RECORD_ERROR, 0);
             raise_flag(FLAG_LATE_RECORD, 0);
           end else begin
-            add(error_records, 1, 1);
+            count_event(error_records, REG_ERROR_RECORDS, record.p_min, record.p_max);
             raise_flag(FLAG_RECORD_ERROR, 1);
           end
           discard_words(record, record.p_max);
@@ -1078,7 +1167,7 @@ package bahia_roc_tb_pkg;
           record.counted_possible = !target.lost && target.enable[column] && record.p_min < target.timeout_max
                                     && (number == limit_number) && !target.delivered;
           record.late_possible = target.lost || record.p_max >= target.timeout_min || !target.enable[column]
-                                 || target.delivered || record.dropped_maybe;
+                                 || target.delivered || record.dropped_maybe || record.forced_overflow;
           record.kind = RECORD_CANDIDATE;
           if (!record.counted_possible) begin
             record.kind = RECORD_LATE;
@@ -1107,12 +1196,12 @@ package bahia_roc_tb_pkg;
     endfunction
 
     function void late_record(record_info record, bit sure);
-      if (record.dropped_maybe) begin
+      if (record.dropped_maybe || !sure) begin
         add(late_records, 0, 1);
         raise_flag(FLAG_LATE_RECORD, 0);
       end else begin
-        add(late_records, sure, 1);
-        raise_flag(FLAG_LATE_RECORD, sure);
+        count_event(late_records, REG_LATE_RECORDS, record.p_min, record.p_max);
+        raise_flag(FLAG_LATE_RECORD, 1);
       end
       discard_words(record, record.p_max);
     endfunction
@@ -1147,6 +1236,7 @@ package bahia_roc_tb_pkg;
           frame_start_time = now;
         end
         frame_bytes.push_back(data);
+        frame_last_time = now;
       end else begin
         if (frame_bytes.size() > 0)
           frame_ended(now);
@@ -1162,8 +1252,9 @@ package bahia_roc_tb_pkg;
         words.push_back({frame_bytes[index], frame_bytes[index + 1], frame_bytes[index + 2], frame_bytes[index + 3]});
       count = words.size() > 0 ? int'(words[0][11:2]) : -1;
       if (frame_bytes.size() % 4 != 0 || words.size() < 2 || count != words.size() - 2) begin
-        if (in_reset_window(now)) begin
+        if (in_reset_interval(frame_last_time, now)) begin
           frames_truncated++;
+          add(events_sent, 0, 1);
           note($sformatf("frame of %0d bytes cut short by a reset", frame_bytes.size()));
         end else begin
           fail($sformatf("frame of %0d bytes does not match its header count %0d", frame_bytes.size(), count));
@@ -1234,7 +1325,6 @@ package bahia_roc_tb_pkg;
       trigger = triggers[index];
       where = $sformatf("frame of trigger %0d (tag %0d)", trigger.number, tag);
       frames_complete++;
-      add(events_sent, 1, 1);
 
       // epoch and entry bookkeeping
       if (frame_start_time >= epoch_start_header && !epoch_first.exists(epoch)) begin
@@ -1255,6 +1345,7 @@ package bahia_roc_tb_pkg;
       delivered_list.push_back(trigger);
       entry_of[(longint'(trigger.epoch) << 32) | longint'(trigger.number)] = index;
       entry_windows(trigger);
+      count_event(events_sent, REG_EVENTS_SENT, link_time(trigger.trailer_edge - GEARBOX_SPAN), now);
 
       // header, trailer and CRC fields
       if (header[1:0] != 0)
@@ -1308,10 +1399,12 @@ package bahia_roc_tb_pkg;
         if (lanes[column].seen_count() > 0) begin
           if (!counted_option[column]) begin
             fail($sformatf("%s: column %0d sent %0d words but no record of it can be counted", where, column, lanes[column].seen_count()));
+            explain(column, trigger);
             trigger.delivered = 1;
             return;
           end
           if (!match_hits(candidate[column], lanes[column].seen, where)) begin
+            explain(column, trigger);
             trigger.delivered = 1;
             return;
           end
@@ -1321,6 +1414,7 @@ package bahia_roc_tb_pkg;
         end
         if (!counted_option[column] && !absent_option[column]) begin
           fail($sformatf("%s: column %0d has no outcome that fits", where, column));
+          explain(column, trigger);
           trigger.delivered = 1;
           return;
         end
@@ -1329,6 +1423,19 @@ package bahia_roc_tb_pkg;
       if (verbose)
         $display("%0t frame: trigger %0d tag %0d bcid %0d hits %0d trailer %04h counted %b", now, trigger.number, tag,
                  header[23:12], count, trailer[31:16], trigger.counted);
+    endfunction
+
+    // What the model knows about a column's recent records, printed after a mismatch
+    function void explain(int column, trigger_info trigger);
+      $display("  entry %0d epoch %0d: trigger %0.1f, allocated %0.1f..%0.1f, timeout %0.1f..%0.1f, ready %0.1f, epoch start %0.1f",
+               trigger.number, trigger.epoch, trigger.t_trig, trigger.alloc_min, trigger.alloc_max, trigger.timeout_min,
+               trigger.timeout_max, ready_time, epoch_start_header);
+      for (int position = lanes[column].record_count() - 1; position >= 0 && position >= lanes[column].record_count() - 4; position--) begin
+        record_info record = lanes[column].record_at(position);
+        $display("  column %0d record %0d: tag %0d number %0d kind %0d epoch %0d uncertain %0b start %0.1f written %0.1f at %0.1f..%0.1f",
+                 column, position, record.tag, record.number, record.kind, record.epoch, record.uncertain, record.t_start,
+                 record.t_write, record.p_min, record.p_max);
+      end
     endfunction
 
     // The first record of a column that names this entry
@@ -1382,7 +1489,7 @@ package bahia_roc_tb_pkg;
       end
       if (lost) begin
         frames_lost++;
-        add(lost_triggers, 1, 1);
+        count_event(lost_triggers, REG_LOST_TRIGGERS, trigger.alloc_min, trigger.alloc_max);
         raise_flag(FLAG_LOST_TRIGGER, 1);
         if (pending_high < TRIGGER_FIFO_DEPTH && !trigger.maybe_missing)
           fail($sformatf("%s: marked lost, but at most %0d triggers were waiting in the trigger FIFO", where, pending_high));
@@ -1431,6 +1538,9 @@ package bahia_roc_tb_pkg;
       realtime close_max = trigger.lost ? trigger.alloc_max : trigger.timeout_max;
       realtime drain_low = trigger.drain_min;
       int full_rule;
+      bit [5:0] always_required;
+      bit [5:0] ever_required;
+      required_columns(trigger, always_required, ever_required);
       if (trigger.lost && trigger.alloc_min > drain_low)
         drain_low = trigger.alloc_min;
       if (!trigger.lost && trigger.timeout_min > drain_low)
@@ -1465,12 +1575,10 @@ package bahia_roc_tb_pkg;
         if (trigger.lost) begin
           timeout_must = 0;
           timeout_may = 0;
-        end else if ((trigger.enable & ~counted) != 0) begin
-          timeout_must = 1;
-          timeout_may = 1;
         end else begin
-          timeout_must = 0;
-          timeout_may = last_report >= trigger.timeout_min;
+          // an entry closes by timeout unless every column it waits for has reported
+          timeout_must = (always_required & ~counted) != 0;
+          timeout_may = timeout_must || (ever_required & ~counted) != 0 || last_report >= trigger.timeout_min;
         end
         if (overflow != overflow_bits)
           continue;
@@ -1483,9 +1591,13 @@ package bahia_roc_tb_pkg;
         if (first_choice < 0)
           first_choice = combination;
       end
-      if (match_count == 0)
+      if (match_count == 0) begin
         fail($sformatf("%s: trailer flags overflow %b timeout %b late %b fit no outcome of the columns (counted may %b, absent may %b)",
                        where, overflow_bits, timeout_bit, late_bit, counted_option, absent_option));
+        for (int column = 0; column < COLUMNS; column++)
+          if (!counted_option[column] || absent_option[column])
+            explain(column, trigger);
+      end
 
       // settle the records by the first fitting choice
       for (int column = 0; column < COLUMNS; column++) begin
@@ -1514,7 +1626,7 @@ package bahia_roc_tb_pkg;
           if (record.dropped_maybe || counted_any[column])
             add(late_records, 0, 1);
           else
-            add(late_records, 1, 1);
+            count_event(late_records, REG_LATE_RECORDS, record.p_min, record.p_max);
           raise_flag(FLAG_LATE_RECORD, !(record.dropped_maybe || counted_any[column]));
           discard_words(record, trigger.end_time);
         end
@@ -1572,6 +1684,16 @@ package bahia_roc_tb_pkg;
     // End of run
     //------------------------------------------------------------------
 
+    // Classify every record whose entry has been delivered
+    function void refresh(realtime now);
+      trigger_info newest;
+      if (delivered_list.size() == 0)
+        return;
+      newest = delivered_list[$];
+      for (int column = 0; column < COLUMNS; column++)
+        classify(column, newest.number, newest.epoch, now);
+    endfunction
+
     // Triggers still without a frame that must have one
     function int outstanding();
       int count = 0;
@@ -1581,7 +1703,8 @@ package bahia_roc_tb_pkg;
       return count;
     endfunction
 
-    function void final_checks();
+    function void final_checks(realtime now);
+      refresh(now);
       for (int index = next_frame; index < triggers.size(); index++)
         if (!triggers[index].maybe_missing)
           fail($sformatf("trigger %0d (tag %0d) sampled at %0t never produced a frame", triggers[index].number,
