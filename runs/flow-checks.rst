@@ -22,4 +22,4 @@ The flow through global placement stops with ``FLOW ERROR`` on four faults that 
      - ``check_supplies`` after the grid is built
      - the VDD pin of one NAND gate cut loose (``FLOW ERROR: supply pin _27907_/VDD is unconnected``)
 
-``make check-bad`` shows the floorplan and scan check failing on ``tests/cases/bad_floorplan.def``, where an SRAM stands in R90 over another one's channel, pads are out of order and the chains are short, unbalanced, miss a lockup latch and end on a synchronizer.
+``make check-bad`` shows the floorplan and scan check failing on ``tests/cases/bad_floorplan.def``, where an SRAM stands in R90 over another one's channel, pads are out of order, two 8 um TopMetal2 supply wires run 2 um apart, and the chains are short, unbalanced, miss a lockup latch and end on a synchronizer. On the placed design the same check measures the TopMetal2 rule on the 203 supply wires of the ring, straps and pad connections, and finds no wide pair closer than 5 um.

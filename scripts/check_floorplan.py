@@ -2,7 +2,8 @@
 """Holds a placed design and the flow's settings to the floorplan and scan targets.
 
 Checks utilization, the monitor keep-out, pad sides and order, SRAM orientation and channels,
-the scan chains and the routing layers. Prints one line per check and exits 1 on any failure.
+the scan chains, TopMetal2 spacing beside wide supply wires and the routing layers. Prints one
+line per check and exits 1 on any failure.
 """
 import argparse
 import os
@@ -19,6 +20,9 @@ LEFS = [
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PLACED_UTILIZATION_GROWTH = 6.0
 KEEPOUT_SHARE = 6.0
+WIDE_TOPMETAL2_UM = 5.0
+WIDE_SPACING_UM = 5.0
+PARALLEL_RUN_UM = 50.0
 SUPPLY_PADS = ("vdd", "vss", "iovdd", "iovss")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"sg13g2_inv_")
@@ -63,7 +67,7 @@ def statements(text):
 
 
 def read_def(path):
-    design = {"components": {}, "rows": [], "blockages": [], "nets": {}}
+    design = {"components": {}, "rows": [], "blockages": [], "nets": {}, "wires": []}
     section = None
     text = open(path).read()
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
@@ -84,6 +88,18 @@ def read_def(path):
         elif section == "BLOCKAGES" and "PLACEMENT" in words:
             box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
             design["blockages"].append([int(value) for value in box.groups()])
+        elif section == "SPECIALNETS" and words[0] == "-":
+            for layer, width, x1, y1, x2, y2 in re.findall(
+                    r"(?:ROUTED|NEW) (\w+) (\d+)[^(]*\( (\S+) (\S+)[^)]*\) \( (\S+) (\S+)[^)]*\)", statement):
+                x1, y1 = int(x1), int(y1)
+                x2 = x1 if x2 == "*" else int(x2)
+                y2 = y1 if y2 == "*" else int(y2)
+                half = int(width) // 2
+                if y1 == y2:
+                    box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                else:
+                    box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                design["wires"].append((words[1], layer, box))
         elif section == "NETS" and words[0] == "-":
             pins = re.findall(r"\( (\S+) (\S+) \)", statement)
             design["nets"][words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
@@ -268,6 +284,25 @@ def check_chains(design, chains_path, settings, failures):
         failures.judge(f"chain {start}", not faults, "; ".join(faults[:3]) or f"stitched to {scan_out}, lockups at every clock change")
 
 
+def check_topmetal2(design, failures):
+    """TopMetal2 wider than 5 um keeps 5 um from any line that runs beside it for over 50 um."""
+    dbu = design["dbu"]
+    shapes = [box for _, layer, box in design["wires"] if layer == "TopMetal2"]
+    faults = []
+    for index, one in enumerate(shapes):
+        for other in shapes[index + 1:]:
+            widths = [min(box[2] - box[0], box[3] - box[1]) / dbu for box in (one, other)]
+            if max(widths) <= WIDE_TOPMETAL2_UM:
+                continue
+            run_x = min(one[2], other[2]) - max(one[0], other[0])
+            run_y = min(one[3], other[3]) - max(one[1], other[1])
+            for run, gap in ((run_x, -run_y), (run_y, -run_x)):
+                if run / dbu > PARALLEL_RUN_UM and 0 < gap / dbu < WIDE_SPACING_UM:
+                    faults.append(f"{gap / dbu:.2f} um at ({one[0] / dbu:.1f}, {one[1] / dbu:.1f})")
+    failures.judge("TopMetal2 wide spacing", not faults,
+                   f"{len(shapes)} supply wires, {len(faults)} wide pairs closer than {WIDE_SPACING_UM:g} um" + (f", such as {faults[0]}" if faults else ""))
+
+
 def check_layers(settings, failures):
     for key in ("signal_layers", "clock_layers"):
         low, high = settings[key].split("-")
@@ -293,6 +328,7 @@ def main():
     check_pads(design, read_pad_order(options.floorplan), failures)
     check_macros(design, sizes, settings, core, failures)
     check_chains(design, options.chains, settings, failures)
+    check_topmetal2(design, failures)
     check_layers(settings, failures)
     print(f"floorplan check: {failures.count} failed")
     return 1 if failures.count else 0

@@ -22,6 +22,10 @@ COMPONENTS 14 ;
     - g_scan_out\[0\].u_scan_out_mux/u_mux sg13g2_mux2_1 + PLACED ( 2200000 1300000 ) N ;
     - _00001_ sg13g2_nand2_1 + PLACED ( 2150000 2150000 ) N ;
 END COMPONENTS
+SPECIALNETS 2 ;
+    - VDD + ROUTED TopMetal2 8000 + SHAPE RING ( 300000 300000 ) ( 2280000 300000 ) + USE POWER ;
+    - VSS + ROUTED TopMetal2 8000 + SHAPE RING ( 300000 310000 ) ( 2280000 310000 ) + USE GROUND ;
+END SPECIALNETS
 NETS 5 ;
     - scan_in ( u_pad_hit0_data_0 p2c ) ( u_core.u_framer.crc\[0\]$_DFF_PN0_ SCD ) ;
     - crc0 ( u_core.u_framer.crc\[0\]$_DFF_PN0_ Q ) ( u_core.u_trig.count\[0\]$_DFF_PN0_ SCD ) ;
