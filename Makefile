@@ -17,14 +17,15 @@ export PDK_ROOT THREADS CORE_SIDE IO_LIBERTY NETLIST
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
-.PHONY: all ci synth floorplan place clock groute early check check-bad eqcheck bench image clean
+.PHONY: all ci synth floorplan place clock groute early check check-bad equivalence bench image clean
 
-all: groute check eqcheck early
+all: groute check equivalence early
 
-ci: place check check-bad eqcheck early
+ci: place check check-bad equivalence early
 
 # Synthesis
 synth: $(NETLIST)
@@ -79,8 +80,8 @@ check-bad:
 	    --settings flow/settings.tcl --floorplan flow/floorplan.tcl
 
 # Placed netlist against the RTL
-eqcheck: $(BUILD)/place/$(TOP).odb
-	$(call EQUIVALENCE,$(BUILD)/place/$(TOP).v,$(BUILD)/eqcheck)
+equivalence: $(BUILD)/place/$(TOP).odb
+	$(call EQUIVALENCE,$(BUILD)/place/$(TOP).v,$(BUILD)/equivalence)
 
 # Placement picture for the documents
 image: doc/layout_placed.png
@@ -93,5 +94,5 @@ doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
 	convert $(BUILD)/place/$(TOP).png -colors 32 $@
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/groute $(BUILD)/eqcheck \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/groute $(BUILD)/equivalence \
 	    $(BUILD)/signoff/early $(BUILD)/signoff/bench

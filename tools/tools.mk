@@ -10,3 +10,7 @@ LAYOUT := laypnr -exit
 
 # Equivalence of a netlist with the RTL: $(call EQUIVALENCE,netlist,folder)
 EQUIVALENCE = STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(1) $(2)
+
+# The equivalence target under the tool's own name
+.PHONY: eqcheck
+eqcheck: equivalence
