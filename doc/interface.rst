@@ -211,7 +211,7 @@ Each trigger is written with its number and BCID into a 32-entry trigger FIFO to
 Event building
 --------------
 
-The event table holds ``EVENT_DEPTH`` entries (32 in this design). Entries are allocated in trigger order from the trigger FIFO while the table has room. A full table delays allocation and sets the table-full flag of the next event allocated. The timeout counts from allocation.
+The event table holds ``EVENT_DEPTH`` entries (31 in this design). Entries are allocated in trigger order from the trigger FIFO while the table has room. A full table delays allocation and sets the table-full flag of the next event allocated. The timeout counts from allocation.
 
 Each column's records are read one at a time from its status FIFO. A record's 8-bit tag is extended to the 16-bit trigger number by following that column's previous records: its number is the smallest one not below the column's last accepted record with the same low eight bits. After ``rst_n`` and after a soft reset, the last accepted record of every column is taken as 128 below the first trigger that the table will allocate. When a column is enabled again in ``COLUMN_ENABLE``, its last accepted record is taken as 128 below the next trigger that the table will allocate. A record is then handled by the first matching row.
 

@@ -66,7 +66,7 @@ Hierarchy
      -
      - ``sram_2p_512x32``, ``sram_2p_256x16``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``scan_out_mux``
 
-``roc_pkg`` holds the shared constants: ``NUM_COLUMNS`` = 6, ``EVENT_DEPTH`` = 32 (24 to 48), and the field positions of hit words, records, headers and trailers.
+``roc_pkg`` holds the shared constants: ``NUM_COLUMNS`` = 6, ``EVENT_DEPTH`` = 31 (24 to 48), and the field positions of hit words, records, headers and trailers.
 
 Every crossing between clocks goes through ``sync_2ff`` (levels, toggles and Gray pointers) or through a FIFO whose pointers do. Data words that cross next to a synchronized toggle (SPI read data, configuration shadows) are held stable by their source from before the toggle until after it is taken.
 

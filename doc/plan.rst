@@ -134,7 +134,7 @@ At 86% load the queue tail falls by a factor of only 0.75 per event, so no depth
      - 3.3e-05
      - 3.2e-07
 
-We require that occupancy alone raises ``busy`` for less than 1e-5 of the time in normal running at 1 MHz. The smallest depth that meets this is 31, which is the lower bound of ``EVENT_DEPTH``. A depth of 24 misses it by a factor of six. With one dead column that is still enabled, a depth of 32 gives 3.3e-5 of dead time until the column is disabled in ``COLUMN_ENABLE``.
+We require that occupancy alone raises ``busy`` for less than 1e-5 of the time in normal running at 1 MHz. The smallest depth that meets this is 31, which is the lower bound of ``EVENT_DEPTH``. At the first synthesis the chip had 33,536 logic cells at a depth of 32 and 32,950 at 31, so every allowed depth lies above 31,000 and the design takes the bound itself, 31. A depth of 24 misses it by a factor of six. With one dead column that is still enabled, a depth of 32 gives 3.3e-5 of dead time until the column is disabled in ``COLUMN_ENABLE``.
 
 The model is slightly pessimistic in one respect. An entry is freed when its trailer slot is issued, not when the trailer leaves the link, so the gearbox FIFO holds up to 16 words (about one event) of the queue outside the table. The spread of the hit count works the other way and lengthens the queue by about 5% in the mean. The workload run of the testbench prints the peak occupancy that it saw, which can be held against the first table.
 

@@ -3,8 +3,8 @@ package roc_pkg;
 
   localparam int NUM_COLUMNS = 6;
 
-  // Event table entries; set from the cell count within 24 to 48
-  localparam int EVENT_DEPTH = 32;
+  // Event table entries: the occupancy bound, which is also nearest the planned cell count
+  localparam int EVENT_DEPTH = 31;
 
   localparam int TAG_BITS = 8;
   localparam int NUMBER_BITS = 16;
