@@ -7,6 +7,12 @@ synth = "build/synth/bahia_roc.v"
 def = "build/final/bahia_roc.def"
 gds = "build/final/bahia_roc.gds"
 
+# The layout is built on the kit's own LEF, whose top-metal via rules differ from the flow platform's
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
+
 # Pad cells are timed from the I/O library of each corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -42,3 +48,15 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_pad_link_clk_out/pad", "u_pad_link_data_*/pad", "u_pad_link_frame/pad", "u_pad_spi_miso/pad", "u_pad_busy/pad", "u_pad_error/pad"]
 reason = "each output pad drives a 10 pF board load, above the pad's 2.1 pF Liberty limit at the slow corner but inside its tables (1 to 15 pF)"
+
+# The monitor pads carry an analog wire from the pad to the keep-out edge
+[[timing.analog_port]]
+name = ["mon_a", "mon_b"]
+reason = "process and radiation monitor pads, wired to the keep-out edge, with no digital path"
+
+# Scan tester timing: inputs driven 5 to 15 ns after the 40 ns clock edge, outputs strobed 10 ns before the next
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [5.0, 15.0]
+output_ns = [0.0, 10.0]
