@@ -1,8 +1,10 @@
 # Commands of the team's tools, included by the Makefile
 
-# Synthesis, with a run-time copy of the I/O Liberty that it can map against
+# Synthesis, with run-time copies of the I/O Liberty that it and the router can read
 IO_LIBERTY_SOURCE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LIBERTY_FAST_SOURCE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 SYNTHESIZE = python3 tools/io_liberty.py $(IO_LIBERTY_SOURCE) $(IO_LIBERTY) && \
+    python3 tools/io_liberty.py $(IO_LIBERTY_FAST_SOURCE) $(IO_LIBERTY_FAST) && \
     SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc gatesyn tools/synth.tcl
 
 # Layout: OpenROAD scripts, run in the router
