@@ -11,9 +11,10 @@ CORE_SIDE ?=
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 IO_LIBERTY := $(BUILD)/synth/sg13g2_io_slow.lib
+IO_LIBERTY_FAST := $(BUILD)/synth/sg13g2_io_fast.lib
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-export PDK_ROOT THREADS CORE_SIDE IO_LIBERTY NETLIST
+export PDK_ROOT THREADS CORE_SIDE IO_LIBERTY IO_LIBERTY_FAST NETLIST
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
@@ -21,7 +22,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
-.PHONY: all ci synth floorplan place clock groute early check check-bad equivalence bench image clean
+.PHONY: all ci synth floorplan place clock groute route final early check check-bad equivalence bench image clean
 
 all: groute check equivalence early
 
@@ -48,18 +49,29 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/sca
 	mkdir -p $(BUILD)/place
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
 
-groute: $(BUILD)/groute/$(TOP).odb
-
-$(BUILD)/groute/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/groute.tcl $(FLOW_COMMON)
-	mkdir -p $(BUILD)/groute
-	$(LAYOUT) flow/groute.tcl 2>&1 | tee $(BUILD)/groute/groute.log
-
-# Clock tree, not yet part of the judged flow
 clock: $(BUILD)/clock/$(TOP).odb
 
 $(BUILD)/clock/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/clock.tcl $(FLOW_COMMON)
 	mkdir -p $(BUILD)/clock
 	$(LAYOUT) flow/clock.tcl 2>&1 | tee $(BUILD)/clock/clock.log
+
+groute: $(BUILD)/groute/$(TOP).odb
+
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/clock/$(TOP).odb flow/groute.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/groute
+	$(LAYOUT) flow/groute.tcl 2>&1 | tee $(BUILD)/groute/groute.log
+
+route: $(BUILD)/route/$(TOP).odb
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/groute/$(TOP).odb flow/route.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/route
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+
+final: $(BUILD)/final/$(TOP).odb
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/eco $(BUILD)/final
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/final/eco.log
 
 # Sources, specification files and the testbench
 bench:

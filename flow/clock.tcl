@@ -1,4 +1,4 @@
-# Clock tree on the placed design
+# Clock trees, SRAM clock pins on the register trees, timing repair at both corners
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/report.tcl
@@ -9,15 +9,19 @@ set_wire_models
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set block [ord::get_db_block]
+
 # Clock nets from the four root muxes down through clock gates and inverters
 # Trees start at the mux outputs: traced from the clk_core pad, the tree builder would take the
 # test inputs of the other muxes as part of clk_core and balance every domain as one.
-proc clock_nets {} {
-    set block [ord::get_db_block]
-    set pending {}
-    foreach root {u_clk_core_mux/u_mux u_clk_bunch_mux/u_mux u_clk_link_mux/u_mux u_clk_spi_mux/u_mux} {
-        lappend pending [[[$block findInst $root] findITerm X] getNet]
-    }
+set clock_roots {u_clk_core_mux/u_mux u_clk_bunch_mux/u_mux u_clk_link_mux/u_mux u_clk_spi_mux/u_mux}
+
+proc root_net {root} {
+    return [[[[ord::get_db_block] findInst $root] findITerm X] getNet]
+}
+
+proc clock_nets {roots} {
+    set pending [lmap root $roots { root_net $root }]
     set found {}
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -36,19 +40,91 @@ proc clock_nets {} {
     return $found
 }
 
-# The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks.
-clock_tree_synthesis -clk_nets [clock_nets] -root_buf sg13g2_buf_16 \
+# SRAM clock pins leave the root nets while the trees are built
+# The tree builder would give the twelve SRAMs a macro tree of their own, clocked well before the
+# registers that they talk to. They are hung on leaves of the register trees afterwards instead.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# Trees
+# The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks. Without a
+# skew bound the tree builder trades skew for setup slack, which costs hold buffers and port skew.
+clock_tree_synthesis -clk_nets [clock_nets $clock_roots] -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
-set_propagated_clock [all_clocks]
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew $clock_max_skew_ns
+
+# Leaf nets of one root: nets behind buffers alone that reach register clock pins
+proc leaf_nets {root_name} {
+    set pending [list $root_name]
+    set leaves {}
+    set block [ord::get_db_block]
+    while {[llength $pending]} {
+        set pending [lassign $pending name]
+        set net [$block findNet $name]
+        set register_sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[[$inst getFirstOutput] getNet] getName]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr register_sinks
+            }
+        }
+        if {$register_sinks} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getAvgXY] }
+    }
+    return {}
+}
+
+# Each SRAM clock pin joins the nearest leaf net of its own tree that has room under the fanout limit
+foreach entry $sram_clocks {
+    lassign $entry iterm root_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best NULL
+    set best_distance 1e30
+    foreach net [leaf_nets $root_name] {
+        if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
+        lassign [driver_location $net] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        flow_error "no leaf of $root_name has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "CLOCK %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
 
 # Port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew
+
+# Timing repair
+# Hold is repaired at both corners with a margin, since the SRAMs' hold tables leave little room.
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose
 

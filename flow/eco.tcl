@@ -1,18 +1,33 @@
-# Late change on the frozen database: the spare cells beside the supervisor and framer
+# Last repairs on the routed database, timed on extracted wires, and the final database
 source flow/setup.tcl
+source flow/settings.tcl
+source flow/report.tcl
 
-read_db $::env(ECO_START)
+read_db [stage_file route odb]
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_models
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $extraction_rules
 
-set block [ord::get_db_block]
-set spares {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *_tie_* [$inst getName]]} {
-        lappend spares $inst
-    }
-}
-puts "ECO [llength $spares] spare cells on [$block getName]"
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
-    lassign [$inst getLocation] x y
-    puts [format "ECO %-24s %-18s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
-        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
+# Repairs on extracted parasitics
+# Fillers leave for the repair and come back after it, so that new cells find room. The chip's ports
+# lie on their pads' pins with no wire between, which extraction counts as opens, so it is told to go on.
+remove_fillers
+repair_routed_timing -hold_margin $hold_margin_ns -extract_args {-exact -allow_connection_faults} \
+    -route_args [list -output_drc [stage_file eco drc.rpt]]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Checks of the final wires
+file mkdir [file dirname [stage_file final odb]]
+detailed_route -check_only -output_drc [stage_file final drc.rpt]
+set antenna_faults [check_antennas -report_file [stage_file final antenna.rpt]]
+set wiring_faults [check_wiring]
+puts "METRIC final antenna $antenna_faults wiring $wiring_faults"
+
+extract_parasitics -exact -allow_connection_faults
+report_stage final
+save_stage final

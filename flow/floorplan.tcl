@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 }
 set derived_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 if {$core_side_um eq ""} {
-    set core_side [snap $derived_side $core_grid_um]
+    # Rounded down, so that the cells and macros fill at least the planned share of the core
+    set core_side [expr {floor($derived_side / $core_grid_um + 1e-9) * $core_grid_um}]
 } else {
     set core_side $core_side_um
 }
@@ -227,8 +228,10 @@ foreach entry [lsort -integer -index 0 $status_srams] {
 
 # Monitor keep-out
 # The north-east corner is kept free of cells and rows for the process and radiation monitor.
+# Its corner lies on the site and row grid, so that the straps that stop at it end on the manufacturing grid.
 set keepout_side [expr {$keepout_fraction * $core_side}]
-set keepout [list [expr {$core_right - $keepout_side}] [expr {$core_top - $keepout_side}] $core_right $core_top]
+set keepout [list [expr {$core_right - [snap $keepout_side 0.48]}] [expr {$core_top - [snap $keepout_side 3.78]}] \
+    $core_right $core_top]
 create_blockage -region $keepout
 
 foreach row [$block getRows] {
@@ -265,12 +268,54 @@ foreach pad {u_pad_mon_a u_pad_mon_b} {
     if {$center < [um [lindex $keepout 0]] || $center > [um [lindex $keepout 2]]} {
         flow_error "$pad does not stand over the keep-out"
     }
+    # The wire stops short of the pad, whose Metal2 obstruction covers all but the pin itself, and only
+    # a strip of the pin's own Metal2 shape crosses the pad's edge.
+    set pin_box {}
+    foreach mpin [[$pin getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "Metal2"} continue
+            set rect [odb::Rect]
+            $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            [[$block findInst $pad] getTransform] apply $rect
+            set pin_box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    if {$pin_box eq ""} {
+        flow_error "$pad has no Metal2 pin shape"
+    }
+    lassign $pin_box pin_left pin_bottom pin_right pin_top
     set wire [odb::dbSWire_create $net ROUTED]
+    set gap [um 1.0]
     odb::dbSBox_create $wire [$tech findLayer Metal2] [expr {$center - [um 1.0]}] [um [expr {[lindex $keepout 3] - 2.0}]] \
-        [expr {$center + [um 1.0]}] [$box yMax] STRIPE
+        [expr {$center + [um 1.0]}] [expr {$pin_bottom - $gap}] STRIPE
+    odb::dbSBox_create $wire [$tech findLayer Metal2] $pin_left [expr {$pin_bottom - $gap - [um 1.0]}] \
+        $pin_right [expr {$pin_bottom + [um 2.0]}] STRIPE
 }
 
 cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
+
+# TopMetal1 strap offset
+# VDD and VSS straps alternate every half pitch. They are centred in the widest gap between the SRAMs'
+# vertical edges, taken modulo that spacing, because a strap across an SRAM edge gets the core grid's
+# via stacks and the SRAM grid's vias too close together (TopVia1 spacing and minimum cut).
+set strap_spacing [expr {$strap_pitch_um / 2}]
+set edges {}
+foreach entry [concat $data_srams $status_srams] {
+    set box [[lindex $entry 1] getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+        lappend edges [expr {fmod($x / double($dbu) - $core_x, $strap_spacing)}]
+    }
+}
+set edges [lsort -real $edges]
+set widest 0.0
+foreach low $edges high [concat [lrange $edges 1 end] [expr {[lindex $edges 0] + $strap_spacing}]] {
+    if {$high - $low > $widest} {
+        set widest [expr {$high - $low}]
+        set topmetal1_offset [expr {fmod(($low + $high) / 2, $strap_spacing)}]
+    }
+}
+puts [format "FLOORPLAN TopMetal1 straps at %.2f um from the core edge, %.2f um clear of SRAM edges" \
+    $topmetal1_offset [expr {$widest / 2 - $topmetal1_strap_width_um / 2}]]
 
 # Power grid
 # TopMetal2 wires stay under 5 um wide, so the wide-line spacing rule of TopMetal2 never applies.
@@ -280,14 +325,17 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width_u
     -spacings $ring_spacing_um -core_offsets $ring_core_offset_um -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $topmetal1_strap_width_um \
-    -pitch $strap_pitch_um -offset [expr {$strap_pitch_um / 4}] -extend_to_core_ring
+    -pitch $strap_pitch_um -offset $topmetal1_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $topmetal2_strap_width_um \
     -pitch $strap_pitch_um -offset [expr {$strap_pitch_um / 4}] -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # The SRAMs bring their supplies up on Metal4 bars, which Metal5 straps cross and join to TopMetal1.
-define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary
+# The halo keeps the core grid's via stacks clear of the SRAM grid's vias where a TopMetal1 strap
+# crosses an SRAM edge, which otherwise leaves TopVia1 cuts too close together.
+define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary \
+    -halo $sram_grid_halo_um
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width_um -pitch $sram_strap_pitch_um \
     -offset [expr {$sram_strap_pitch_um / 4}]
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

@@ -92,8 +92,9 @@ proc location_order {insts} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Names keep the netlist's escapes, as in meta\[2\], so the bracket may follow a backslash
 proc is_first_stage {inst} {
-    return [regexp {(^|/|\.)meta(\$|\[|$)} [$inst getName]]
+    return [regexp {(^|/|\.)meta(\$|\\?\[|$)} [$inst getName]]
 }
 
 # Each domain's flops, in location order, are shared out evenly among the chains, so that every chain

@@ -12,7 +12,7 @@ set keepout_fraction 0.245
 set data_channel_um 80.0
 set status_channel_um 60.0
 set east_stack_inset_um 50.0
-set macro_halo_um 1.0
+set macro_halo_um 2.0
 
 # Power grid
 set ring_width_um 4.8
@@ -23,6 +23,7 @@ set topmetal2_strap_width_um 4.8
 set strap_pitch_um 75.6
 set sram_strap_width_um 1.8
 set sram_strap_pitch_um 20.0
+set sram_grid_halo_um 2.0
 
 # Placement
 # rst_n has no input delay in the functional mode: set_max_delay bounds it instead.
@@ -33,5 +34,15 @@ set place_density 0.60
 set scan_chains 4
 set scan_balance 0.05
 
+# Clock tree
+set max_fanout 8
+set clock_max_skew_ns 0.25
+set hold_margin_ns 0.1
+
 # Global route
 set routing_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+
+# Detailed route
+set antenna_margin_pct 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

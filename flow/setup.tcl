@@ -13,11 +13,21 @@ foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 
-# Timing views, slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(IO_LIBERTY)
+# Timing views
+# Setup is repaired at the slow corner and hold at both. The fast I/O view has the same empty
+# analog arc as the slow one, so it is read from the run-time copy too.
+define_corners slow fast
+set corner_libs [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(IO_LIBERTY)] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(IO_LIBERTY_FAST)]]
 foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    dict lappend corner_libs slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    dict lappend corner_libs fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+dict for {corner files} $corner_libs {
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
 }
 
 # Routing layers and wire estimates

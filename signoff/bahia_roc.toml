@@ -2,10 +2,14 @@
 include = "signoff/bahia_roc.limits.toml"
 design = "design.json"
 
+# The build folder can be moved with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/bahia_roc.v"
-def = "build/final/bahia_roc.def"
-gds = "build/final/bahia_roc.gds"
+synth = "$build/synth/bahia_roc.v"
+def = "$build/final/bahia_roc.def"
+gds = "$build/final/bahia_roc.gds"
 
 # The layout is built on the kit's own LEF, whose top-metal via rules differ from the flow platform's
 [platform]
