@@ -35,7 +35,28 @@
   "more_resets": [
     {"port": "spi_cs_n", "active": "high", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "bahia_roc_tb",
+    "files": ["tb/bahia_roc_tb_pkg.sv", "tb/bahia_roc_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=bcid",
+      "+test=rst +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=soft_reset",
+      "+test=clocks",
+      "+test=link_stall",
+      "+test=records",
+      "+test=receiver",
+      "+test=lagging",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],

@@ -473,6 +473,10 @@ task automatic run_rst();
     check_register(REG_COLUMN_ENABLE, "after rst_n");
     check_register(REG_TRIGGER_COUNT, "after rst_n");
     bcr_requests = 1;
+
+    // no entry outlives the reset
+    drain(60000.0, "rst");
+    check_value(REG_OCCUPANCY, 0, $sformatf("idle after rst_n aimed at crossing %0d, core cycle %0d", kind, offset));
     set_traffic(80, 2, 8);
   end
   stop_traffic();
@@ -491,6 +495,19 @@ task automatic run_rst();
   join
   wait_ready();
   check_register(REG_SCRATCH, "write while rst_n was low");
+
+  // rst_n leaves every entry free, whatever state the chip started from
+  bcr_requests = 1;
+  link_running = 0;
+  fire_event('{40, 0, 0, 0, 0, 0}, serial);
+  for (int index = 1; index < EVENT_DEPTH + 4; index++)
+    fire_uniform(0, serial);
+  wait_ns(3000.0);
+  check_value(REG_OCCUPANCY, 16'(EVENT_DEPTH), "table full after rst_n");
+  check_value(REG_STATUS, 16'h0006, "table full after rst_n");
+  link_running = 1;
+  drain(60000.0, "table after rst_n");
+  check_counters("table after rst_n");
 endtask
 
 //----------------------------------------------------------------------
@@ -659,6 +676,9 @@ task automatic run_link_stall();
   bit [15:0] counter_sum;
   bit [7:0] tag;
   int hits[COLUMNS];
+  longint busy_edge;
+  int waiting;
+  int after_busy;
 
   startup();
   gap_max = 0;
@@ -671,26 +691,26 @@ task automatic run_link_stall();
   obey_busy = 0;
   event_hits_min = 1;
   event_hits_max = 1;
-  for (int index = 1; index < 84; index++) begin
+  for (int index = 1; index < EVENT_DEPTH + TRIGGER_FIFO_DEPTH + 20; index++) begin
     @(posedge clk_bunch);
     #(1.0);
     trigger_requests++;
     wait_bunch(4);
-    // busy follows the trigger FIFO level: 31 entries in the table, index - 31 waiting
-    if (index == 31 + 15) begin
+    // busy follows the trigger FIFO level, with index + 1 - EVENT_DEPTH triggers waiting
+    if (index == EVENT_DEPTH - 1 + 15) begin
       wait_bunch(3);
       if (busy_seen !== 1'b0)
         fail_now("busy rose with 15 triggers waiting, threshold 16");
     end
-    if (index == 31 + 16) begin
+    if (index == EVENT_DEPTH - 1 + 16) begin
       wait_bunch(3);
       if (busy_seen !== 1'b1)
         fail_now("busy low with 16 triggers waiting, threshold 16");
     end
   end
   wait_ns(2000.0);
-  check_value(REG_OCCUPANCY, 16'd32, "table full");
-  check_value(REG_PEAK_OCCUPANCY, 16'd32, "table full");
+  check_value(REG_OCCUPANCY, 16'(EVENT_DEPTH), "table full");
+  check_value(REG_PEAK_OCCUPANCY, 16'(EVENT_DEPTH), "table full");
   check_value(REG_STATUS, 16'h0007, "table full with the link stopped");
   check_register(REG_TRIGGER_COUNT, "table full");
   obey_busy = 1;
@@ -701,7 +721,7 @@ task automatic run_link_stall();
   fire_uniform(1, serial);
   drain(80000.0, "link released");
   if (model.frames_lost - lost_before != 20)
-    fail_now($sformatf("link stall: %0d triggers lost, expected the 20 beyond 32 entries and 32 waiting", model.frames_lost - lost_before));
+    fail_now($sformatf("link stall: %0d triggers lost, expected the 20 beyond the table and the trigger FIFO", model.frames_lost - lost_before));
   check_counters("after the table was full");
 
   // worst trigger reaction: triggers every cycle, stopped 16 cycles after busy
@@ -713,11 +733,19 @@ task automatic run_link_stall();
   lost_before = model.frames_lost;
   trigger_period = 1;
   first = model.triggers.size();
-  while (busy_seen !== 1'b1)
-    @(posedge clk_bunch);
-  $display("bench: busy seen high after %0d of the triggers that follow the table's 32 entries",
-           model.triggers.size() - first - (EVENT_DEPTH - 1));
+  while (busy !== 1'b1)
+    @(negedge clk_bunch);
+  busy_edge = bunch_edge;
   wait_ns(6000.0);
+  waiting = 0;
+  after_busy = 0;
+  for (int index = first; index < model.triggers.size(); index++)
+    if (model.triggers[index].bunch_edge <= busy_edge)
+      waiting++;
+    else
+      after_busy++;
+  $display("bench: busy rose after the edge that sampled trigger FIFO entry %0d, and %0d triggers followed",
+           waiting - (EVENT_DEPTH - 1), after_busy);
   stop_traffic();
   busy_reaction = 1;
   link_running = 1;

@@ -1,8 +1,8 @@
 // Self-checking chip-level testbench of bahia-roc
 module bahia_roc_tb;
-  import bahia_roc_tb_pkg::*;
   timeunit 1ns;
   timeprecision 1ps;
+  import bahia_roc_tb_pkg::*;
 
   localparam realtime INPUT_DELAY = 5.0;
   localparam realtime SPI_HALF = 50.0;
@@ -74,9 +74,9 @@ module bahia_roc_tb;
   logic trigger = 0;
   logic bcr = 0;
   logic spi_sclk = 0;
-  logic spi_cs_n = 1;
+  logic spi_cs_n = 0;
   logic spi_mosi = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic scan_en = 0;
   logic test_mode = 0;
   wire link_clk_out;
@@ -115,6 +115,69 @@ module bahia_roc_tb;
     .mon_a(mon_a),
     .mon_b(mon_b)
   );
+
+  //--------------------------------------------------------------------
+  // Front-end queues and traffic profile
+  //--------------------------------------------------------------------
+
+  typedef struct {
+    bit [31:0] word;
+    bit [7:0] pattern;
+    int release_serial;
+    realtime not_before;
+    int gap;
+    bit after_ready;
+  } link_word_t;
+
+  // One object per link, for the same Verilator queue fault as in the model
+  class word_fifo;
+    link_word_t items[$];
+
+    function void push(link_word_t item);
+      items.push_back(item);
+    endfunction
+
+    function link_word_t pop();
+      return items.pop_front();
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function link_word_t front();
+      return items[0];
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+
+    function void release_all();
+      foreach (items[index]) begin
+        items[index].release_serial = -1;
+        items[index].not_before = 0;
+      end
+    endfunction
+  endclass
+
+  word_fifo link_queue [COLUMNS];
+  link_word_t link_current [COLUMNS];
+  int link_nibble [COLUMNS];
+  int link_idle [COLUMNS];
+  bit link_paused [COLUMNS];
+  bit link_need_low [COLUMNS];
+  bit link_last_frame [COLUMNS];
+
+  bit auto_events = 1;
+  int event_hits_min = 0;
+  int event_hits_max = 0;
+  int lag_triggers [COLUMNS] = '{0, 0, 0, 0, 0, 0};
+  realtime lag_ns [COLUMNS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+  int gap_max = 2;
+  int sent_hits[int];
+  int skip_plans = 0;
+  bit random_faults = 0;
 
   //--------------------------------------------------------------------
   // Bunch-side monitor: triggers, BCR and hit nibbles as the chip samples them
@@ -234,55 +297,6 @@ module bahia_roc_tb;
   // Front-end drivers
   //--------------------------------------------------------------------
 
-  typedef struct {
-    bit [31:0] word;
-    bit [7:0] pattern;
-    int release_serial;
-    realtime not_before;
-    int gap;
-    bit after_ready;
-  } link_word_t;
-
-  // One object per link, for the same Verilator queue fault as in the model
-  class word_fifo;
-    link_word_t items[$];
-
-    function void push(link_word_t item);
-      items.push_back(item);
-    endfunction
-
-    function link_word_t pop();
-      return items.pop_front();
-    endfunction
-
-    function int size();
-      return items.size();
-    endfunction
-
-    function link_word_t front();
-      return items[0];
-    endfunction
-
-    function void clear();
-      items.delete();
-    endfunction
-
-    function void release_all();
-      foreach (items[index]) begin
-        items[index].release_serial = -1;
-        items[index].not_before = 0;
-      end
-    endfunction
-  endclass
-
-  word_fifo link_queue [COLUMNS];
-  link_word_t link_current [COLUMNS];
-  int link_nibble [COLUMNS];
-  int link_idle [COLUMNS];
-  bit link_paused [COLUMNS];
-  bit link_need_low [COLUMNS];
-  bit link_last_frame [COLUMNS];
-
   initial
     for (int column = 0; column < COLUMNS; column++) begin
       hit_data[column] = 0;
@@ -396,16 +410,6 @@ module bahia_roc_tb;
   //--------------------------------------------------------------------
   // Automatic events: what the front-ends send for each trigger
   //--------------------------------------------------------------------
-
-  bit auto_events = 1;
-  int event_hits_min = 0;
-  int event_hits_max = 0;
-  int lag_triggers [COLUMNS] = '{0, 0, 0, 0, 0, 0};
-  realtime lag_ns [COLUMNS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
-  int gap_max = 2;
-  int sent_hits[int];
-  int skip_plans = 0;
-  bit random_faults = 0;
 
   function automatic void plan_event(int serial);
     int hits[COLUMNS] = '{0, 0, 0, 0, 0, 0};
@@ -653,13 +657,18 @@ module bahia_roc_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
     void'($urandom(seed));
-    core_phase = $urandom_range(8000) / 1000.0;
-    bunch_phase = $urandom_range(24000) / 1000.0;
-    link_phase = $urandom_range(12000) / 1000.0;
-    clocks_configured = 1;
     model = new(core_period);
     model.verbose = $test$plusargs("verbose");
     watchdog_ns = 3.0e6;
+    core_phase = 1.0 + $urandom_range(8000) / 1000.0;
+    bunch_phase = 1.0 + $urandom_range(24000) / 1000.0;
+    link_phase = 1.0 + $urandom_range(12000) / 1000.0;
+    clocks_configured = 1;
+
+    // power-up: both resets asserted by an edge, since an asynchronous reset acts on an edge in simulation
+    #(0.5);
+    rst_n = 0;
+    spi_cs_n = 1;
     $display("bench: run %s, seed %0d, core period %0.3f ns, clock phases %0.3f %0.3f %0.3f ns", test_name, seed, core_period,
              core_phase, bunch_phase, link_phase);
     if (crc16_word(16'hFFFF, 32'h00000000) != 16'h84C0 || crc16_word(16'hFFFF, 32'h12345678) != 16'h30EC)

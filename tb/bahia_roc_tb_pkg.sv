@@ -5,7 +5,7 @@ package bahia_roc_tb_pkg;
 
   // Sizes from the interface specification
   localparam int COLUMNS = 6;
-  localparam int EVENT_DEPTH = 32;
+  localparam int EVENT_DEPTH = 31;
   localparam int TRIGGER_FIFO_DEPTH = 32;
   // The interface specification gives no data FIFO depth; the SRAM holds 512
   // words, and the model accepts drops from 511 stored words on.
