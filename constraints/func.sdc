@@ -29,7 +29,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+# The monitor pads carry only an analog wire on the chip's side, so they get no board load here.
+set_load 10.0 [get_ports {busy error link_clk_out link_data[*] link_frame spi_miso}]
 
 # Hit links, trigger and bunch-counter reset
 set front_end [get_ports {hit*_data[*] hit*_frame trigger bcr}]

@@ -27,7 +27,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Tester drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+# The monitor pads carry only an analog wire on the chip's side, so they get no board load here.
+set_load 10.0 [get_ports {busy error link_clk_out link_data[*] link_frame spi_miso}]
 
 # Tester inputs: scan inputs, the other data inputs and the chip reset
 set tester_inputs [get_ports {hit*_data[*] hit*_frame trigger bcr spi_cs_n spi_mosi rst_n}]

@@ -121,9 +121,12 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Timing repair
-# Hold is repaired at both corners with a margin, since the SRAMs' hold tables leave little room.
+# Hold is repaired at both corners and in every mode with a margin, since the SRAMs' hold tables
+# leave little room.
 repair_design
 repair_timing -setup
+read_test_modes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,8 @@ set_extraction_rules_file $extraction_rules
 # Fillers leave for the repair and come back after it, so that new cells find room. The chip's ports
 # lie on their pads' pins with no wire between, which extraction counts as opens, so it is told to go on.
 remove_fillers
-repair_routed_timing -hold_margin $hold_margin_ns -extract_args {-exact -allow_connection_faults} \
+read_test_modes
+repair_routed_timing -hold_margin $routed_hold_margin_ns -extract_args {-exact -allow_connection_faults} \
     -route_args [list -output_drc [stage_file eco drc.rpt]]
 filler_placement $fill_cells
 global_connect

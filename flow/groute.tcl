@@ -32,6 +32,8 @@ dict for {clock values} [clock_slacks] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
+read_test_modes
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 global_route -end_incremental

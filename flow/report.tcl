@@ -3,7 +3,8 @@
 # Worst and total negative setup slack of the endpoints, by the clock that captures them
 proc clock_slacks {} {
     set figures {}
-    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+        -scenes [functional_scenes]]
     foreach path_end $ends {
         set clock [$path_end target_clk]
         set name [expr {$clock eq "NULL" ? "max_delay_only" : [get_name $clock]}]
@@ -12,6 +13,11 @@ proc clock_slacks {} {
         dict set figures $name [list [expr {min($worst, $slack)}] [expr {$total + min($slack, 0.0)}]]
     }
     return $figures
+}
+
+# Figures are those of the functional mode, even where the test modes are loaded for hold repair
+proc functional_scenes {} {
+    return [get_scenes -modes func]
 }
 
 proc core_utilization {} {
@@ -75,6 +81,7 @@ proc check_constraints {async_inputs} {
 
 # Reads an SDC and stops on any warning, so that a constraint that matches nothing fails the flow
 proc read_constraints {file} {
+    set_mode func
     with_output_to_variable text { read_sdc $file }
     puts -nonewline $text
     if {[regexp {\[WARNING STA-\d+\]} $text]} {

@@ -38,6 +38,8 @@ set scan_balance 0.05
 set max_fanout 8
 set clock_max_skew_ns 0.25
 set hold_margin_ns 0.1
+# On extracted wires the estimate is close, so the routed repair keeps a smaller margin.
+set routed_hold_margin_ns 0.05
 
 # Global route
 set routing_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15}

@@ -66,3 +66,19 @@ proc flow_error {message} {
     puts "FLOW ERROR: $message"
     exit 1
 }
+
+# Scan shift and capture as extra modes, so that hold repair also sees the test clock
+# In test mode every domain runs on the clk_core pad through its own tree, so crossings that
+# the functional constraints bound become short same-clock paths there.
+proc read_test_modes {} {
+    global corner_libs
+    foreach mode {shift capture} {
+        read_sdc -mode $mode constraints/$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        dict for {corner files} $corner_libs {
+            define_scene ${mode}_$corner -mode $mode -liberty $files
+        }
+    }
+    set_mode func
+}
