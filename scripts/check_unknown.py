@@ -52,16 +52,20 @@ def main():
     if done.returncode != 0 or "RESET DONE" not in text:
         return miss(f"cannot run, the simulation stopped (exit {done.returncode}), see {log}")
 
-    known = re.findall(r"^KNOWN (\S+) ([01])$", text, re.M)
+    known = re.findall(r"^KNOWN (\S+) ([01]) (\d+) toggles$", text, re.M)
     unknown = re.findall(r"^UNKNOWN (\S+) (\d+) samples from ([\d.]+) ns$", text, re.M)
     settled = float(re.search(r"^LAST_UNKNOWN (-?[\d.]+) ns after rst_n fell$", text, re.M)[1])
     if len(known) + len(unknown) != 13:
         return miss(f"cannot run, {len(known) + len(unknown)} of 13 outputs reported, see {log}")
+    # The forwarded link clock shows that the clocks ran
+    if not any(name == "link_clk_out" and int(toggles) > 0 for name, _, toggles in known) and \
+            not any(name == "link_clk_out" for name, _, _ in unknown):
+        return miss(f"cannot run, link_clk_out never toggled, see {log}")
 
     print(f"clocks running from an unknown state for {START_NS} ns, rst_n low for {RESET_NS} ns, "
           f"outputs checked for {RUN_NS} ns from its release")
-    for name, value in known:
-        print(f"  {name:<14} known, {value} at the end")
+    for name, value, toggles in known:
+        print(f"  {name:<14} known, {toggles} toggles, {value} at the end")
     for name, count, first in unknown:
         print(f"  {name:<14} unknown in {count} samples, first at {first} ns")
     print(f"FIGURE outputs_known_after_reset_ns {max(settled, 0.0):.2f}")

@@ -77,6 +77,8 @@ module reset_unknown_tb;
                              "link_data[0]", "link_data[1]", "link_data[2]", "link_data[3]",
                              "link_data[4]", "link_data[5]", "link_data[6]", "link_data[7]"};
   logic values [OUTPUTS];
+  logic previous [OUTPUTS];
+  int   toggles [OUTPUTS];
   int   unknown [OUTPUTS];
   real  first [OUTPUTS];
   real  last_unknown = -1.0;
@@ -93,6 +95,8 @@ module reset_unknown_tb;
     while ($realtime < end_ns) begin
       #0.25;
       for (int i = 0; i < OUTPUTS; i++) begin
+        if (released && values[i] !== previous[i]) toggles[i]++;
+        previous[i] = values[i];
         if ($isunknown(values[i])) begin
           last_unknown = $realtime;
           if (released) begin
@@ -108,7 +112,10 @@ module reset_unknown_tb;
     void'($value$plusargs("start_ns=%d", start_ns));
     void'($value$plusargs("reset_ns=%d", reset_ns));
     void'($value$plusargs("run_ns=%d", run_ns));
-    foreach (unknown[i]) unknown[i] = 0;
+    foreach (unknown[i]) begin
+      unknown[i] = 0;
+      toggles[i] = 0;
+    end
 
     fork
       watch(start_ns + reset_ns + run_ns);
@@ -127,7 +134,7 @@ module reset_unknown_tb;
       if (unknown[i] != 0) begin
         $display("UNKNOWN %s %0d samples from %0.2f ns", names[i], unknown[i], first[i]);
       end else begin
-        $display("KNOWN %s %b", names[i], values[i]);
+        $display("KNOWN %s %b %0d toggles", names[i], values[i], toggles[i]);
       end
     end
     $display("LAST_UNKNOWN %0.2f ns after rst_n fell", last_unknown - reset_at);
