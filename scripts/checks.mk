@@ -1,0 +1,99 @@
+# The project's own checks of the layout, beside the sign-off run. Included by the Makefile, or
+# run alone with make -f scripts/checks.mk own-checks.
+
+BUILD ?= build
+TOP ?= bahia_roc
+THREADS ?= 4
+PENDING ?= signoff/pending
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+CHECKS_DIR := $(BUILD)/checks
+
+include tools/simulator.mk
+
+# The routed layout once it exists, the placed one until then
+LAYOUT_DIR := $(if $(wildcard $(BUILD)/final/$(TOP).def),$(BUILD)/final,$(BUILD)/place)
+LAYOUT_NETLIST := $(LAYOUT_DIR)/$(TOP).v
+LAYOUT_DEF := $(LAYOUT_DIR)/$(TOP).def
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+
+# One command per check, each judged on its own
+COMMAND_scan_shift = python3 scripts/check_scan.py --netlist $(LAYOUT_NETLIST) --simulate '$(SIMULATE_NETLIST)' \
+    --folder $(CHECKS_DIR)/scan --pending $(PENDING)
+COMMAND_reset_unknown = python3 scripts/check_unknown.py --netlist $(LAYOUT_NETLIST) --simulate '$(SIMULATE_NETLIST)' \
+    --folder $(CHECKS_DIR)/unknown --pending $(PENDING)
+COMMAND_clock_tree = python3 scripts/check_clocks.py --def $(LAYOUT_DEF) --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' \
+    --folder $(CHECKS_DIR)/clocks --pending $(PENDING)
+COMMAND_current_density = python3 scripts/check_current.py --def $(LAYOUT_DEF) --ir $(SIGNOFF_OUT)/ir --pending $(PENDING)
+COMMAND_readout_latency = python3 scripts/check_latency.py --simulate '$(SIMULATE_RTL)' --folder $(CHECKS_DIR)/latency \
+    --pending $(PENDING)
+COMMAND_cell_count = python3 scripts/check_cells.py --netlist $(SYNTH_NETLIST) --pending $(PENDING)
+
+OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count
+
+.PHONY: own-checks own-checks-bad check-scan check-unknown check-clocks check-current check-latency check-cells \
+    check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad
+
+check-scan:
+	$(COMMAND_scan_shift)
+
+check-unknown:
+	$(COMMAND_reset_unknown)
+
+check-clocks:
+	$(COMMAND_clock_tree)
+
+check-current:
+	$(COMMAND_current_density)
+
+check-latency:
+	$(COMMAND_readout_latency)
+
+check-cells:
+	$(COMMAND_cell_count)
+
+# Every check runs, whatever the others gave, and its figures and verdict are printed
+own-checks:
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	$(foreach check,$(OWN_CHECKS),{ $(COMMAND_$(check)) > $(CHECKS_DIR)/$(check).log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E '^(FIGURE |$(check): )' $(CHECKS_DIR)/$(check).log || echo "$(check): FAIL no verdict, see $(CHECKS_DIR)/$(check).log"; };) \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed, logs in $(CHECKS_DIR)"; test $$failed -eq 0
+
+# Bad inputs that each check must reject. Their rows go to a pending file of their own.
+CASES_DIR := $(CHECKS_DIR)/cases
+CASES_PENDING := $(CASES_DIR)/pending
+
+check-scan-bad:
+	mkdir -p $(CASES_DIR)
+	sed -f tests/cases/scan_enable_cut.sed $(LAYOUT_NETLIST) > $(CASES_DIR)/scan_enable_cut.v
+	! cmp -s $(LAYOUT_NETLIST) $(CASES_DIR)/scan_enable_cut.v
+	! python3 scripts/check_scan.py --netlist $(CASES_DIR)/scan_enable_cut.v --simulate '$(SIMULATE_NETLIST)' \
+	    --folder $(CASES_DIR)/scan --pending $(CASES_PENDING)
+
+check-unknown-bad:
+	mkdir -p $(CASES_DIR)
+	sed -f tests/cases/busy_pad_open.sed $(LAYOUT_NETLIST) > $(CASES_DIR)/busy_pad_open.v
+	! cmp -s $(LAYOUT_NETLIST) $(CASES_DIR)/busy_pad_open.v
+	! python3 scripts/check_unknown.py --netlist $(CASES_DIR)/busy_pad_open.v --simulate '$(SIMULATE_NETLIST)' \
+	    --folder $(CASES_DIR)/unknown --pending $(CASES_PENDING)
+
+check-clocks-bad:
+	mkdir -p $(CASES_DIR)
+	! python3 scripts/check_clocks.py --def $(LAYOUT_DEF) --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' \
+	    --edit tests/cases/clock_link_untreed.tcl --folder $(CASES_DIR)/clocks --pending $(CASES_PENDING)
+
+check-current-bad:
+	! python3 scripts/check_current.py --def tests/cases/current_over/$(TOP).def --ir tests/cases/current_over/ir \
+	    --pending $(CASES_PENDING)
+
+check-latency-bad:
+	rm -rf $(CASES_DIR)/latency
+	mkdir -p $(CASES_DIR)/latency
+	cp -r rtl $(CASES_DIR)/latency/
+	patch -p1 -d $(CASES_DIR)/latency < tests/cases/framer_extra_stage.patch
+	! python3 scripts/check_latency.py --rtl $(CASES_DIR)/latency/rtl --simulate '$(SIMULATE_RTL)' \
+	    --folder $(CASES_DIR)/latency/run --pending $(CASES_PENDING)
+
+check-cells-bad:
+	! python3 scripts/check_cells.py --netlist tests/cases/cells_over.v --pending $(CASES_PENDING)
+
+own-checks-bad: check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad
