@@ -24,6 +24,8 @@ WIDE_TOPMETAL2_UM = 5.0
 WIDE_SPACING_UM = 5.0
 PARALLEL_RUN_UM = 50.0
 SUPPLY_PADS = ("vdd", "vss", "iovdd", "iovss")
+# Core fill carries no logic, so the routed layout is held to the same utilization as the placed one
+CORE_FILL = ("sg13g2_fill_", "sg13g2_decap_")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"sg13g2_inv_")
 
@@ -145,7 +147,7 @@ def check_utilization(design, sizes, settings, core, failures):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     used = 0.0
     for name, (master, place) in design["components"].items():
-        if place and not master.startswith("sg13g2_IOPad") and not master.startswith(("sg13g2_Filler", "sg13g2_Corner")):
+        if place and not master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner") + CORE_FILL):
             width, height = sizes[master]
             used += width * height
     target = 100 * float(settings["core_utilization"])
