@@ -33,10 +33,13 @@ INVERTERS = re.compile(r"sg13g2_inv_")
 class Failures:
     def __init__(self):
         self.count = 0
+        self.first = None
 
     def judge(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         self.count += not passed
+        if not passed and self.first is None:
+            self.first = f"{name}: {detail}"
 
 
 def macro_sizes():
@@ -318,7 +321,13 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--pending", help="pending list that gets a row under the key floorplan on a miss")
     options = parser.parse_args()
+
+    missing = [path for path in (options.def_path, options.chains, options.settings, options.floorplan) if not os.path.isfile(path)]
+    if missing:
+        print(f"floorplan check: cannot run, missing {', '.join(missing)}")
+        return verdict(options, 1, f"cannot run, missing {', '.join(missing)}")
 
     failures = Failures()
     sizes = macro_sizes()
@@ -333,7 +342,17 @@ def main():
     check_topmetal2(design, failures)
     check_layers(settings, failures)
     print(f"floorplan check: {failures.count} failed")
-    return 1 if failures.count else 0
+    return verdict(options, failures.count, f"{failures.count} failed, such as {failures.first}" if failures.count else "")
+
+
+def verdict(options, failed, text):
+    """The own checks' verdict line and pending row, when a pending list is given."""
+    if options.pending:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        from check_pending import record
+        print(f"floorplan: {'FAIL ' + text if failed else 'PASS every floorplan and scan target of ' + options.def_path}")
+        record("floorplan", not failed, text, options.pending)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
