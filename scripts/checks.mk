@@ -6,7 +6,7 @@ TOP ?= bahia_roc
 THREADS ?= 4
 PENDING ?= signoff/pending
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 
 include tools/simulator.mk
 
@@ -27,10 +27,13 @@ COMMAND_current_density = python3 scripts/check_current.py --def $(LAYOUT_DEF) -
 COMMAND_readout_latency = python3 scripts/check_latency.py --simulate '$(SIMULATE_RTL)' --folder $(CHECKS_DIR)/latency \
     --pending $(PENDING)
 COMMAND_cell_count = python3 scripts/check_cells.py --netlist $(SYNTH_NETLIST) --pending $(PENDING)
+# The floorplan and scan targets again on the routed layout, with the chains as placement stitched them
+COMMAND_floorplan = python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --chains $(BUILD)/place/$(TOP).chains \
+    --settings flow/settings.tcl --floorplan flow/floorplan.tcl --pending $(PENDING)
 
-OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count
+OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan
 
-.PHONY: own-checks own-checks-bad check-scan check-unknown check-clocks check-current check-latency check-cells \
+.PHONY: own-checks own-checks-bad check-scan check-unknown check-clocks check-current check-latency check-cells check-layout \
     check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad
 
 check-scan:
@@ -50,6 +53,9 @@ check-latency:
 
 check-cells:
 	$(COMMAND_cell_count)
+
+check-layout:
+	$(COMMAND_floorplan)
 
 # Every check runs, whatever the others gave, and its figures and verdict are printed
 own-checks:
