@@ -22,7 +22,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
-.PHONY: all ci synth floorplan place clock groute route final early check check-bad equivalence bench image clean
+.PHONY: all ci synth floorplan place clock groute route final gds early check check-bad equivalence bench image clean
 
 all: groute check equivalence early
 
@@ -72,6 +72,25 @@ final: $(BUILD)/final/$(TOP).odb
 $(BUILD)/final/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(FLOW_COMMON)
 	mkdir -p $(BUILD)/eco $(BUILD)/final
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/final/eco.log
+
+# GDS: the kit's layouts merged into the final DEF, bond pads, seal ring and fill
+KLAYOUT := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+gds: $(BUILD)/final/$(TOP).gds
+
+# The kit's metal fill is used as it is. Its Activ and GatPoly fill runs over the whole flat chip and
+# takes far too long at this size, so flow/fill.py puts those layers into the open areas instead.
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py flow/fill.py
+	mkdir -p $(BUILD)/gds
+	$(KLAYOUT) -r flow/gds.py -rd design=$(BUILD)/final/$(TOP).def -rd output=$(BUILD)/gds/merged.gds \
+	    2>&1 | tee $(BUILD)/gds/gds.log
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(BUILD)/final/$(TOP).def) && \
+	    $(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	    -rd input=$(BUILD)/gds/merged.gds -rd output=$(BUILD)/gds/sealed.gds 2>&1 | tee -a $(BUILD)/gds/gds.log
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/gds/metal_fill.gds -rd no_activ \
+	    $(BUILD)/gds/sealed.gds 2>&1 | tee -a $(BUILD)/gds/gds.log
+	$(KLAYOUT) -r flow/fill.py -rd input=$(BUILD)/gds/metal_fill.gds -rd output=$@ 2>&1 | tee -a $(BUILD)/gds/gds.log
 
 # Sources, specification files and the testbench
 bench:
