@@ -89,8 +89,8 @@ module reset_unknown_tb;
                link_data[4], link_data[5], link_data[6], link_data[7]};
   end
 
-  // Sampled every 0.25 ns, so that a short unknown pulse on any output is seen too. Only samples
-  // after the release count against an output, and the last unknown one gives the settling time.
+  // Outputs are sampled every 0.25 ns, well inside the shortest clock phase. Only samples after the
+  // release count against an output, and the last unknown one gives the settling time.
   task automatic watch(input real end_ns);
     while ($realtime < end_ns) begin
       #0.25;
