@@ -2,6 +2,7 @@
 """Clock skew and insertion delay of every clock at every corner, from the routed layout."""
 import argparse
 import concurrent.futures
+import glob
 import os
 import re
 import subprocess
@@ -144,10 +145,11 @@ def main():
         record(KEY, False, text, options.pending)
         return 1
 
-    print("Clock skew and insertion delay in the functional mode, propagated, without OCV derates. "
-          "The constraints set no clock slew limit (no set_max_transition -clock_path), so clock slew is not checked.")
-    if re.search(r"set_max_transition\b.*-clock_path", open(options.sdc).read()):
-        return miss(f"{options.sdc} limits clock slew, which this report does not measure")
+    print("Clock skew and insertion delay from the clock ports, input pads included, in the functional mode without "
+          "OCV derates. The constraints set no clock slew limit (no set_max_transition -clock_path), so clock slew is not checked.")
+    for sdc in glob.glob(os.path.join(os.path.dirname(options.sdc), "*.sdc")):
+        if re.search(r"set_max_transition\b.*-clock_path", open(sdc).read()):
+            return miss(f"{sdc} limits clock slew, which this report does not measure")
     missing = [path for path in [options.def_path, options.sdc] + [os.path.join(KIT, path) for path in LEFS]
                + [os.path.join(KIT, path) for paths in LIBERTY.values() for path in paths] if not os.path.isfile(path)]
     if missing:
