@@ -22,7 +22,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
-.PHONY: all ci synth floorplan place clock groute route final gds early check check-bad equivalence bench image clean
+.PHONY: all ci synth floorplan place clock groute route final gds handoff early check check-bad equivalence bench image clean
 
 all: groute check equivalence early
 
@@ -91,6 +91,21 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py flow/fill.py
 	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/gds/metal_fill.gds -rd no_activ \
 	    $(BUILD)/gds/sealed.gds 2>&1 | tee -a $(BUILD)/gds/gds.log
 	$(KLAYOUT) -r flow/fill.py -rd input=$(BUILD)/gds/metal_fill.gds -rd output=$@ 2>&1 | tee -a $(BUILD)/gds/gds.log
+
+# Hand-off views: GDS, abstract, timing model and parasitics per corner, netlist and constraints.
+# Each corner is written in a session of its own, so that no view takes another corner's delays.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(HANDOFF)/$(TOP).gds
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	sed -e '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/views.sdc
+	for corner in slow fast; do \
+	    CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	        $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$$corner.log; \
+	done
+	cp $(BUILD)/final/$(TOP).gds $@
 
 # Sources, specification files and the testbench
 bench:

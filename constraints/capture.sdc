@@ -26,7 +26,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Tester drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The monitor pads are left out, since no digital driver reaches them.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core clk_bunch clk_link spi_sclk spi_cs_n spi_mosi hit* trigger bcr rst_n scan_en test_mode}]
 # The monitor pads carry only an analog wire on the chip's side, so they get no board load here.
 set_load 10.0 [get_ports {busy error link_clk_out link_data[*] link_frame spi_miso}]
 

@@ -113,6 +113,32 @@ foreach entry $sram_clocks {
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# SPI tree delay
+# In the test modes the clk_core pad drives every tree, and the SPI tree of some 60 registers comes
+# out over 1 ns earlier than the rest, beyond the port skew allowed at a 40 ns period. A short chain
+# of buffers after the SPI root mux brings it nearer. It costs nothing in operation, where clk_spi
+# is asynchronous to the other clocks.
+set spi_mux [$block findInst u_clk_spi_mux/u_mux]
+set spi_tree_net [root_net u_clk_spi_mux/u_mux]
+set mux_output [$spi_mux findITerm X]
+$mux_output disconnect
+set net [odb::dbNet_create $block spi_clock_delay_net_0]
+$mux_output connect $net
+lassign [$spi_mux getLocation] x y
+for {set index 1} {$index <= $spi_clock_delay_buffers} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] spi_clock_delay_$index]
+    [$buffer findITerm A] connect $net
+    if {$index < $spi_clock_delay_buffers} {
+        set net [odb::dbNet_create $block spi_clock_delay_net_$index]
+    } else {
+        set net $spi_tree_net
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # Port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -16,7 +16,9 @@ set_extraction_rules_file $extraction_rules
 # lie on their pads' pins with no wire between, which extraction counts as opens, so it is told to go on.
 remove_fillers
 read_test_modes
-repair_routed_timing -hold_margin $routed_hold_margin_ns -extract_args {-exact -allow_connection_faults} \
+# The pins still over their limits are the pads' board loads, which slew and load repair cannot mend,
+# and its rounds on them stopped the router with an internal error, so only timing is repaired here.
+repair_routed_timing -skip_design -hold_margin $routed_hold_margin_ns -extract_args {-exact -allow_connection_faults} \
     -route_args [list -output_drc [stage_file eco drc.rpt]]
 filler_placement $fill_cells
 global_connect

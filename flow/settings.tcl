@@ -40,6 +40,7 @@ set clock_max_skew_ns 0.25
 set hold_margin_ns 0.1
 # On extracted wires the estimate is close, so the routed repair keeps a smaller margin.
 set routed_hold_margin_ns 0.05
+set spi_clock_delay_buffers 4
 
 # Global route
 set routing_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15}
