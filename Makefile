@@ -22,7 +22,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
-.PHONY: all ci synth floorplan place clock groute route final gds handoff early check check-bad equivalence bench image clean
+.PHONY: all ci synth floorplan place clock groute route final gds handoff signoff early check check-bad equivalence bench image clean
 
 all: groute check equivalence early
 
@@ -129,8 +129,14 @@ check-bad:
 equivalence: $(BUILD)/place/$(TOP).odb
 	$(call EQUIVALENCE,$(BUILD)/place/$(TOP).v,$(BUILD)/equivalence)
 
-# Placement picture for the documents
-image: doc/layout_placed.png
+# Layout pictures for the documents
+image: doc/layout_placed.png doc/layout.png
+
+# Generated from the final DEF by flow/image.tcl, the routed chip without its supply grid
+doc/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
+	DEF=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/$(TOP).png RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/image.tcl
+	convert $(BUILD)/final/$(TOP).png -colors 32 $@
 
 # Generated from the placed DEF by flow/image.tcl. Standard cells are drawn only from about 3.5 um
 # a pixel down, so the picture is taken there and reduced to 32 colors to stay small.
@@ -139,6 +145,17 @@ doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
 	    openroad -exit -no_init flow/image.tcl
 	convert $(BUILD)/place/$(TOP).png -colors 32 $@
 
+# Whole sign-off from a clean checkout: every stage to GDS and the hand-off views, then the sign-off
+# command and the project's own checks. Both always run, and either one failing fails the target.
+-include scripts/checks.mk
+
+signoff: handoff
+	status=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/groute $(BUILD)/equivalence \
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/handoff $(BUILD)/signoff/full \
 	    $(BUILD)/signoff/early $(BUILD)/signoff/bench
