@@ -279,12 +279,69 @@ task automatic run_registers();
   end
   check_counters("after clearing");
 
-  // EVENTS_SENT cleared while frames go out
+  // busy against TRIGGER_THRESHOLD at every trigger FIFO level, with the table full and the link stopped
+  spi_write(REG_TIMEOUT, 16'd1150);
+  link_running = 0;
+  fire_event('{40, 0, 0, 0, 0, 0}, serial);
+  for (int index = 1; index < EVENT_DEPTH; index++)
+    fire_uniform(0, serial);
+  wait_ns(2000.0);
+  obey_busy = 0;
+  for (int waiting = 1; waiting <= TRIGGER_FIFO_DEPTH; waiting++) begin
+    fire_uniform(0, serial);
+    spi_write(REG_TRIGGER_THRESHOLD, 16'(waiting));
+    wait_ns(WRITE_EFFECT + 4 * BUNCH_PERIOD);
+    expect_busy(1, $sformatf("%0d triggers waiting, threshold %0d", waiting, waiting));
+    spi_write(REG_TRIGGER_THRESHOLD, 16'(waiting + 1));
+    wait_ns(WRITE_EFFECT + 4 * BUNCH_PERIOD);
+    expect_busy(0, $sformatf("%0d triggers waiting, threshold %0d", waiting, waiting + 1));
+  end
+  obey_busy = 1;
+  spi_write(REG_TRIGGER_THRESHOLD, 16'd16);
+  link_running = 1;
+  wait_ns(10000.0);
+  fire_uniform(0, serial);
+  drain(60000.0, "trigger threshold");
+
+  // busy against STATUS_THRESHOLD as records pile up behind a waiting duplicate. Whether the
+  // waiting record itself counts in the level is left open, so each check allows one either way.
+  link_running = 0;
+  fire_event('{40, 0, 0, 0, 0, 0}, serial);
+  tag = tag_of(serial);
+  wait_sent(0);
+  wait_ns(2000.0);
+  for (int level = 1; level <= 250; level++) begin
+    push_word(0, {tag, 24'h0}, 8'hFF, -1);
+    if (level == 3 || level == 5 || level == 9 || level == 17 || level == 33 || level == 65 || level == 100
+        || level == 129 || level == 200 || level == 250) begin
+      wait_sent(0);
+      wait_bunch(10);
+      spi_write(REG_STATUS_THRESHOLD, 16'(level - 1));
+      wait_ns(WRITE_EFFECT + 4 * BUNCH_PERIOD);
+      expect_busy(1, $sformatf("%0d records waiting, threshold %0d", level, level - 1));
+      spi_write(REG_STATUS_THRESHOLD, 16'(level + 1));
+      wait_ns(WRITE_EFFECT + 4 * BUNCH_PERIOD);
+      expect_busy(0, $sformatf("%0d records waiting, threshold %0d", level, level + 1));
+    end
+  end
+  spi_write(REG_STATUS_THRESHOLD, 16'd128);
+  link_running = 1;
+  drain(60000.0, "status threshold");
+  wait_ns(10000.0);
+  clear_counters();
+
+  // EVENTS_SENT cleared, and transfers cut by spi_cs_n, while frames go out
   spi_write(REG_TIMEOUT, 16'd1150);
   set_traffic(40, 6, 10);
   wait_ns(10000.0);
   spi_write(REG_EVENTS_SENT, 0);
-  wait_ns(10000.0);
+  for (int edges = 1; edges < 32; edges += 3) begin
+    spi_transfer(0, REG_TIMEOUT, 16'd50, value, edges);
+    spi_transfer(0, REG_COLUMN_ENABLE, 16'h0000, value, edges);
+  end
+  check_register(REG_TIMEOUT, "after transfers cut during traffic");
+  check_register(REG_COLUMN_ENABLE, "after transfers cut during traffic");
+  wait_ns(5000.0);
   stop_traffic();
   drain(60000.0, "registers");
   check_register(REG_EVENTS_SENT, "cleared during traffic");
@@ -429,8 +486,9 @@ task automatic run_rst();
         anchor = model.triggers[$].t_trig;
       end
       1: begin
-        records_before = model.records_total;
-        while (model.records_total == records_before)
+        int column = offset % COLUMNS;
+        records_before = model.lanes[column].record_count();
+        while (model.lanes[column].record_count() == records_before)
           @(posedge clk_bunch);
         anchor = $realtime;
       end
@@ -452,9 +510,8 @@ task automatic run_rst();
     if (target > $realtime)
       #(target - $realtime);
     stop_traffic();
+    silence_links();
     pulse_rst(50.0);
-    for (int column = 0; column < COLUMNS; column++)
-      link_queue[column].clear();
 
     // first accesses: SPI as rst_n rises, a trigger and its words in the first cycle of busy low
     fork
@@ -474,9 +531,12 @@ task automatic run_rst();
     check_register(REG_TRIGGER_COUNT, "after rst_n");
     bcr_requests = 1;
 
-    // no entry outlives the reset
+    // no entry or record outlives the reset
     drain(60000.0, "rst");
     check_value(REG_OCCUPANCY, 0, $sformatf("idle after rst_n aimed at crossing %0d, core cycle %0d", kind, offset));
+    check_register(REG_LATE_RECORDS, $sformatf("after rst_n aimed at crossing %0d, core cycle %0d", kind, offset));
+    check_register(REG_ERROR_RECORDS, $sformatf("after rst_n aimed at crossing %0d, core cycle %0d", kind, offset));
+    check_register(REG_EVENTS_SENT, $sformatf("after rst_n aimed at crossing %0d, core cycle %0d", kind, offset));
     set_traffic(80, 2, 8);
   end
   stop_traffic();
@@ -570,6 +630,7 @@ task automatic run_clocks();
   int serial;
   int first_serials[$];
   bit [15:0] value;
+  longint link_out_count;
 
   // clk_core starts 10 us after rst_n rises: busy holds, and no trigger is lost while busy is low
   core_running = 0;
@@ -636,6 +697,7 @@ task automatic run_clocks();
     fork
       begin
         bcr_requests = 1;
+        silence_links();
         pulse_rst(50.0);
       end
       begin
@@ -643,8 +705,6 @@ task automatic run_clocks();
         spi_transfer(0, REG_SCRATCH, 16'hDEAD, value, 3 + position);
       end
     join
-    for (int column = 0; column < COLUMNS; column++)
-      link_queue[column].clear();
     fork
       check_register(REG_TIMEOUT, "together: first read after rst_n");
       begin
@@ -660,6 +720,20 @@ task automatic run_clocks();
   foreach (first_serials[index])
     check_complete(first_serials[index], "first event after a late clock or all resets");
   check_counters("end of clocks");
+
+  // in test mode every domain runs from clk_core, so the forwarded link clock follows it
+  test_mode = 1;
+  wait_ns(200.0);
+  link_out_count = link_out_edges;
+  wait_ns(100 * core_period);
+  if (link_out_edges - link_out_count < 98 || link_out_edges - link_out_count > 102)
+    fail_now($sformatf("test mode: %0d link_clk_out edges in 100 clk_core periods", link_out_edges - link_out_count));
+  test_mode = 0;
+  pulse_rst(50.0);
+  wait_ready();
+  first_access_event(1, serial);
+  drain(20000.0, "after test mode");
+  check_complete(serial, "first event after test mode");
 endtask
 
 //----------------------------------------------------------------------
@@ -873,18 +947,21 @@ task automatic run_records();
     wait_ns(4000.0);
   end
 
-  // duplicate records, empty and with hits, while column 5 keeps the entry open
-  fire_bare(serial);
-  tag = tag_of(serial);
-  for (int column = 0; column < COLUMNS; column++)
-    push_event(column, serial, 1, serial, column == 5 ? $realtime + 2500.0 : 0);
-  push_word(1, {tag, 24'h0}, 8'hFF, serial);
-  wait_ns(5000.0);
-  fire_bare(serial);
-  for (int column = 0; column < COLUMNS; column++)
-    push_event(column, serial, 2, serial, column == 5 ? $realtime + 2500.0 : 0);
-  push_event(3, serial, 3);
-  wait_ns(6000.0);
+  // duplicate records on every column, empty and with hits, while another column keeps the entry open
+  for (int column = 0; column < COLUMNS; column++) begin
+    int holder = (column + 3) % COLUMNS;
+    fire_bare(serial);
+    tag = tag_of(serial);
+    for (int other = 0; other < COLUMNS; other++)
+      push_event(other, serial, 1, serial, other == holder ? $realtime + 2500.0 : 0);
+    push_word(column, {tag, 24'h0}, 8'hFF, serial);
+    wait_ns(5000.0);
+    fire_bare(serial);
+    for (int other = 0; other < COLUMNS; other++)
+      push_event(other, serial, 2, serial, other == holder ? $realtime + 2500.0 : 0);
+    push_event(column, serial, 3);
+    wait_ns(6000.0);
+  end
   fire_uniform(1, serial);
   wait_ns(5000.0);
 
@@ -1078,6 +1155,26 @@ task automatic run_lagging();
   link_queue[0].release_all();
   wait_sent(0);
   wait_ns(3000.0);
+
+  // half the columns disabled for 270 triggers, then enabled again: their records
+  // must be read against the next allocation, not against their last record
+  for (int half = 0; half < 2; half++) begin
+    stop_traffic();
+    drain(60000.0, "before disabling columns");
+    spi_write(REG_COLUMN_ENABLE, half == 0 ? 16'h002A : 16'h0015);
+    set_traffic(12, 0, 2);
+    wait_ns(270 * 12 * BUNCH_PERIOD);
+    stop_traffic();
+    drain(60000.0, "columns disabled");
+    spi_write(REG_COLUMN_ENABLE, 16'h003F);
+    phase_start = model.triggers.size();
+    set_traffic(40, 1, 6);
+    wait_ns(8000.0);
+    stop_traffic();
+    drain(60000.0, "columns enabled again");
+    for (int index = phase_start; index < model.triggers.size(); index++)
+      check_complete(index, "column enabled again");
+  end
   spi_write(REG_TIMEOUT, 16'd1150);
   phase_start = model.triggers.size();
   set_traffic(40, 2, 6);

@@ -256,7 +256,9 @@ module bahia_roc_tb;
         && $realtime - link_out_last < LINK_PERIOD * 1.99)
       fail_now($sformatf("link_clk_out period %0.3f ns", $realtime - link_out_last));
     link_out_last = $realtime;
-    model.link_sample(link_frame, link_data, $realtime, !rst_n);
+    // scan outputs replace link_data[3:0] in test mode
+    if (test_mode === 1'b0)
+      model.link_sample(link_frame, link_data, $realtime, !rst_n);
   end
 
   //--------------------------------------------------------------------
@@ -398,6 +400,14 @@ module bahia_roc_tb;
       2: push_word(column, {tag + 8'd100, 24'h0}, 8'hFF, serial, not_before);
       default: push_word(column, {tag, 24'h0}, 8'hFF, serial, not_before, $urandom_range(gap_max));
     endcase
+  endfunction
+
+  // Front-ends reset together with the chip: queues emptied and any word cut
+  function automatic void silence_links();
+    for (int column = 0; column < COLUMNS; column++) begin
+      link_queue[column].clear();
+      link_nibble[column] = 0;
+    end
   endfunction
 
   function automatic int queued_words();

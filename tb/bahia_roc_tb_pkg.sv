@@ -141,7 +141,6 @@ package bahia_roc_tb_pkg;
     int serial;
     realtime t_start;
     realtime t_write;
-    bit uncertain;
     bit dropped_maybe;
     bit tag_error;
     bit forced_overflow;
@@ -362,11 +361,9 @@ package bahia_roc_tb_pkg;
     realtime rx_word_start[COLUMNS];
     bit rx_open[COLUMNS];
     int pending_reference[COLUMNS];
-    bit rx_event_uncertain[COLUMNS];
     record_info rx_record[COLUMNS];
     hit_info registry[bit [31:0]];
     int hit_sequence[COLUMNS];
-    realtime last_frame_high[COLUMNS];
     column_queues lanes[COLUMNS];
     int classify_next[COLUMNS];
     int last_accepted[COLUMNS];
@@ -401,7 +398,6 @@ package bahia_roc_tb_pkg;
         tag_errors[column] = new;
         hit_sequence[column] = 0;
         lanes[column] = new;
-        last_frame_high[column] = -1.0e9;
         rx_active[column] = 0;
         rx_in_step[column] = 0;
         rx_previous_frame[column] = 0;
@@ -496,6 +492,11 @@ package bahia_roc_tb_pkg;
       windows.push_back(window);
       mark_outstanding_missing();
       power_on();
+      // rst_n clears every counter, which counts like a clear written now
+      foreach (cleared_at[address])
+        cleared_at[address] = now;
+      for (int address = REG_LOST_TRIGGERS; address <= REG_ERROR_RECORDS; address++)
+        cleared_at[address] = now;
       reset_pending = 1;
       soft_pending = 0;
       last_reset_request = now;
@@ -780,8 +781,6 @@ package bahia_roc_tb_pkg;
 
     function void column_nibble(int column, bit frame, bit [3:0] data, realtime now);
       bit start;
-      if (frame)
-        last_frame_high[column] = now;
       // the receivers may leave reset from here on; the model follows them from then
       if (!rx_active[column] && now >= activate_at) begin
         rx_active[column] = 1;
@@ -834,7 +833,6 @@ package bahia_roc_tb_pkg;
       bit [31:0] word = rx_shift[column];
       bit [6:0] tail = rx_pattern[column][7:1];
       bit [7:0] tag = word[31:24];
-      bit uncertain = 0;
       hit_info hit;
       if (tail != 7'h00 && tail != 7'h7F) begin
         add(framing_errors[column], 1, 1);
@@ -846,7 +844,7 @@ package bahia_roc_tb_pkg;
       end
       settle_fifo_reads(column, now - POINTER_SYNC);
       if (!rx_open[column])
-        open_event(column, tag, now, uncertain);
+        open_event(column, tag, now);
       if (tail == 7'h00) begin
         hit = registry.exists(word) ? registry[word] : null;
         if (hit == null) begin
@@ -868,14 +866,13 @@ package bahia_roc_tb_pkg;
       end
     endfunction
 
-    function void open_event(int column, bit [7:0] tag, realtime now, bit uncertain);
+    function void open_event(int column, bit [7:0] tag, realtime now);
       record_info record = new;
       int occupancy;
       record.column = column;
       record.tag = tag;
       record.epoch = epoch;
       record.t_start = rx_word_start[column];
-      record.uncertain = uncertain;
       record.kind = RECORD_OPEN;
       record.reference = pending_reference[column];
       pending_reference[column] = -1000000;
@@ -1073,7 +1070,7 @@ package bahia_roc_tb_pkg;
           classify_next[column]++;
           continue;
         end
-        if (record.epoch < limit_epoch || record.uncertain) begin
+        if (record.epoch < limit_epoch) begin
           uncertain_record(record);
           classify_next[column]++;
           continue;
@@ -1126,8 +1123,9 @@ package bahia_roc_tb_pkg;
           record.kind = RECORD_FUTURE;
           record.p_min = wait_min;
           record.p_max = wait_max;
-          count_event(error_records, REG_ERROR_RECORDS, record.p_min, record.p_max);
-          raise_flag(FLAG_RECORD_ERROR, 1);
+          if (verbose)
+            $display("%0t classify: column %0d tag %0d as future entry %0d epoch %0d", now, column, record.tag, number, record.epoch);
+          error_record(record);
           discard_words(record, record.p_max);
           schedule_record_done(column, record.p_max + POINTER_SYNC);
           classify_next[column]++;
@@ -1157,8 +1155,7 @@ package bahia_roc_tb_pkg;
             raise_flag(FLAG_RECORD_ERROR, 0);
             raise_flag(FLAG_LATE_RECORD, 0);
           end else begin
-            count_event(error_records, REG_ERROR_RECORDS, record.p_min, record.p_max);
-            raise_flag(FLAG_RECORD_ERROR, 1);
+            error_record(record);
           end
           discard_words(record, record.p_max);
         end else begin
@@ -1175,6 +1172,9 @@ package bahia_roc_tb_pkg;
           end
         end
         last_accepted[column] = number;
+        if (verbose)
+          $display("%0t classify: column %0d tag %0d as entry %0d epoch %0d, class %0d, at %0.1f..%0.1f", now, column,
+                   record.tag, number, record.epoch, record.kind, record.p_min, record.p_max);
         if (record.kind != RECORD_FUTURE && record.kind != RECORD_CANDIDATE)
           schedule_record_done(column, record.p_max + POINTER_SYNC);
         classify_next[column]++;
@@ -1193,6 +1193,16 @@ package bahia_roc_tb_pkg;
           return 0;
       end
       return 0;
+    endfunction
+
+    function void error_record(record_info record);
+      if (record.dropped_maybe) begin
+        add(error_records, 0, 1);
+        raise_flag(FLAG_RECORD_ERROR, 0);
+      end else begin
+        count_event(error_records, REG_ERROR_RECORDS, record.p_min, record.p_max);
+        raise_flag(FLAG_RECORD_ERROR, 1);
+      end
     endfunction
 
     function void late_record(record_info record, bit sure);
@@ -1345,7 +1355,7 @@ package bahia_roc_tb_pkg;
       delivered_list.push_back(trigger);
       entry_of[(longint'(trigger.epoch) << 32) | longint'(trigger.number)] = index;
       entry_windows(trigger);
-      count_event(events_sent, REG_EVENTS_SENT, link_time(trigger.trailer_edge - GEARBOX_SPAN), now);
+      count_event(events_sent, REG_EVENTS_SENT, link_time(trigger.trailer_edge - GEARBOX_SPAN), frame_last_time);
 
       // header, trailer and CRC fields
       if (header[1:0] != 0)
@@ -1432,8 +1442,8 @@ package bahia_roc_tb_pkg;
                trigger.timeout_max, ready_time, epoch_start_header);
       for (int position = lanes[column].record_count() - 1; position >= 0 && position >= lanes[column].record_count() - 4; position--) begin
         record_info record = lanes[column].record_at(position);
-        $display("  column %0d record %0d: tag %0d number %0d kind %0d epoch %0d uncertain %0b start %0.1f written %0.1f at %0.1f..%0.1f",
-                 column, position, record.tag, record.number, record.kind, record.epoch, record.uncertain, record.t_start,
+        $display("  column %0d record %0d: tag %0d number %0d kind %0d epoch %0d start %0.1f written %0.1f at %0.1f..%0.1f",
+                 column, position, record.tag, record.number, record.kind, record.epoch, record.t_start,
                  record.t_write, record.p_min, record.p_max);
       end
     endfunction
