@@ -29,7 +29,13 @@ file mkdir [file dirname [stage_file final odb]]
 detailed_route -check_only -output_drc [stage_file final drc.rpt]
 set antenna_faults [check_antennas -report_file [stage_file final antenna.rpt]]
 set wiring_faults [check_wiring]
-puts "METRIC final antenna $antenna_faults wiring $wiring_faults"
+set report [open [stage_file final drc.rpt]]
+set router_faults [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "METRIC final drc $router_faults antenna $antenna_faults wiring $wiring_faults"
+if {$router_faults || $antenna_faults || $wiring_faults} {
+    flow_error "the routed database has $router_faults router violations, $antenna_faults antenna violations and $wiring_faults wiring faults"
+}
 
 extract_parasitics -exact -allow_connection_faults
 report_stage final

@@ -51,6 +51,60 @@ unit_box = pya.Box(0, 0, um(UNIT), um(UNIT))
 top.fill_region(open_area, unit.cell_index(), unit_box, pya.Point(0, 0))
 print(f"FILL Activ and GatPoly units in {open_area.area() * dbu * dbu / 1e6:.3f} mm2 of open area")
 
+# Metal fill in the core
+# The kit's metal fill uses shapes of 5 x 2 um, which find little room between the wires of the
+# standard-cell area, so 800 um windows there stayed near 20% on Metal2 to Metal5 against the 25% that
+# MFil.h asks for. In each 100 um tile of the core under 33%, the fill is the space that keeps 0.42 um
+# (MFil.c) from metal, cut into 2 um squares 0.6 um apart and cleared of pieces under 0.2 um wide or
+# 0.3 um2. Tiles with the layer's nofill marker, or already at 33%, are left alone, so that the global
+# density stays well under 60%.
+METAL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+TILE = 100.0
+TILE_TARGET = 0.33
+SQUARE = 2.0
+GAP = 0.6
+METAL_CLEARANCE = 0.42
+NARROWEST = 0.2
+SMALLEST = 0.3
+
+core = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sg13g2_fill_"):
+        core.insert(instance.bbox())
+core_box = core.bbox()
+
+for name, number in METAL_LAYERS.items():
+    taken_layers = [layout.layer(number, datatype) for datatype in (0, 2, 22)]
+    nofill = layout.layer(number, 23)
+    target = layout.layer(number, 22)
+    added = 0.0
+    x = core_box.left
+    while x < core_box.right:
+        y = core_box.bottom
+        while y < core_box.top:
+            tile = pya.Box(x, y, min(x + um(TILE), core_box.right), min(y + um(TILE), core_box.top))
+            y += um(TILE)
+            if not pya.Region(top.begin_shapes_rec_overlapping(nofill, tile)).is_empty():
+                continue
+            metal = pya.Region()
+            for index in taken_layers:
+                metal += pya.Region(top.begin_shapes_rec_overlapping(index, tile))
+            metal.merge()
+            if (metal & pya.Region(tile)).area() >= TILE_TARGET * tile.area():
+                continue
+            squares = pya.Region()
+            pitch = um(SQUARE + GAP)
+            for left in range(tile.left, tile.right - um(SQUARE) + 1, pitch):
+                for bottom in range(tile.bottom, tile.top - um(SQUARE) + 1, pitch):
+                    squares.insert(pya.Box(left, bottom, left + um(SQUARE), bottom + um(SQUARE)))
+            fill = (squares - metal.sized(um(METAL_CLEARANCE))).sized(-um(NARROWEST / 2)).sized(um(NARROWEST / 2))
+            fill = fill & squares
+            fill = fill.with_area(um(SMALLEST) * um(1.0), None, False)
+            top.shapes(target).insert(fill)
+            added += fill.area()
+        x += um(TILE)
+    print(f"FILL {name}: {added * dbu * dbu / 1e6:.3f} mm2 in the core")
+
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
 layout.write(output, save)

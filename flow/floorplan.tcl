@@ -164,6 +164,22 @@ remove_io_rows
 # The chip's ports sit on the outer pins of their pads, where the bond pads join them
 place_io_terminals -allow_non_top_layer [get_pins u_pad_*/pad]
 
+# Each port moves to Metal5, the top signal layer, on the same rectangle, which the pad pin covers on
+# every layer from Metal2 to TopMetal2. On TopMetal2 it would count as signal wiring above Metal5.
+foreach bterm [$block getBTerms] {
+    set kept {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$kept eq ""} continue
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $port_layer] {*}$kept
+    $bpin setPlacementStatus FIRM
+}
+
 # SRAM stacks
 # The stacks are built from the core's west, south and east edges. Every SRAM is in R0 with its
 # pin edge down, over a channel of its own that opens at both ends. Columns 0 to 2 hold their data

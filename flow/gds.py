@@ -48,17 +48,24 @@ if empty:
     sys.exit(1)
 
 # Bond pads
-# The kit's bond pad sits outside each pad cell, centred on its pin at the outer edge, which it abuts.
+# The kit's bond pad sits outside each pad cell, centred on the pin at its outer edge. It stands 8 um
+# off the pad cell, joined by a stub of its own width on every bond pad layer, because the metal that
+# leaves a bond pad must run at least 7 um (Pad.fR) before it meets the pad cell.
 library = pya.Library.library_by_name("SG13_dev")
 declaration = library.layout().pcell_declaration("bondpad")
 bond_pad = layout.add_pcell_variant(library, declaration.id(), {"diameter": "70u", "shape": "square"})
 bond_pad_side = 70.0
+exit_length = 8.0
+exit_layers = [(30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]
 pad_count = 0
 for instance in top.each_inst():
     if not instance.cell.name.startswith("sg13g2_IOPad"):
         continue
-    outside = pya.DBox(5.0, -bond_pad_side, 5.0 + bond_pad_side, 0.0).transformed(instance.dcplx_trans)
-    top.insert(pya.DCellInstArray(bond_pad, pya.DTrans(outside.center() - pya.DPoint())))
+    outside = pya.DBox(5.0, -exit_length - bond_pad_side, 5.0 + bond_pad_side, -exit_length)
+    top.insert(pya.DCellInstArray(bond_pad, pya.DTrans(outside.transformed(instance.dcplx_trans).center() - pya.DPoint())))
+    stub = pya.DBox(5.0, -exit_length, 5.0 + bond_pad_side, 0.0).transformed(instance.dcplx_trans)
+    for layer in exit_layers:
+        top.shapes(layout.layer(*layer)).insert(stub)
     pad_count += 1
 print(f"GDS {pad_count} bond pads")
 

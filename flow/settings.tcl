@@ -13,6 +13,7 @@ set data_channel_um 80.0
 set status_channel_um 60.0
 set east_stack_inset_um 50.0
 set macro_halo_um 2.0
+set port_layer Metal5
 
 # Power grid
 set ring_width_um 4.8

@@ -30,6 +30,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Feed points: the bond point of every supply pad (the centre of its outer pin), where the floorplan places it
+[power]
+sources.VDD = [["TopMetal2", 2504.500, 560.000], ["TopMetal2", 373.000, 2504.500], ["TopMetal2", 373.000, 141.500], ["TopMetal2", 141.500, 373.000]]
+sources.VSS = [["TopMetal2", 2504.500, 2231.000], ["TopMetal2", 1006.000, 2504.500], ["TopMetal2", 1006.000, 141.500], ["TopMetal2", 141.500, 1006.000]]
+sources.IOVDD = [["TopMetal2", 2504.500, 2135.000], ["TopMetal2", 1534.000, 2504.500], ["TopMetal2", 1640.000, 141.500], ["TopMetal2", 141.500, 1640.000]]
+sources.IOVSS = [["TopMetal2", 2504.500, 799.000], ["TopMetal2", 2062.000, 2504.500], ["TopMetal2", 2273.000, 141.500], ["TopMetal2", 141.500, 2273.000]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
