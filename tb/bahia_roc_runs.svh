@@ -387,7 +387,7 @@ task automatic run_bcid();
   event_hits_min = 0;
   event_hits_max = 2;
 
-  // random spacing sweeps the trigger over the core clock; BCR now and then
+  // random spacing sweeps the trigger over the core clock, with a BCR now and then
   for (int index = 0; index < 320; index++) begin
     wait_bunch($urandom_range(30, 1));
     #(1.0);
@@ -571,7 +571,7 @@ task automatic run_rst();
 endtask
 
 //----------------------------------------------------------------------
-// Soft reset in mid-traffic; the first event after it is complete
+// Soft reset in mid-traffic, and the first event after it complete
 //----------------------------------------------------------------------
 
 task automatic run_soft_reset();
@@ -995,7 +995,7 @@ task automatic run_records();
   lag_ns[5] = 0;
   drain(80000.0, "timeout changes");
 
-  // column 2 disabled with an open event writes its record at once; in the first
+  // column 2 disabled with an open event writes its record at once. In the first
   // pass column 5 holds the entry open, so the record is counted
   for (int variant = 0; variant < 2; variant++) begin
     fire_bare(serial);

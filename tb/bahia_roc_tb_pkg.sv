@@ -7,7 +7,7 @@ package bahia_roc_tb_pkg;
   localparam int COLUMNS = 6;
   localparam int EVENT_DEPTH = 31;
   localparam int TRIGGER_FIFO_DEPTH = 32;
-  // The interface specification gives no data FIFO depth; the SRAM holds 512
+  // The interface specification gives no data FIFO depth. The SRAM holds 512
   // words, and the model accepts drops from 511 stored words on.
   localparam int DATA_FIFO_WORDS = 512;
   localparam int STATUS_FIFO_RECORDS = 256;
@@ -138,7 +138,6 @@ package bahia_roc_tb_pkg;
     int column;
     bit [7:0] tag;
     int epoch;
-    int serial;
     realtime t_start;
     realtime t_write;
     bit dropped_maybe;
@@ -153,7 +152,6 @@ package bahia_roc_tb_pkg;
     realtime p_max;
     bit counted_possible;
     bit late_possible;
-    bit resolved;
 
     function int stored_min();
       int count = 0;
@@ -303,7 +301,6 @@ package bahia_roc_tb_pkg;
     realtime core_period;
     int errors = 0;
     int error_limit = 30;
-    bit quiet = 0;
     bit verbose = 0;
 
     // configuration
@@ -422,8 +419,7 @@ package bahia_roc_tb_pkg;
     endfunction
 
     function void note(string message);
-      if (!quiet)
-        $display("%0t model: %s", $realtime, message);
+      $display("%0t model: %s", $realtime, message);
     endfunction
 
     // Configuration and counters as after rst_n
@@ -531,7 +527,7 @@ package bahia_roc_tb_pkg;
       last_reset_request = now;
     endfunction
 
-    // Called on every bunch edge; the datapath reset of a soft reset starts here
+    // Called on every bunch edge, where the datapath reset of a soft reset starts
     function void soft_reset_tick(realtime now);
       if (soft_pending && windows.size() > 0 && now >= windows[$].start_min) begin
         soft_pending = 0;
@@ -781,7 +777,7 @@ package bahia_roc_tb_pkg;
 
     function void column_nibble(int column, bit frame, bit [3:0] data, realtime now);
       bit start;
-      // the receivers may leave reset from here on; the model follows them from then
+      // the receivers may leave reset from here on, and the model follows them from then
       if (!rx_active[column] && now >= activate_at) begin
         rx_active[column] = 1;
         rx_in_step[column] = 0;
@@ -1159,6 +1155,9 @@ package bahia_roc_tb_pkg;
           end
           discard_words(record, record.p_max);
         end else begin
+          // Counted before the timeout, late after it. The specification fixes no latency from the
+          // end-of-event word to the supervisor, so a record whose window straddles the timeout may
+          // go either way, and the frame decides.
           record.p_min = head_min > target.alloc_min ? head_min : target.alloc_min;
           record.p_max = head_max > target.alloc_max ? head_max : target.alloc_max;
           record.counted_possible = !target.lost && target.enable[column] && record.p_min < target.timeout_max
@@ -1621,7 +1620,6 @@ package bahia_roc_tb_pkg;
           if (choices[position] == column)
             counted = first_choice >= 0 ? first_choice[position] : 0;
         removal = record.stored_max();
-        record.resolved = 1;
         if (counted) begin
           record.kind = RECORD_COUNTED;
           foreach (record.hits[index])
