@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something, failed ones included. Slack is the worst setup slack at slow_1p08V_125C with 5% OCV and the setup uncertainty, with ideal clocks, and TNS is summed over all clocks. Hold is the worst hold slack before the clock tree, so it only shows that no path is short by construction. Overflow is in global-route tracks. The records beside this table give the cause and the fix.
+Each row is one run of the flow that decided something, failed ones included. Slack is the worst setup slack at slow_1p08V_125C with 5% OCV and the setup uncertainty, and TNS is summed over all clocks. Up to placement the clocks are ideal and hold only shows that no path is short by construction. From the clock tree on, clocks are propagated and hold is the worst over both corners and the three modes. Rows marked sign-off take slack and hold from the sign-off command's extracted timing, the others from the flow's own estimates. Overflow is in global-route tracks, and DRC counts the router's violations on the final database. The records beside this table give the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,48 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - not run
      - 52.1%
      - `groute-routability <groute-routability.rst>`_
+   * - route 1
+     - detailed route
+     - +0.84
+     - 0
+     - 0.00
+     - 3
+     - 42
+     - 53.6%
+     - `route-clean <route-clean.rst>`_
+   * - route 2
+     - detailed route
+     - +0.78
+     - 0
+     - 0.00
+     - 1
+     - 0
+     - 53.6%
+     - `route-clean <route-clean.rst>`_
+   * - final 1 (sign-off)
+     - routed, extracted
+     - +0.89
+     - 0
+     - -0.80 (capture)
+     - 8
+     - 0
+     - 55.2%
+     - `clock-tree <clock-tree.rst>`_
+   * - final 2 (sign-off)
+     - routed, extracted
+     - +0.69
+     - 0
+     - +0.094
+     - 2
+     - 0
+     - 55.4%
+     - `clock-tree <clock-tree.rst>`_
+   * - final 3 (sign-off)
+     - GDS
+     - +0.69
+     - 0
+     - +0.094
+     - 2
+     - 0
+     - 55.4%
+     - `signoff-layout <signoff-layout.rst>`_

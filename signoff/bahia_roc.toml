@@ -71,3 +71,51 @@ name = "*"
 modes = ["shift", "capture"]
 input_ns = [5.0, 15.0]
 output_ns = [0.0, 10.0]
+
+# Scan lockup latches, one where a chain passes from one clock domain to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches that the scan stitching puts where a chain changes clock domain, so that shift holds across the domains' trees"
+
+# Clock-domain crossings of the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_column[*].u_data_fifo.rd_gray", "u_core.g_column[*].u_data_fifo.wr_gray", "u_core.g_column[*].u_rx.dropped_hit_toggle", "u_core.g_column[*].u_rx.event_dropped_toggle", "u_core.g_column[*].u_rx.framing_toggle", "u_core.g_column[*].u_rx.tag_error_toggle", "u_core.g_column[*].u_status_fifo.rd_gray", "u_core.g_column[*].u_status_fifo.wr_gray", "u_core.u_gearbox.rd_gray", "u_core.u_gearbox.wr_gray", "u_core.u_regs.config_ack", "u_core.u_regs.config_req", "u_core.u_regs.error_level", "u_core.u_resets.soft_busy", "u_core.u_spi.rd_ack", "u_core.u_spi.rd_req", "u_core.u_spi.wr_req", "u_core.u_trig.busy", "u_core.u_trig.rd_gray", "u_core.u_trig.trigger_gray", "u_core.u_trig.wr_gray"]
+reason = "Gray-coded FIFO pointers, event toggles, request and acknowledge toggles and slow levels, each through a two-stage sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_resets.datapath_ready", "u_core.u_resets.soft_active", "u_core.u_resets.u_bunch_sync.synced", "u_core.u_resets.u_core_sync.synced", "u_core.u_resets.u_dp_core_sync.synced", "u_core.u_resets.u_dp_link_sync.synced", "u_core.u_resets.u_link_sync.synced"]
+reason = "the chip reset and the datapath soft reset are asserted asynchronously and released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_trig.g_entry[*].word"]
+to = ["u_core.u_trig.trig_rd_data"]
+reason = "trigger FIFO entries, read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_gearbox.g_entry[*].word"]
+to = ["u_core.u_gearbox.idle_due", "u_core.u_gearbox.link_data"]
+reason = "gearbox FIFO entries, read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.wr_data", "u_core.u_spi.wr_addr", "u_core.u_spi.address_held"]
+to = ["u_core.u_spi.reg_wr_data", "u_core.u_spi.reg_wr_addr", "u_core.u_spi.reg_rd_addr"]
+reason = "SPI write and read requests held in the SPI domain until the core has taken them on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_hold"]
+to = ["u_core.u_spi.miso_shift"]
+reason = "read data held in the core domain until the SPI shift register loads it on the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.config_held"]
+to = ["u_core.u_regs.column_enable_bunch", "u_core.u_regs.status_threshold", "u_core.u_regs.trigger_threshold"]
+reason = "configuration held in the core domain until the bunch-domain shadows load it on the synchronized request toggle"
