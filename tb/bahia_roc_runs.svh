@@ -1,7 +1,7 @@
 // Runs of the chip-level testbench, included in bahia_roc_tb
 
 //----------------------------------------------------------------------
-// Helpers
+// Common tasks
 //----------------------------------------------------------------------
 
 task automatic set_traffic(input int period, input int hits_min, input int hits_max);
@@ -541,6 +541,23 @@ task automatic run_rst();
   end
   stop_traffic();
   drain(60000.0, "rst");
+
+  // rst_n in each core cycle after every column writes a record at once
+  for (int offset = 0; offset < 24; offset++) begin
+    fire_uniform(0, serial);
+    target = model.triggers[serial].t_trig + 8 * BUNCH_PERIOD + offset * core_period;
+    if (target > $realtime)
+      #(target - $realtime);
+    silence_links();
+    pulse_rst(50.0);
+    first_access_event(1, serial);
+    first_serials.push_back(serial);
+    drain(60000.0, "rst after records");
+    check_value(REG_OCCUPANCY, 0, $sformatf("idle after rst_n %0d core cycles after record writes", offset));
+    check_register(REG_LATE_RECORDS, $sformatf("after rst_n %0d core cycles after record writes", offset));
+    check_register(REG_ERROR_RECORDS, $sformatf("after rst_n %0d core cycles after record writes", offset));
+    bcr_requests = 1;
+  end
   foreach (first_serials[index])
     check_complete(first_serials[index], "first event after rst_n");
   check_counters("end of rst");
@@ -583,6 +600,11 @@ task automatic run_soft_reset();
   spi_write(REG_ERROR_MASK, 16'h007F);
   spi_write(REG_STATUS_THRESHOLD, 16'd200);
   gap_max = 2;
+  // trigger numbers past 256 first, so the soft resets start tables far from 0
+  set_traffic(12, 0, 1);
+  wait_ns(300 * 12 * BUNCH_PERIOD);
+  stop_traffic();
+  drain(60000.0, "numbers past 256");
   for (int column = 0; column < COLUMNS; column++)
     lag_ns[column] = $urandom_range(1500);
   for (int iteration = 0; iteration < 14; iteration++) begin
@@ -630,6 +652,7 @@ task automatic run_clocks();
   int serial;
   int first_serials[$];
   bit [15:0] value;
+  bit [31:0] command;
   longint link_out_count;
 
   // clk_core starts 10 us after rst_n rises: busy holds, and no trigger is lost while busy is low
@@ -722,15 +745,31 @@ task automatic run_clocks();
   check_counters("end of clocks");
 
   // in test mode every domain runs from clk_core, so the forwarded link clock follows it
+  model.link_checking = 0;
   test_mode = 1;
   wait_ns(200.0);
   link_out_count = link_out_edges;
   wait_ns(100 * core_period);
   if (link_out_edges - link_out_count < 98 || link_out_edges - link_out_count > 102)
     fail_now($sformatf("test mode: %0d link_clk_out edges in 100 clk_core periods", link_out_edges - link_out_count));
+  // an SPI write clocked by clk_core in test mode reaches the register
+  command = {1'b0, 7'(REG_SCRATCH), 8'h00, 16'h6E5A};
+  @(negedge clk_core);
+  spi_cs_n = 0;
+  for (int index = 31; index >= 0; index--) begin
+    spi_mosi = command[index];
+    @(negedge clk_core);
+  end
+  spi_cs_n = 1;
+  repeat (20)
+    @(negedge clk_core);
   test_mode = 0;
+  model.spi_written(REG_SCRATCH, 16'h6E5A, $realtime);
+  wait_ns(500.0);
+  check_register(REG_SCRATCH, "written over SPI in test mode");
   pulse_rst(50.0);
   wait_ready();
+  model.link_checking = 1;
   first_access_event(1, serial);
   drain(20000.0, "after test mode");
   check_complete(serial, "first event after test mode");
@@ -964,6 +1003,38 @@ task automatic run_records();
   end
   fire_uniform(1, serial);
   wait_ns(5000.0);
+
+  // a late record of an entry that waits behind a stalled drain is stored as its discard
+  // count, while the column still holds counted words of an older entry
+  for (int pass = 0; pass < 2 * COLUMNS; pass++) begin
+    int column = pass % COLUMNS;
+    int big_column = (column + 1) % COLUMNS;
+    int stuck;
+    int holder;
+    int late_entry;
+    int counts[COLUMNS];
+    if (pass == COLUMNS)
+      fire_uniform(0, serial);
+    spi_write(REG_TIMEOUT, 16'd1150);
+    link_running = 0;
+    foreach (counts[other])
+      counts[other] = other == big_column ? 40 : 0;
+    fire_event(counts, stuck);
+    foreach (counts[other])
+      counts[other] = other == column ? 3 : 0;
+    fire_event(counts, holder);
+    fire_bare(late_entry);
+    for (int other = 0; other < COLUMNS; other++)
+      push_event(other, late_entry, other == column ? 2 : 0, late_entry,
+                 other == column ? $realtime + 1150 * core_period + 2000.0 : 0);
+    wait_ns(1150 * core_period + 4500.0);
+    link_running = 1;
+    drain(60000.0, "stored discard");
+    if (model.triggers[holder].words[column] != 3 || model.triggers[late_entry].trailer_bits[7] !== 1'b1)
+      fail_now($sformatf("stored discard on column %0d: %0d words in the older entry, late flag %b", column,
+                         model.triggers[holder].words[column], model.triggers[late_entry].trailer_bits[7]));
+  end
+  spi_write(REG_TIMEOUT, 16'd400);
 
   // column 3 answers around the timeout
   foreach (offsets[index]) begin
