@@ -30,10 +30,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Feed points: the bond point of every supply pad (the centre of its outer pin), where the floorplan places it
+# Feed points: where each core supply pad joins the core ring, and the bond point of each I/O supply pad
+# (the centre of its outer pin), as the floorplan places them
 [power]
-sources.VDD = [["TopMetal2", 2504.500, 560.000], ["TopMetal2", 373.000, 2504.500], ["TopMetal2", 373.000, 141.500], ["TopMetal2", 141.500, 373.000]]
-sources.VSS = [["TopMetal2", 2504.500, 2231.000], ["TopMetal2", 1006.000, 2504.500], ["TopMetal2", 1006.000, 141.500], ["TopMetal2", 141.500, 1006.000]]
+sources.VDD = [["TopMetal1", 2317.540, 560.000], ["TopMetal2", 373.000, 2320.300], ["TopMetal2", 373.000, 325.700], ["TopMetal1", 322.940, 373.000]]
+sources.VSS = [["TopMetal2", 2326.000, 2231.490], ["TopMetal2", 1006.000, 2313.100], ["TopMetal2", 1006.000, 332.900], ["TopMetal2", 320.000, 1006.490]]
 sources.IOVDD = [["TopMetal2", 2504.500, 2135.000], ["TopMetal2", 1534.000, 2504.500], ["TopMetal2", 1640.000, 141.500], ["TopMetal2", 141.500, 1640.000]]
 sources.IOVSS = [["TopMetal2", 2504.500, 799.000], ["TopMetal2", 2062.000, 2504.500], ["TopMetal2", 2273.000, 141.500], ["TopMetal2", 141.500, 2273.000]]
 
@@ -119,3 +120,9 @@ scheme = "qualified"
 from = ["u_core.u_regs.config_held"]
 to = ["u_core.u_regs.column_enable_bunch", "u_core.u_regs.status_threshold", "u_core.u_regs.trigger_threshold"]
 reason = "configuration held in the core domain until the bunch-domain shadows load it on the synchronized request toggle"
+
+# Scan chains are stitched in the layout, so the final netlist is compared in the functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in by the layout flow after synthesis; scan_en and test_mode are tied low on the module in operation"
