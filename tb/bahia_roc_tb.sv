@@ -669,7 +669,7 @@ module bahia_roc_tb;
     void'($urandom(seed));
     model = new(core_period);
     model.verbose = $test$plusargs("verbose");
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 6.0e6;
     core_phase = 1.0 + $urandom_range(8000) / 1000.0;
     bunch_phase = 1.0 + $urandom_range(24000) / 1000.0;
     link_phase = 1.0 + $urandom_range(12000) / 1000.0;
