@@ -197,7 +197,7 @@ The receiver keeps the state of one open event per column. An event opens with i
 
 A record has 16 bits: tag in bits 15:8, stored hit count in bits 7:1, overflow flag in bit 0. The hit count is that of the words stored in the data FIFO for the event, so the records of a column always account for every word of its data FIFO.
 
-Before the first word of an event, the receiver checks that the status FIFO (256 records) has room for a record. If it has none, every word of the event is dropped, its hits are counted as dropped, no record is written, and the ``EVENT_DROPPED`` error flag is set. Since the receiver is the only writer of its status FIFO, the record always finds room at the end of an admitted event.
+Before the first word of an event, the receiver checks that the status FIFO (256 records) has room for a record. A record that waits at the head of its FIFO has already left the FIFO's memory for the event table's head register, so up to 257 records of a column can be held. If it has none, every word of the event is dropped, its hits are counted as dropped, no record is written, and the ``EVENT_DROPPED`` error flag is set. Since the receiver is the only writer of its status FIFO, the record always finds room at the end of an admitted event.
 
 A column whose bit in ``COLUMN_ENABLE`` is 0 ignores its link: it stores nothing and writes no record. If it has an open event when it is disabled, it writes that event's record at once (open tag, stored hits, overflow flag set), so every stored word stays accounted for. Its receiver is out of step when it is enabled again.
 

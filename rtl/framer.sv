@@ -123,8 +123,13 @@ module framer
     end
   end
 
-  // Every slot reaches the gearbox write five edges after its E0 register
-  assert property (@(posedge clk) disable iff (!rst_n) gbx_wr_en == $past(slot_valid, 4));
-  assert property (@(posedge clk) disable iff (!rst_n) gbx_wr_last == $past(slot_valid && slot_kind == SLOT_TRAILER, 4));
+  // Every slot reaches the gearbox write five edges after its E0 register.
+  // Checked only once reset has been released for four edges, so the history is real.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
+    |-> gbx_wr_en == $past(slot_valid, 4));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
+    |-> gbx_wr_last == $past(slot_valid && slot_kind == SLOT_TRAILER, 4));
 
 endmodule

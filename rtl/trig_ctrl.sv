@@ -201,9 +201,13 @@ module trig_ctrl
   end
 
   // Back-pressure
-  // The trigger level here already counts the write at this edge, so busy rises at the
-  // edge that stores the threshold's trigger and 16 more triggers still fit at the default.
+  // The level counts the write at this edge and the trigger sampled at this edge, which is
+  // written at the next one. So busy rises at the edge that samples the threshold's trigger,
+  // and the 16 cycles that the trigger system may take to stop still fit at the default.
   logic status_high;
+  logic [PTR_BITS:0] trigger_level_ahead;
+
+  assign trigger_level_ahead = (PTR_BITS + 1)'(trigger_level) + (PTR_BITS + 1)'(trigger);
 
   always_comb begin
     status_high = 1'b0;
@@ -218,7 +222,7 @@ module trig_ctrl
     if (!bunch_rst_n) begin
       busy <= 1'b1;
     end else begin
-      busy <= force_busy || status_high || trigger_level >= PTR_BITS'(trigger_threshold);
+      busy <= force_busy || status_high || trigger_level_ahead >= (PTR_BITS + 1)'(trigger_threshold);
     end
   end
 

@@ -915,8 +915,9 @@ task automatic run_link_stall();
   spi_read(REG_LATE_RECORDS, value);
   $display("bench: full status FIFO: ERROR_RECORDS %0d, LATE_RECORDS %0d", counter_sum, value);
   counter_sum += value;
-  if (counter_sum != 256)
-    fail_now($sformatf("full status FIFO: %0d duplicate records admitted, expected 256", counter_sum));
+  // 256 records in the status FIFO and the waiting one in the event table's head register
+  if (counter_sum != 257)
+    fail_now($sformatf("full status FIFO: %0d duplicate records admitted, expected 257", counter_sum));
   check_value(REG_DROPPED_HITS, 16'd5, "event dropped for a full status FIFO");
   check_counters("after the full status FIFO");
 

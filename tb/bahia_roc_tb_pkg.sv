@@ -875,7 +875,7 @@ package bahia_roc_tb_pkg;
       rx_record[column] = record;
       rx_open[column] = 1;
       occupancy = lanes[column].records_written - lanes[column].records_done;
-      if (occupancy >= STATUS_FIFO_RECORDS)
+      if (occupancy >= STATUS_FIFO_RECORDS + 1)
         record.dropped_maybe = 1;
     endfunction
 

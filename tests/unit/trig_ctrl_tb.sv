@@ -209,8 +209,8 @@ module trig_ctrl_tb;
       #1;
     end
     // The model has already taken the trigger sampled at the edge that raised busy
-    check(held == 17, $sformatf("busy rose with %0d triggers sampled", held));
-    repeat (15) @(posedge clk_bunch);
+    check(held == 16, $sformatf("busy rose with %0d triggers sampled", held));
+    repeat (16) @(posedge clk_bunch);
     trigger_percent = 0;
     settle();
     check(held == TRIGGER_DEPTH && lost_count == 0, $sformatf("%0d held, %0d lost", held, lost_count));
