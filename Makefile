@@ -22,11 +22,13 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
+
+.PHONY: function
 .PHONY: all ci synth floorplan place clock groute route final gds handoff signoff early check check-bad equivalence bench image clean
 
 all: groute check equivalence early
 
-ci: place check check-bad equivalence early
+ci: function place check check-bad equivalence early
 
 # Synthesis
 synth: $(NETLIST)
@@ -110,6 +112,10 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
 # Sources, specification files and the testbench
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# The bench on the RTL with its coverage and mutants
+function:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Constraints and taps of the placed design in every mode
 early: $(BUILD)/place/$(TOP).odb
