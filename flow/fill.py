@@ -55,23 +55,33 @@ print(f"FILL Activ and GatPoly units in {open_area.area() * dbu * dbu / 1e6:.3f}
 # The kit's metal fill uses shapes of 5 x 2 um, which find little room between the wires of the
 # standard-cell area, so 800 um windows there stayed near 20% on Metal2 to Metal5 against the 25% that
 # MFil.h asks for. In each 100 um tile of the core under 33%, the fill is the space that keeps 0.42 um
-# (MFil.c) from metal, cut into 2 um squares 0.6 um apart and cleared of pieces under 0.2 um wide or
-# 0.3 um2. Tiles with the layer's nofill marker, or already at 33%, are left alone, so that the global
-# density stays well under 60%.
+# (MFil.c) from metal, also from metal just across the tile's edge, cut into 3 um squares 0.45 um apart
+# and opened to 1 um (MFil.a1). Pieces under 1 um2, and pieces that still break the width or the
+# 0.42 um spacing between fills (MFil.b), are dropped. SRAMs and pad cells take none, since their
+# edges must meet only the router's wires. Tiles with the layer's nofill marker, or already at 33%, are
+# left alone, so that the global density stays well under 60%.
 METAL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 TILE = 100.0
 TILE_TARGET = 0.33
-SQUARE = 2.0
-GAP = 0.6
+SQUARE = 3.0
+GAP = 0.45
+FILL_SPACE = 0.42
 METAL_CLEARANCE = 0.42
-NARROWEST = 0.2
-SMALLEST = 0.3
+NARROWEST = 1.0
+SMALLEST = 1.0
+REACH = 2.0
 
 core = pya.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("sg13g2_fill_"):
         core.insert(instance.bbox())
 core_box = core.bbox()
+
+macros = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
+        macros.insert(instance.bbox())
+macros = macros.sized(um(1.0))
 
 for name, number in METAL_LAYERS.items():
     taken_layers = [layout.layer(number, datatype) for datatype in (0, 2, 22)]
@@ -86,9 +96,10 @@ for name, number in METAL_LAYERS.items():
             y += um(TILE)
             if not pya.Region(top.begin_shapes_rec_overlapping(nofill, tile)).is_empty():
                 continue
+            reach = tile.enlarged(um(REACH), um(REACH))
             metal = pya.Region()
             for index in taken_layers:
-                metal += pya.Region(top.begin_shapes_rec_overlapping(index, tile))
+                metal += pya.Region(top.begin_shapes_rec_overlapping(index, reach))
             metal.merge()
             if (metal & pya.Region(tile)).area() >= TILE_TARGET * tile.area():
                 continue
@@ -97,9 +108,11 @@ for name, number in METAL_LAYERS.items():
             for left in range(tile.left, tile.right - um(SQUARE) + 1, pitch):
                 for bottom in range(tile.bottom, tile.top - um(SQUARE) + 1, pitch):
                     squares.insert(pya.Box(left, bottom, left + um(SQUARE), bottom + um(SQUARE)))
-            fill = (squares - metal.sized(um(METAL_CLEARANCE))).sized(-um(NARROWEST / 2)).sized(um(NARROWEST / 2))
-            fill = fill & squares
+            free = squares - metal.sized(um(METAL_CLEARANCE)) - macros
+            fill = free.sized(-um(NARROWEST / 2)).sized(um(NARROWEST / 2))
             fill = fill.with_area(um(SMALLEST) * um(1.0), None, False)
+            faults = fill.space_check(um(FILL_SPACE)).polygons() + fill.width_check(um(NARROWEST)).polygons()
+            fill = fill.not_interacting(faults)
             top.shapes(target).insert(fill)
             added += fill.area()
         x += um(TILE)
