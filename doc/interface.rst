@@ -169,7 +169,9 @@ For every trigger, each front-end sends the hit words of that trigger, in any nu
 Receiver
 ~~~~~~~~
 
-After a reset, and after a framing error, a receiver is out of step. It finds the next word boundary where the frame bit rises after being low for at least one bunch cycle, and receives every word from that one on. A word whose frame bit on nibbles 1 to 7 is neither all low nor all high is a framing error. The word is dropped, the column's framing error counter is incremented, and the receiver is out of step again.
+Each column has a data FIFO of 512 words for its hit words and a status FIFO of 256 records, both written on ``clk_bunch`` and read on ``clk_core``.
+
+After a reset, and after a framing error, a receiver is out of step. It finds the next word boundary where the frame bit rises after being low for at least one bunch cycle, and receives every word from that one on. A word whose frame bit on nibbles 1 to 7 is neither all low nor all high is a framing error. The word is dropped, the column's framing error counter is incremented, and the receiver is out of step again. The error is only found when the eighth nibble has arrived, even if the frame bit was already mixed earlier in the word, and the search for the next word boundary starts from there. If the frame bit of the eighth nibble is low, a word can start in the next bunch cycle.
 
 The receiver keeps the state of one open event per column. An event opens with its first hit word and takes that word's tag. An end-of-event word closes it and writes exactly one record.
 
@@ -206,7 +208,13 @@ Triggers
 
 Every bunch cycle in which ``trigger`` is high is one trigger. Triggers are numbered from 0 after ``rst_n`` with a 16-bit count, which the soft reset does not clear. The tag of a trigger is its number modulo 256, and front-ends count the same triggers. The bunch counter (BCID, 12 bits) counts bunch cycles, wraps from 4095 to 0, and is set to 0 on the rising edge at which ``bcr`` is sampled high. A trigger in the same cycle as ``bcr`` gets BCID 0. The BCID of a trigger is the counter's value in the cycle in which the trigger is sampled.
 
-Each trigger is written with its number and BCID into a 32-entry trigger FIFO to the core clock. A trigger that finds the FIFO full, or the datapath in reset, is lost. It still takes its number. The event table later allocates it as an empty event marked lost, so its frame is sent with no hits and the lost flag set. A lost trigger at the very end of a run, with no later trigger behind it, is only seen in ``TRIGGER_COUNT``.
+Until the first ``bcr`` after ``rst_n``, the counter runs from the release of ``rst_n``. A trigger sampled at the k-th rising edge of ``clk_bunch`` after ``rst_n`` rises gets BCID k - 1 (modulo 4096), as if ``bcr`` had been sampled at the first of those edges. The bunch domain's reset synchronizer takes two of these edges, so the first trigger that can be sampled is at k = 3 and gets BCID 2. When ``rst_n`` rises close to an edge, k can be off by one.
+
+Each trigger is written with its number and BCID into a 32-entry trigger FIFO to the core clock. A trigger that finds the FIFO full is lost. It still takes its number, and the event table later allocates it as an empty event marked lost. Its frame is sent with no hits, BCID 0 in the header and the lost flag set in the trailer.
+
+The table allocates a lost entry only when the next trigger that was written reaches the head of the trigger FIFO. The front-ends still send records for a lost trigger, and these are ahead records until the entry exists. So after a lost trigger at the very end of a run, every column's record of it waits at the head of its status FIFO, with the column's later records behind it, until a later trigger arrives. Until then the lost trigger is only seen in ``TRIGGER_COUNT``.
+
+A trigger that finds the trigger FIFO in reset is not written, and it is not allocated as a lost event either. It still takes its number once the bunch domain has left ``rst_n``, so it shows as a gap in the tags of the frames (section Resets).
 
 Event building
 --------------
@@ -286,17 +294,21 @@ The CRC uses the polynomial x^16 + x^12 + x^5 + 1 (``16'h1021``), starts at ``16
 
 A frame that is in flight when a soft reset starts is cut short: ``link_frame`` falls at the reset and the rest of the frame is never sent.
 
-The link carries one word per four ``clk_link`` cycles (20 Mword/s). At 1 MHz triggers with 15 hits per event a frame takes 17 words and one idle byte, 86% of the link.
+``EVENTS_SENT`` counts a trailer when the framer writes it towards the link, so the trailer of a frame that a soft reset cuts short may already have been counted.
+
+The link carries one word per four ``clk_link`` cycles (20 Mword/s). At 1 MHz triggers with 15 hits per event a frame takes 17 words and one idle byte, which is 69 of the 80 bytes of each trigger period, or 86.25% of the link. The bytes that carry a frame alone fill 68 of the 80, or 85%. The testbench's workload run counts only these, and prints ``link_load_pct`` as 85.0.
 
 Back-pressure and errors
 ------------------------
 
 ``busy`` is high when any of these holds:
 
-- the write-side level of any status FIFO is at least ``STATUS_THRESHOLD``;
+- the write-side level of any status FIFO's memory is at least ``STATUS_THRESHOLD``;
 - the trigger FIFO holds at least ``TRIGGER_THRESHOLD`` triggers;
 - the datapath is in reset, or any side of a datapath FIFO has not yet left reset;
 - a soft reset has been requested and has not yet ended.
+
+The status FIFO level counts the records in the SRAM as seen from the bunch clock. A record that waits in the event table's head register has left the memory and is not counted, so a column can hold one record more than the level shows.
 
 ``busy`` is high from ``rst_n`` low until the datapath has left reset in all three datapath clock domains. The trigger system must stop sending triggers within 16 bunch cycles of ``busy`` rising. With ``TRIGGER_THRESHOLD`` at its default of 16, a trigger is then never lost.
 
@@ -323,7 +335,7 @@ The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_s
 
 The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value when the address has arrived (8th rising edge). A write takes effect a few core cycles after the 32nd rising edge, even if ``spi_cs_n`` rises at once. A transfer that ends before its 32nd rising edge does nothing. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
 
-A read and a write from the logic to the same register in one core cycle are resolved as follows: a write from SPI wins over a hardware update of the same register, and a counter that is cleared by a write restarts from 0 in that cycle.
+When an SPI write and a hardware update reach the same register in one core cycle, the SPI write wins, and a counter that is cleared by a write restarts from 0 in that cycle. ``ERROR_FLAGS`` is resolved bit by bit. A bit written with 1 is cleared even if the hardware sets it in that cycle, and a hardware set of a bit written with 0 is kept.
 
 Registers
 ---------
@@ -347,7 +359,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - ``CONTROL``
      - W
      - 0
-     - bit 0: soft reset of the datapath (self-clearing, reads 0)
+     - bit 0: soft reset of the datapath (self-clearing, reads 0, ignored while a soft reset runs)
    * - ``7'h02``
      - ``COLUMN_ENABLE``
      - RW
@@ -377,7 +389,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - ``ERROR_MASK``
      - RW
      - ``16'h00FF``
-     - flags that drive the ``error`` pad
+     - bits 7:0, flags that drive the ``error`` pad
    * - ``7'h08``
      - ``STATUS``
      - R
@@ -407,7 +419,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - ``EVENTS_SENT``
      - R, W clears
      - 0
-     - counter of trailers sent
+     - counter of trailers written towards the link
    * - ``7'h0E``
      - ``LATE_RECORDS``
      - R, W clears
@@ -494,9 +506,11 @@ Resets
 
 ``rst_n`` acts at once and asynchronously. Its release is taken up by each clock domain two of that domain's clock edges later. The datapath leaves reset only when the core, bunch and link domains have all left reset, and a domain whose clock is absent stays in reset. So a missing clock holds the whole datapath in reset and ``busy`` high, and the registers are still accessible over SPI if ``clk_core`` runs. The SPI held write and its request are cleared by ``rst_n`` but not by ``spi_cs_n``.
 
-The soft reset keeps the trigger number, the bunch counter, the configuration, the error flags and the counters. When it is written, ``busy`` rises at once. 184 core cycles later (1.6 us) the datapath is reset in all three domains for 16 core cycles, and then released as after ``rst_n``. Events still in the table when the datapath is reset are lost, and triggers that arrive while the trigger FIFO is in reset are not written. Both show only as a gap in the tags of the frames and in ``TRIGGER_COUNT``, since the trigger system is expected to have stopped when ``busy`` rose. After the soft reset the table allocates from the first trigger that reaches the trigger FIFO, each receiver is out of step and finds the next word boundary, and records of older triggers are late. A frame in flight is cut short.
+The soft reset keeps the trigger number, the bunch counter, the configuration, the error flags and the counters. When it is written, ``busy`` rises at once. 184 core cycles later (1.6 us) the datapath is reset in all three domains for 16 core cycles, and then released as after ``rst_n``. Events still in the table when the datapath is reset are lost. Triggers that arrive while the trigger FIFO is in reset are not written and are not allocated as lost events later. Both show only as a gap in the tags of the frames and in ``TRIGGER_COUNT``, since the trigger system is expected to have stopped when ``busy`` rose. After the soft reset the table allocates from the first trigger that reaches the trigger FIFO, each receiver is out of step and finds the next word boundary, and records of older triggers are late. A frame in flight is cut short.
 
-No port accepts a transfer while the logic behind it is in reset: triggers arriving while the trigger FIFO is in reset are lost (they still take their number), hit words arriving while a receiver is in reset are ignored, an SPI transfer while ``rst_n`` is low does nothing, and the output link sends idle bytes with ``link_frame`` low.
+A write of ``CONTROL`` bit 0 while a soft reset is running is ignored. The sequence ends when the core domain sees the datapath out of reset, about four bunch cycles before ``busy`` falls, so a new request is always taken once ``busy`` is low.
+
+No port accepts a transfer while the logic behind it is in reset: triggers arriving while the trigger FIFO is in reset are not written and get no frame, hit words arriving while a receiver is in reset are ignored, an SPI transfer while ``rst_n`` is low does nothing, and the output link sends idle bytes with ``link_frame`` low.
 
 The first access after each reset ends works: a trigger in the first bunch cycle after the datapath leaves reset is allocated, a word that starts in the first cycle after a receiver leaves reset is received if the frame bit was low in the cycle before, and an SPI transfer that starts right after ``rst_n`` rises is carried out once ``clk_core`` has taken up the release (two core cycles).
 
