@@ -153,15 +153,16 @@ doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
 
 # Whole sign-off from a clean checkout: every stage to GDS and the hand-off views, then the sign-off
 # command and the project's own checks. Both always run, and either one failing fails the target.
+# The own checks read the sign-off run's parasitics and supply currents from its folder.
 -include scripts/checks.mk
 
 signoff: handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/groute $(BUILD)/equivalence \
-	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/handoff $(BUILD)/signoff/full \
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/handoff $(BUILD)/signoff/$(TOP) \
 	    $(BUILD)/signoff/early $(BUILD)/signoff/bench
