@@ -3,7 +3,7 @@ bahia-roc design review
 
 The plan was reviewed before design work started. Each case below was worked through the plan step by step until it failed: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R13 come from the first review. S1 to S6 come from a second review of the corrected plan and the interface specification. Every fix is now part of the plan, the interface specification or the microarchitecture description.
 
-A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_tb.sv`` with that plusarg. The Murphi models are ``model/messages.m`` (messages between receivers, FIFOs and the supervisor) and ``model/pipeline.m`` (the supervisor pipeline). A finding stays open until the test or run that covers it passes.
+A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_tb.sv`` with that plusarg, and the phase of the run that covers the finding is given in parentheses. The twelve runs are listed in ``design.json`` and written in ``tb/bahia_roc_runs.svh``. All twelve passed in the bench check of commit e2e9ba4 (18 of 18 items). The Murphi models are ``model/messages.m`` (messages between receivers, FIFOs and the supervisor) and ``model/pipeline.m`` (the supervisor pipeline), and their results are in ``model/README.rst``. Layout figures name the run record in ``runs/`` and the run in its table. A finding stays open until the test or run that covers it passes.
 
 .. list-table::
    :header-rows: 1
@@ -19,115 +19,117 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_t
      - high
      - The trigger count and the BCIDs crossed to the core on separate synchronizers. With 0.3 ns of skew between them, about 3.5% of core edges saw count n+1 before BCID n, so an allocation popped an empty FIFO or every later header carried the wrong BCID.
      - One crossing. The 32-entry trigger FIFO holds each trigger's number and BCID together, and allocation pops it.
-     - ``+test=phases``
-     - open
+     - ``+test=bcid`` (triggers swept over all 16 phases of the core clock, BCR next to triggers, counter wrap, every header's BCID against the trigger's bunch)
+     - passes
    * - R2
      - high
      - A row of status SRAMs 1,260 um long spanned the whole 515 um gap between the data stacks at any offset. The SRAMs block every vertical layer, so about 275 nets from the readout had no route north.
      - Floorplan redrawn with full-height vertical passages and the status SRAMs in two stacks beside the supervisor. The plan budgets the tracks of every passage and channel.
-     - global route of the first placement, with no overflow
-     - open
+     - global route of the final floorplan with no overflow (`groute-routability <../runs/groute-routability.rst>`_), then detailed routing with no violations (`route-clean <../runs/route-clean.rst>`_)
+     - passes, 0 tracks of overflow at place 4 and 5. The final layout has 2 tracks at global route, which detailed routing clears with 0 DRC (final 3).
    * - R3
      - medium
      - Events ended only on an end-of-event word that the statement of work did not define. Without it a column with no hits (8% of columns at 2.5 hits) never reports, and 40% of events would close by timeout.
      - The end-of-event word is part of the hit link's framing in the interface specification, and a front-end ends every trigger with one, also a trigger with no hits.
-     - ``+test=workload`` (empty columns), ``+test=link_faults`` (missing end-of-event word)
-     - open
+     - ``+test=workload`` (columns without hits in steady traffic), ``+test=receiver`` (empty columns, missing end-of-event word after an event with hits and after an empty one)
+     - passes
    * - R4
      - medium
      - The east strip between the south-east stack and the keep-out faces only about 6 of the 15 east pads, and the stack sat flush on the east edge. Link outputs would have run 0.3 to 1 mm with unequal skew to ``link_clk_out``.
      - East data stack 50 um in from the edge, which opens a passage. Link pads grouped around ``link_clk_out``, and the link data delay sized bit by bit.
-     - sign-off timing (output link setup and hold, slow and fast corners)
-     - open
+     - sign-off timing on the routed, extracted layout, both corners (`clock-tree <../runs/clock-tree.rst>`_, `signoff-layout <../runs/signoff-layout.rst>`_)
+     - passes, slack 63 of 63 items, worst setup +0.69 ns and worst hold +0.094 ns over all paths (final 2 and 3). The record gives no figure for the link outputs alone.
    * - R5
      - high
      - Soft resets of one clock domain at a time cleared both pointers of a FIFO while the other domain's table still counted the lost words. A reset of the bunch domain also restarted tags at 0 while the front-ends kept counting.
      - One datapath soft reset for all three datapath domains. Trigger and bunch counters keep counting, allocation restarts from the next trigger, older records are late, and the receivers find the next word boundary.
-     - ``+test=soft_reset``, ``+test=resets``
-     - open
+     - ``+test=soft_reset`` (soft resets in mid-traffic with trigger numbers past 256), ``+test=rst`` (``rst_n`` at minimum length in each cycle of each crossing), ``+test=clocks`` (all resets together), ``+test=random`` (soft resets among faults)
+     - passes
    * - R6
      - high
      - With the table full, pending triggers overran the 16-entry BCID FIFO after 48 us and could alias in the 256-tag window, while ``busy`` waited for a status FIFO that filled only after 160 us.
      - ``busy`` also rises on the trigger FIFO level. A trigger that finds the trigger FIFO full is counted and later allocated as an empty event marked lost. Live entries plus pending triggers stay below 128.
-     - ``+test=table_full``
-     - open
+     - ``+test=link_stall`` (link stopped under triggers: full table, ``busy`` on the trigger FIFO level, 20 lost triggers allocated once the link runs again)
+     - passes
    * - R7
      - high
      - The SPI domain's reset synchronizer needed two ``spi_sclk`` edges, but that clock runs only inside a transfer, so the first transfer after a reset lost its first two bits.
      - SPI shift logic reset by ``spi_cs_n`` high. The registers live in the core domain behind a handshake.
-     - ``+test=spi``, ``+test=resets``
-     - open
+     - ``+test=rst`` (SPI read as ``rst_n`` rises), ``+test=clocks`` (first read after all resets together), ``+test=registers`` (transfers cut by ``spi_cs_n``)
+     - passes
    * - R8
      - high
      - A 7-bit hit count cannot describe the 128 to 512 hits of one event that the data FIFO would accept, so one event of 130 hits shifted every later event of that column.
      - The receiver keeps at most 127 hits of an event, and drops, counts and flags the rest.
-     - ``+test=limits``
-     - open
+     - ``+test=receiver`` (127, 128 and 512 hits of one event in column 0)
+     - passes
    * - R9
      - medium
      - The late-record rule held a column's next record until the late event had drained, which lost on-time events at 85% load. A late record that arrived while its event was draining fitted neither case of the rule.
      - A closed entry that is not draining stores the late record's word count, a draining or freed entry discards the words at once, and the column's next record is counted without waiting.
-     - ``model/messages.m``, ``model/pipeline.m``, ``+test=late_records``
-     - open
+     - ``+test=records`` (late records after the timeout, a late record stored as discard count behind a stalled drain), both Murphi models
+     - passes, message model 8,684,409 states and pipeline model 3,900,721 states without an error (``model/README.rst``, section Results)
    * - R10
      - medium
      - A die of 2.45 mm cannot hold a 1.886 mm core with 337 um per side for pad, bond pad and seal ring.
      - Die derived in the plan (section Floorplan) as the core plus 2 x 337 um.
-     - global route of the first placement
-     - open
+     - floorplan of the flow, derived from the cell and SRAM area at 52% (`synthesis-first <../runs/synthesis-first.rst>`_, ``flow/floorplan.tcl``), and sign-off placement on the final GDS (`signoff-layout <../runs/signoff-layout.rst>`_)
+     - passes, core 1,995.84 um and die 2,676.48 um, so 340.32 um per side
    * - R11
      - medium
      - Choosing the table depth only to reach 31,000 cells could set it to 24, where the drain queue alone passes 24 events several hundred times a second at 1 MHz.
      - Depth nearest 31,000 logic cells within 24 to 48, but never below the bound of 31 derived in the plan (section Event table depth).
-     - ``+test=workload`` (peak occupancy)
-     - open
+     - cell count at the first synthesis (`synthesis-first <../runs/synthesis-first.rst>`_), ``+test=workload`` (peak occupancy)
+     - passes, depth 31, 32,950 logic cells, peak occupancy 3
    * - R12
      - medium
      - About 1 ns of delay on the link data missed the serializer's 1.0 ns hold by 0.45 ns at the fast corner, because the output pad falls about 0.33 ns faster than it rises.
      - About 1.5 ns of delay at the fast corner, sized bit by bit.
-     - sign-off timing (output link hold, fast corner)
-     - open
+     - sign-off timing, output link hold at the fast corner (`clock-tree <../runs/clock-tree.rst>`_)
+     - passes, worst hold +0.094 ns over both corners and three modes (final 2)
    * - R13
      - medium
      - The output pads' Liberty limit is 2.1 pF at the slow corner, below the 10 pF board load, so the electrical check failed on all 13 outputs.
      - Each outside pad pin listed as a board load in the sign-off configuration and held to the pad's tables (1 to 15 pF).
-     - sign-off electrical
-     - open
+     - sign-off electrical (`clock-tree <../runs/clock-tree.rst>`_)
+     - passes, 28 of 28 items (final 2)
    * - S1
      - high
      - A column that lagged 128 triggers or more had its records accepted into an event 256 triggers later, because tags were compared modulo 256.
      - Each column's records are extended to 16-bit trigger numbers (interface specification, section Event building).
-     - ``+test=late_records``
-     - open
+     - ``+test=lagging`` (a column 130 and then 260 triggers behind, columns disabled for 270 triggers and enabled again), ``+test=soft_reset`` (numbers past 256)
+     - passes
    * - S2
      - high
      - A hit with a wrong tag ended the event. That made two records for one event and shifted the column's data against its records.
      - The hit is dropped, counted and flagged, and the event still gets exactly one record, at its end-of-event word.
-     - ``+test=link_faults``
-     - open
+     - ``+test=receiver`` (a hit with a corrupted tag inside an event), ``+test=random`` (front-end faults)
+     - passes
    * - S3
      - high
      - An end-of-event tag with a bit error that pointed beyond the newest trigger waited at the head of its FIFO forever and stopped the chip.
      - Such a future record is an error. It waits only until the column's counted words have drained and is then discarded with its words.
-     - ``+test=link_faults``, ``+test=errors``
-     - open
+     - ``+test=records`` (end-of-event tags beyond the issued triggers, with and without hits), ``+test=random``
+     - passes
    * - S4
      - medium
      - ``spi_cs_n`` rising soon after the last ``spi_sclk`` edge cleared a completed write before the core had taken it.
      - The completed word and its request are held in registers that only ``rst_n`` clears.
-     - ``+test=spi``
-     - open
+     - ``+test=registers`` (``spi_cs_n`` rising 0 to 40 ns after the last ``spi_sclk`` edge)
+     - passes
    * - S5
      - medium
      - After a soft reset each receiver restarted only at the next end-of-event word, so the hits of the first event were lost.
      - A receiver restarts at the first word boundary where the frame bit rises after being low.
-     - ``+test=soft_reset``
-     - open
+     - ``+test=soft_reset`` (first event after each soft reset, its words starting in the first cycle), ``+test=rst`` (a trigger and its words in the first cycle of ``busy`` low)
+     - passes
    * - S6
      - high
      - ``busy`` was low while the FIFOs behind the trigger port were still in reset, so triggers were taken and lost.
      - ``busy`` resets high and stays high until every side of every datapath FIFO has left reset, and it rises at once on a soft reset request.
-     - ``+test=resets``, ``+test=soft_reset``
-     - open
+     - ``+test=clocks`` (``clk_core`` 10 us late, ``busy`` held and no trigger lost), ``+test=soft_reset`` (triggers that ignore ``busy`` through the reset), ``+test=link_stall`` (soft reset with the link stopped)
+     - passes
+
+The message model found one more case after both reviews. A trigger lost at a full trigger FIFO is allocated only when a later trigger arrives, so after a lost trigger at the very end of a run its records wait as ahead records at the head of every column, and the events behind them are not drained until the next trigger. The model passes only with a marker for the newest lost trigger written into the trigger FIFO, which the chip does not have. The interface specification (section Triggers) states the chip's behaviour, and the case is written up as ``tests/cases/lost_trigger_at_run_end.rst`` but is not yet a bench run. It stays open.
 
 The first review also recomputed the following and found them sound as planned: macro area and core size at 52%, the keep-out share, the 72 pads and their ring length, SRAM read timing after derate and uncertainty, the five-cycle readout latency, the gearbox credits, the port budgets of ``busy``, ``error``, SPI and the hit links, the 85% link load, the SRAMs' no-conflict rule and the test-mode tie-offs.
