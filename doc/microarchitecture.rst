@@ -83,17 +83,17 @@ The soft reset runs in the core domain. A write of ``CONTROL`` bit 0 starts it: 
    * - Reset
      - Units
    * - ``core_rst_n``
-     - ``reg_file`` core side, ``spi_slave`` core side, soft reset sequence
+     - ``reg_file`` core side, ``spi_slave`` core side, soft reset sequence, ``issued`` in ``trig_ctrl``
    * - ``bunch_rst_n``
-     - trigger count and bunch counter in ``trig_ctrl``, ``reg_file`` bunch shadows, ``busy`` register, error toggles of ``hit_rx``
+     - input registers, trigger count and bunch counter in ``trig_ctrl``, ``busy`` register, ``reg_file`` bunch shadows and ``error`` register, error toggles of ``hit_rx``
    * - ``spi_rst_n``
-     - held write and request toggles of ``spi_slave``
+     - held address, held write and request toggles of ``spi_slave``
    * - ``spi_cs_n`` high
-     - bit counter and shift register of ``spi_slave``
+     - bit counter, shift register and ``spi_miso`` register of ``spi_slave``
    * - ``dp_bunch_rst_n``
-     - ``hit_rx``, FIFO write sides, trigger FIFO write side
+     - ``hit_rx`` word and event state, FIFO write sides, trigger FIFO write side, ``force_busy``
    * - ``dp_core_rst_n``
-     - FIFO read sides, ``supervisor``, ``arbiter``, ``framer``, gearbox write side
+     - FIFO read sides and the trigger FIFO's, ``supervisor``, ``arbiter``, ``framer``, gearbox write side
    * - ``dp_link_rst_n``
      - gearbox read side and link output registers
 
@@ -159,7 +159,7 @@ The write pointer is published in Gray code after the write edge, so the read si
 Trigger control and back-pressure
 ---------------------------------
 
-``trig_ctrl`` registers ``trigger`` and ``bcr``. Each trigger increments the 16-bit trigger count and is written as ``{count, bcid}`` (28 bits) into a 32-entry FIFO of flip-flops when it has room and ``dp_bunch_rst_n`` is high. The trigger count also crosses to the core in Gray code as ``issued``. ``busy`` is a register in the bunch domain, set while ``force_busy`` is high, any status FIFO's ``wr_level`` is at least the status threshold, or the trigger FIFO holds at least the trigger threshold.
+``trig_ctrl`` registers ``trigger`` and ``bcr``. Each trigger increments the 16-bit trigger count and is written as ``{count, bcid}`` (28 bits) into a 32-entry FIFO of flip-flops when it has room, from the second bunch edge after ``dp_bunch_rst_n`` rises. The trigger count also crosses to the core in Gray code as ``issued``. ``busy`` is a register in the bunch domain, set while ``force_busy`` is high, any status FIFO's ``wr_level`` is at least the status threshold, or the trigger FIFO holds at least the trigger threshold.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ Trigger control and back-pressure
      - shadows from ``reg_file``
    * - ``busy``
      - bunch
-     - register to the pad, raised at the edge that writes the trigger bringing the FIFO to the threshold
+     - register to the pad. The level it compares counts the write at this edge and the trigger sampled at this edge, so ``busy`` rises at the edge that samples the trigger that reaches the threshold
 
 Receiver
 --------
@@ -332,6 +332,8 @@ The gearbox FIFO has 16 entries of 33 bits in flip-flops behind clock gates. Its
 SPI and registers
 -----------------
 
-``spi_slave`` shifts on ``clk_spi``. Its bit counter and shift register reset while ``spi_cs_n`` is high. After the eighth rising edge of a read it holds the address and toggles ``rd_req``. The core side synchronizes the toggle, reads the register with ``reg_rd_en`` and ``reg_rd_addr``, keeps ``reg_rd_data`` in a holding register and toggles ``rd_ack``. The SPI side synchronizes ``rd_ack`` on the turnaround edges and loads the shift register from the holding register on the falling edge after the 16th rising edge, when the acknowledge has arrived. After the 32nd rising edge of a write it stores address and data in held registers, which only ``spi_rst_n`` clears, and toggles ``wr_req``. The core side synchronizes it and writes with ``reg_wr_en``, ``reg_wr_addr`` and ``reg_wr_data``.
+``spi_slave`` shifts on ``clk_spi``. Its bit counter and shift register reset while ``spi_cs_n`` is high. After the eighth rising edge of a read it holds the address and toggles ``rd_req``. The core side synchronizes the toggle, reads the register with ``reg_rd_en`` and ``reg_rd_addr``, keeps ``reg_rd_data`` in a holding register and toggles ``rd_ack``. The SPI side synchronizes ``rd_ack`` on the turnaround edges and loads the shift register from the holding register on the falling edge after the 16th rising edge. If the acknowledge has not arrived by then, it loads zeros. After the 32nd rising edge of a write it stores address and data in held registers, which only ``spi_rst_n`` clears, and toggles ``wr_req``. The core side synchronizes it and writes with ``reg_wr_en``, ``reg_wr_addr`` and ``reg_wr_data``.
 
-``reg_file`` holds the registers of the interface specification. Hardware events reach it as pulses in the core domain (supervisor, arbiter) or as toggles from the bunch domain (receivers), which it synchronizes. It drives ``column_enable``, ``timeout`` and ``soft_reset_req`` in the core domain, and keeps shadows of ``column_enable``, the two thresholds and the ``error`` level in the bunch domain. A shadow is reloaded from a held copy of the core registers when a toggle from the core arrives, two bunch edges after the copy last changed.
+``reg_file`` holds the registers of the interface specification. Hardware events reach it as pulses in the core domain (supervisor, arbiter) or as toggles from the bunch domain (receivers), which it synchronizes. It drives ``column_enable``, ``timeout`` and ``soft_reset_req`` in the core domain, and keeps shadows of ``column_enable`` and the two thresholds in the bunch domain. A shadow is reloaded from a held copy of the core registers when a toggle from the core arrives, two bunch edges after the copy last changed. The held copy changes only once the previous toggle has been acknowledged.
+
+The ``error`` level takes a path of its own, so that the pad follows ``ERROR_FLAGS`` within four bunch cycles. A core register holds the OR of the flags under ``ERROR_MASK``, a ``sync_2ff`` takes it to ``clk_bunch``, and a bunch register drives the pad.
