@@ -155,6 +155,7 @@ doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
 # command and the project's own checks. Both always run, and either one failing fails the target.
 # The own checks read the sign-off run's parasitics and supply currents from its folder.
 -include scripts/checks.mk
+include model/Makefile.inc
 
 signoff: handoff
 	status=0; \
