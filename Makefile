@@ -151,11 +151,12 @@ doc/layout_placed.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
 	    openroad -exit -no_init flow/image.tcl
 	convert $(BUILD)/place/$(TOP).png -colors 32 $@
 
+include model/Makefile.inc
+
 # Whole sign-off from a clean checkout: every stage to GDS and the hand-off views, then the sign-off
 # command and the project's own checks. Both always run, and either one failing fails the target.
 # The own checks read the sign-off run's parasitics and supply currents from its folder.
 -include scripts/checks.mk
-include model/Makefile.inc
 
 signoff: handoff
 	status=0; \
