@@ -66,7 +66,7 @@ Units and data flow
 
 A hit travels as follows. Take trigger 1000, whose tag is ``8'hE8``. Some microseconds later the front-end of column 2 sends, say, three hit words tagged ``E8`` and then an end-of-event word tagged ``E8``. The receiver of column 2 writes the three hits into its data FIFO and one record (tag ``E8``, count 3, no overflow) into its status FIFO. Meanwhile the trigger has crossed to the core through the trigger FIFO and the supervisor has allocated an entry for trigger 1000. When the record of column 2 reaches the head of its status FIFO, the supervisor extends its tag to the number 1000 and stores the count 3 in that entry. Once all six columns have reported, the entry is closed. When every older entry has been sent, the arbiter drains this one: a header, the hits of the six columns in round-robin order, and a trailer, each one slot per core cycle, into the gearbox and out on the link.
 
-The cell count is dominated by the event table, whose depth ``EVENT_DEPTH`` is the one sizing parameter. Each entry holds about 100 bits (BCID, allocation time, flags, and per column the reported and late bits, a 7-bit word count and the overflow flag) with the update logic of six record ports, so each step of eight entries moves the cell count by several thousand cells. The depth is planned at 32 and may lie from 24 to 48. At the first synthesis we count logic cells (buffers and ties aside) and set the depth within that range to come nearest 31,000 cells, but never below the bound derived in the section Event table depth.
+The cell count is dominated by the event table, whose depth ``EVENT_DEPTH`` is the one sizing parameter. Each entry holds about 100 bits (BCID, allocation time, flags, and per column the reported and late bits, a 7-bit word count and the overflow flag) with the update logic of six record ports, so each step of eight entries moves the cell count by several thousand cells. The depth was planned at 32 and may lie from 24 to 48. At the first synthesis we counted logic cells (buffers and ties aside) and set the depth within that range to come nearest 31,000 cells, but never below the bound derived in the section Event table depth. That gave 31 (run record ``runs/synthesis-first.rst``), and the RTL has ``EVENT_DEPTH`` = 31.
 
 Event building
 --------------
@@ -134,7 +134,7 @@ At 86% load the queue tail falls by a factor of only 0.75 per event, so no depth
      - 3.3e-05
      - 3.2e-07
 
-We require that occupancy alone raises ``busy`` for less than 1e-5 of the time in normal running at 1 MHz. The smallest depth that meets this is 31, which is the lower bound of ``EVENT_DEPTH``. At the first synthesis the chip had 33,536 logic cells at a depth of 32 and 32,950 at 31, so every allowed depth lies above 31,000 and the design takes the bound itself, 31. A depth of 24 misses it by a factor of six. With one dead column that is still enabled, a depth of 32 gives 3.3e-5 of dead time until the column is disabled in ``COLUMN_ENABLE``.
+We require that occupancy alone raises ``busy`` for less than 1e-5 of the time in normal running at 1 MHz. The smallest depth that meets this is 31, which is the lower bound of ``EVENT_DEPTH``. At the first synthesis the chip had 33,536 logic cells at a depth of 32 and 32,950 at 31, so every allowed depth lies above 31,000 and the design takes the bound itself, 31. A depth of 24 misses it by a factor of six. With one dead column that is still enabled, every event closes by timeout, and even a depth of 32 gives 3.3e-5 of dead time until the column is disabled in ``COLUMN_ENABLE``.
 
 The model is slightly pessimistic in one respect. An entry is freed when its trailer slot is issued, not when the trailer leaves the link, so the gearbox FIFO holds up to 16 words (about one event) of the queue outside the table. The spread of the hit count works the other way and lengthens the queue by about 5% in the mean. The workload run of the testbench prints the peak occupancy that it saw, which can be held against the first table.
 
@@ -322,11 +322,13 @@ The core is square and its side follows from 52% utilization, counting standard 
      - die - 2 x (140 + 180) um between the corner cells, 19 pads of 80 um on the fullest edge
      - 1,939 um, 419 um spare
 
-Outside the macros and the keep-out, the cells fill only 28% of the area, so the floorplan is set by the macros and their routing, not by cell area. The outline is provisional until RTL freeze, when the side is taken from the synthesized cell area and fixed.
+Outside the macros and the keep-out, the cells fill only 28% of the area, so the floorplan is set by the macros and their routing, not by cell area.
+
+The sizes in the table are the plan's estimates. The floorplan script (``flow/floorplan.tcl``) derives the side from the synthesized netlist, with every flop counted at the area of its scan twin, and prints it. At the first synthesis (depth 32) the standard cells took 0.77 mm2, the derived side was 1,971 um, and the script rounded it up to a core of 1,995.84 um and a die of 2,676.48 um (``runs/synthesis-first.rst``). Since then the script rounds down to the 30.24 um grid, so that cells and macros fill at least the planned 52%. At depth 31 the cells take 0.763 mm2, the derived side is 1,967.1 um, and the core is 1,965.60 um in a die of 2,646.24 um, as printed by the floorplan step of the latest routed layout (``FLOORPLAN cells 763059 um2, macros 1249024 um2, derived side 1967.1 um, core 1965.60 um, die 2646.24 um``). The core is 60.6 um and the die 67 um larger than planned, because the logic came out 6% over 31,000 cells and the scan twins are larger. The outline is fixed at RTL freeze.
 
 Every SRAM is placed in R0, so its pin edge faces south onto a channel of its own, and its Metal4 supply bars run vertically under the horizontal Metal5 straps. The SRAMs block Metal1 to Metal4, so each one is a wall for vertical routing and a barrier for Metal3. We keep full-height vertical passages between the stacks. The channel below each data SRAM is at least 80 um and below each status SRAM at least 60 um, rounded up to whole rows, and every channel opens at both ends.
 
-Coordinates below are for the 1,905 um core, from its lower left corner. The stacks keep their sizes if the side changes, and the strips and passages take up the difference.
+Coordinates below are for the planned 1,905 um core, from its lower left corner. The stacks keep their sizes when the side changes, and the strips and passages take up the difference, which is 60.6 um in the layout.
 
 .. list-table::
    :header-rows: 1
