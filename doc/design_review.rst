@@ -73,8 +73,8 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_t
      - medium
      - A die of 2.45 mm cannot hold a 1.886 mm core with 337 um per side for pad, bond pad and seal ring.
      - Die derived in the plan (section Floorplan) as the core plus 2 x 337 um.
-     - floorplan of the flow, derived from the cell and SRAM area at 52% (`synthesis-first <../runs/synthesis-first.rst>`_, ``flow/floorplan.tcl``), and sign-off placement on the final GDS (`signoff-layout <../runs/signoff-layout.rst>`_)
-     - passes, core 1,995.84 um and die 2,676.48 um, so 340.32 um per side
+     - floorplan of the flow, derived from the cell and SRAM area at 52% (``flow/floorplan.tcl``, plan section Floorplan), and sign-off placement on the final GDS (`signoff-layout <../runs/signoff-layout.rst>`_)
+     - passes, core 1,965.60 um and die 2,646.24 um in the latest routed layout, so 340.32 um per side (1,995.84 um and 2,676.48 um at the first synthesis, `synthesis-first <../runs/synthesis-first.rst>`_)
    * - R11
      - medium
      - Choosing the table depth only to reach 31,000 cells could set it to 24, where the drain queue alone passes 24 events several hundred times a second at 1 MHz.
