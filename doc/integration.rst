@@ -1,7 +1,7 @@
 bahia-roc integration notes
 ===========================
 
-bahia-roc is a square die of about 2.58 mm in IHP SG13G2 with 72 wire-bonded pads, one per detector module. It takes six hit links from the front-end chips on the west and south edges, is configured over SPI on the north edge, and sends its frames to the module's serializer from the east edge. The outline is provisional until RTL freeze and is derived in the plan (section Floorplan).
+bahia-roc is a square die of 2.646 mm in IHP SG13G2 with 72 wire-bonded pads, one per detector module. It takes six hit links from the front-end chips on the west and south edges, is configured over SPI on the north edge, and sends its frames to the module's serializer from the east edge. The outline is derived in the plan (section Floorplan) and is fixed at RTL freeze.
 
 Port behavior and timing are fixed in the interface specification (sections Pads and ports, Output link, SPI and Resets). These notes cover what the module and its board need beyond that.
 
@@ -10,7 +10,7 @@ Pads
 
 All signal pads are 3.3 V cells from the kit's I/O library, driven from the 1.2 V core. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and the two monitor pads ``sg13g2_IOPadAnalog``. The ring has 19 pads on the west, south and north edges and 15 on the east edge, with one ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pad on each. The corner cells are ``sg13g2_Corner`` and the gaps are filled with ``sg13g2_Filler`` cells.
 
-The floorplan script (``flow/floorplan.tcl``) places every pad by its instance name in the order below. Each edge is listed from its low end, so the west and east edges run from south to north and the south and north edges from west to east. The center of each pad is measured along its edge from the die's lower left corner, for the 2,579 um die of the estimated outline. Centers move with the outline until RTL freeze, while the order stays. The west, south and north pads are spread evenly, and the east link pads are 100 um apart around ``link_clk_out``, level with the gearbox.
+The floorplan script (``flow/floorplan.tcl``) places every pad by its instance name in the order below. Each edge is listed from its low end, so the west and east edges run from south to north and the south and north edges from west to east. The center of each pad is measured along its edge from the die's lower left corner. The centers are those of the latest routed layout, in a die of 2,646.24 um. They move with the outline until RTL freeze, while the order stays. The west, south and north pads are spread evenly, and the east link pads are 100 um apart around ``link_clk_out``, level with the gearbox.
 
 .. list-table:: West edge, from the south end
    :header-rows: 1
@@ -24,97 +24,97 @@ The floorplan script (``flow/floorplan.tcl``) places every pad by its instance n
      - ``VDD``
      - ``u_pad_vdd_w``
      - ``sg13g2_IOPadVdd``
-     - 371
+     - 373
    * - 2
      - ``hit0_data[0]``
      - ``u_pad_hit0_data_0``
      - ``sg13g2_IOPadIn``
-     - 473
+     - 478
    * - 3
      - ``hit0_data[1]``
      - ``u_pad_hit0_data_1``
      - ``sg13g2_IOPadIn``
-     - 575
+     - 584
    * - 4
      - ``hit0_data[2]``
      - ``u_pad_hit0_data_2``
      - ``sg13g2_IOPadIn``
-     - 677
+     - 690
    * - 5
      - ``hit0_data[3]``
      - ``u_pad_hit0_data_3``
      - ``sg13g2_IOPadIn``
-     - 779
+     - 795
    * - 6
      - ``hit0_frame``
      - ``u_pad_hit0_frame``
      - ``sg13g2_IOPadIn``
-     - 881
+     - 901
    * - 7
      - ``VSS``
      - ``u_pad_vss_w``
      - ``sg13g2_IOPadVss``
-     - 983
+     - 1,006
    * - 8
      - ``hit1_data[0]``
      - ``u_pad_hit1_data_0``
      - ``sg13g2_IOPadIn``
-     - 1,085
+     - 1,112
    * - 9
      - ``hit1_data[1]``
      - ``u_pad_hit1_data_1``
      - ``sg13g2_IOPadIn``
-     - 1,188
+     - 1,218
    * - 10
      - ``hit1_data[2]``
      - ``u_pad_hit1_data_2``
      - ``sg13g2_IOPadIn``
-     - 1,290
+     - 1,323
    * - 11
      - ``hit1_data[3]``
      - ``u_pad_hit1_data_3``
      - ``sg13g2_IOPadIn``
-     - 1,392
+     - 1,429
    * - 12
      - ``hit1_frame``
      - ``u_pad_hit1_frame``
      - ``sg13g2_IOPadIn``
-     - 1,494
+     - 1,534
    * - 13
      - ``IOVDD``
      - ``u_pad_iovdd_w``
      - ``sg13g2_IOPadIOVdd``
-     - 1,596
+     - 1,640
    * - 14
      - ``hit2_data[0]``
      - ``u_pad_hit2_data_0``
      - ``sg13g2_IOPadIn``
-     - 1,698
+     - 1,745
    * - 15
      - ``hit2_data[1]``
      - ``u_pad_hit2_data_1``
      - ``sg13g2_IOPadIn``
-     - 1,800
+     - 1,851
    * - 16
      - ``hit2_data[2]``
      - ``u_pad_hit2_data_2``
      - ``sg13g2_IOPadIn``
-     - 1,902
+     - 1,957
    * - 17
      - ``hit2_data[3]``
      - ``u_pad_hit2_data_3``
      - ``sg13g2_IOPadIn``
-     - 2,004
+     - 2,062
    * - 18
      - ``hit2_frame``
      - ``u_pad_hit2_frame``
      - ``sg13g2_IOPadIn``
-     - 2,106
+     - 2,168
    * - 19
      - ``IOVSS``
      - ``u_pad_iovss_w``
      - ``sg13g2_IOPadIOVss``
-     - 2,208
+     - 2,273
 
 .. list-table:: South edge, from the west end
    :header-rows: 1
@@ -128,97 +128,97 @@ The floorplan script (``flow/floorplan.tcl``) places every pad by its instance n
      - ``VDD``
      - ``u_pad_vdd_s``
      - ``sg13g2_IOPadVdd``
-     - 371
+     - 373
    * - 2
      - ``hit3_data[0]``
      - ``u_pad_hit3_data_0``
      - ``sg13g2_IOPadIn``
-     - 473
+     - 478
    * - 3
      - ``hit3_data[1]``
      - ``u_pad_hit3_data_1``
      - ``sg13g2_IOPadIn``
-     - 575
+     - 584
    * - 4
      - ``hit3_data[2]``
      - ``u_pad_hit3_data_2``
      - ``sg13g2_IOPadIn``
-     - 677
+     - 690
    * - 5
      - ``hit3_data[3]``
      - ``u_pad_hit3_data_3``
      - ``sg13g2_IOPadIn``
-     - 779
+     - 795
    * - 6
      - ``hit3_frame``
      - ``u_pad_hit3_frame``
      - ``sg13g2_IOPadIn``
-     - 881
+     - 901
    * - 7
      - ``VSS``
      - ``u_pad_vss_s``
      - ``sg13g2_IOPadVss``
-     - 983
+     - 1,006
    * - 8
      - ``hit4_data[0]``
      - ``u_pad_hit4_data_0``
      - ``sg13g2_IOPadIn``
-     - 1,085
+     - 1,112
    * - 9
      - ``hit4_data[1]``
      - ``u_pad_hit4_data_1``
      - ``sg13g2_IOPadIn``
-     - 1,188
+     - 1,218
    * - 10
      - ``hit4_data[2]``
      - ``u_pad_hit4_data_2``
      - ``sg13g2_IOPadIn``
-     - 1,290
+     - 1,323
    * - 11
      - ``hit4_data[3]``
      - ``u_pad_hit4_data_3``
      - ``sg13g2_IOPadIn``
-     - 1,392
+     - 1,429
    * - 12
      - ``hit4_frame``
      - ``u_pad_hit4_frame``
      - ``sg13g2_IOPadIn``
-     - 1,494
+     - 1,534
    * - 13
      - ``IOVDD``
      - ``u_pad_iovdd_s``
      - ``sg13g2_IOPadIOVdd``
-     - 1,596
+     - 1,640
    * - 14
      - ``hit5_data[0]``
      - ``u_pad_hit5_data_0``
      - ``sg13g2_IOPadIn``
-     - 1,698
+     - 1,745
    * - 15
      - ``hit5_data[1]``
      - ``u_pad_hit5_data_1``
      - ``sg13g2_IOPadIn``
-     - 1,800
+     - 1,851
    * - 16
      - ``hit5_data[2]``
      - ``u_pad_hit5_data_2``
      - ``sg13g2_IOPadIn``
-     - 1,902
+     - 1,957
    * - 17
      - ``hit5_data[3]``
      - ``u_pad_hit5_data_3``
      - ``sg13g2_IOPadIn``
-     - 2,004
+     - 2,062
    * - 18
      - ``hit5_frame``
      - ``u_pad_hit5_frame``
      - ``sg13g2_IOPadIn``
-     - 2,106
+     - 2,168
    * - 19
      - ``IOVSS``
      - ``u_pad_iovss_s``
      - ``sg13g2_IOPadIOVss``
-     - 2,208
+     - 2,273
 
 .. list-table:: East edge, from the south end
    :header-rows: 1
@@ -232,77 +232,77 @@ The floorplan script (``flow/floorplan.tcl``) places every pad by its instance n
      - ``VDD``
      - ``u_pad_vdd_e``
      - ``sg13g2_IOPadVdd``
-     - 546
+     - 560
    * - 2
      - ``IOVSS``
      - ``u_pad_iovss_e``
      - ``sg13g2_IOPadIOVss``
-     - 773
+     - 799
    * - 3
      - ``clk_link``
      - ``u_pad_clk_link``
      - ``sg13g2_IOPadIn``
-     - 999
+     - 1,039
    * - 4
      - ``link_data[0]``
      - ``u_pad_link_data_0``
      - ``sg13g2_IOPadOut16mA``
-     - 1,099
+     - 1,139
    * - 5
      - ``link_data[1]``
      - ``u_pad_link_data_1``
      - ``sg13g2_IOPadOut16mA``
-     - 1,199
+     - 1,239
    * - 6
      - ``link_data[2]``
      - ``u_pad_link_data_2``
      - ``sg13g2_IOPadOut16mA``
-     - 1,299
+     - 1,339
    * - 7
      - ``link_data[3]``
      - ``u_pad_link_data_3``
      - ``sg13g2_IOPadOut16mA``
-     - 1,399
+     - 1,439
    * - 8
      - ``link_clk_out``
      - ``u_pad_link_clk_out``
      - ``sg13g2_IOPadOut16mA``
-     - 1,499
+     - 1,539
    * - 9
      - ``link_data[4]``
      - ``u_pad_link_data_4``
      - ``sg13g2_IOPadOut16mA``
-     - 1,599
+     - 1,639
    * - 10
      - ``link_data[5]``
      - ``u_pad_link_data_5``
      - ``sg13g2_IOPadOut16mA``
-     - 1,699
+     - 1,739
    * - 11
      - ``link_data[6]``
      - ``u_pad_link_data_6``
      - ``sg13g2_IOPadOut16mA``
-     - 1,799
+     - 1,839
    * - 12
      - ``link_data[7]``
      - ``u_pad_link_data_7``
      - ``sg13g2_IOPadOut16mA``
-     - 1,899
+     - 1,939
    * - 13
      - ``link_frame``
      - ``u_pad_link_frame``
      - ``sg13g2_IOPadOut16mA``
-     - 1,999
+     - 2,039
    * - 14
      - ``IOVDD``
      - ``u_pad_iovdd_e``
      - ``sg13g2_IOPadIOVdd``
-     - 2,086
+     - 2,135
    * - 15
      - ``VSS``
      - ``u_pad_vss_e``
      - ``sg13g2_IOPadVss``
-     - 2,172
+     - 2,231
 
 .. list-table:: North edge, from the west end
    :header-rows: 1
@@ -316,97 +316,97 @@ The floorplan script (``flow/floorplan.tcl``) places every pad by its instance n
      - ``VDD``
      - ``u_pad_vdd_n``
      - ``sg13g2_IOPadVdd``
-     - 371
+     - 373
    * - 2
      - ``clk_bunch``
      - ``u_pad_clk_bunch``
      - ``sg13g2_IOPadIn``
-     - 473
+     - 478
    * - 3
      - ``trigger``
      - ``u_pad_trigger``
      - ``sg13g2_IOPadIn``
-     - 575
+     - 584
    * - 4
      - ``bcr``
      - ``u_pad_bcr``
      - ``sg13g2_IOPadIn``
-     - 677
+     - 690
    * - 5
      - ``busy``
      - ``u_pad_busy``
      - ``sg13g2_IOPadOut16mA``
-     - 779
+     - 795
    * - 6
      - ``error``
      - ``u_pad_error``
      - ``sg13g2_IOPadOut16mA``
-     - 881
+     - 901
    * - 7
      - ``VSS``
      - ``u_pad_vss_n``
      - ``sg13g2_IOPadVss``
-     - 983
+     - 1,006
    * - 8
      - ``clk_core``
      - ``u_pad_clk_core``
      - ``sg13g2_IOPadIn``
-     - 1,085
+     - 1,112
    * - 9
      - ``rst_n``
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
-     - 1,188
+     - 1,218
    * - 10
      - ``scan_en``
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
-     - 1,290
+     - 1,323
    * - 11
      - ``test_mode``
      - ``u_pad_test_mode``
      - ``sg13g2_IOPadIn``
-     - 1,392
+     - 1,429
    * - 12
      - ``IOVDD``
      - ``u_pad_iovdd_n``
      - ``sg13g2_IOPadIOVdd``
-     - 1,494
+     - 1,534
    * - 13
      - ``spi_sclk``
      - ``u_pad_spi_sclk``
      - ``sg13g2_IOPadIn``
-     - 1,596
+     - 1,640
    * - 14
      - ``spi_cs_n``
      - ``u_pad_spi_cs_n``
      - ``sg13g2_IOPadIn``
-     - 1,698
+     - 1,745
    * - 15
      - ``spi_mosi``
      - ``u_pad_spi_mosi``
      - ``sg13g2_IOPadIn``
-     - 1,800
+     - 1,851
    * - 16
      - ``spi_miso``
      - ``u_pad_spi_miso``
      - ``sg13g2_IOPadOut16mA``
-     - 1,902
+     - 1,957
    * - 17
      - ``IOVSS``
      - ``u_pad_iovss_n``
      - ``sg13g2_IOPadIOVss``
-     - 2,004
+     - 2,062
    * - 18
      - ``mon_a``
      - ``u_pad_mon_a``
      - ``sg13g2_IOPadAnalog``
-     - 2,106
+     - 2,168
    * - 19
      - ``mon_b``
      - ``u_pad_mon_b``
      - ``sg13g2_IOPadAnalog``
-     - 2,208
+     - 2,273
 
 Inputs have no pull-up or pull-down. Every input must be driven on the board, and ``test_mode`` and ``scan_en`` must be tied low for operation.
 
@@ -493,7 +493,7 @@ For scan test, ``test_mode`` is high and the ``clk_core`` pad runs at 25 MHz for
 Monitor
 -------
 
-``mon_a`` and ``mon_b`` are analog pads (``sg13g2_IOPadAnalog``) on the north edge. Their core-side pins are wired to the edge of the north-east keep-out, 24.5% of the core side square (467 um for the 1,905 um core), where the process and radiation monitor is placed. The keep-out holds no cells of this design.
+``mon_a`` and ``mon_b`` are analog pads (``sg13g2_IOPadAnalog``) on the north edge. Their core-side pins are wired to the edge of the north-east keep-out, 24.5% of the core side square (481.6 um for the 1,965.60 um core of the latest routed layout), where the process and radiation monitor is placed. The keep-out holds no cells of this design.
 
 Frame format after the late change
 ----------------------------------
