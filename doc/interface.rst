@@ -208,7 +208,7 @@ Triggers
 
 Every bunch cycle in which ``trigger`` is high is one trigger. Triggers are numbered from 0 after ``rst_n`` with a 16-bit count, which the soft reset does not clear. The tag of a trigger is its number modulo 256, and front-ends count the same triggers. The bunch counter (BCID, 12 bits) counts bunch cycles, wraps from 4095 to 0, and is set to 0 on the rising edge at which ``bcr`` is sampled high. A trigger in the same cycle as ``bcr`` gets BCID 0. The BCID of a trigger is the counter's value in the cycle in which the trigger is sampled.
 
-Until the first ``bcr`` after ``rst_n``, the counter runs from the release of ``rst_n``. A trigger sampled at the k-th rising edge of ``clk_bunch`` after ``rst_n`` rises gets BCID k - 1 (modulo 4096), as if ``bcr`` had been sampled at the first of those edges. The bunch domain's reset synchronizer takes two of these edges, so the first trigger that can be sampled is at k = 3 and gets BCID 2. When ``rst_n`` rises close to an edge, k can be off by one.
+Until the first ``bcr`` after ``rst_n``, the counter runs from the release of ``rst_n``. A trigger sampled at the k-th rising edge of ``clk_bunch`` after ``rst_n`` rises gets BCID k - 1 (modulo 4096), as if ``bcr`` had been sampled at the first of those edges. The bunch domain's reset synchronizer takes the first two of these edges, so the counter first moves at k = 3, where a trigger would get BCID 2. When ``rst_n`` rises close to an edge, k can be off by one.
 
 Each trigger is written with its number and BCID into a 32-entry trigger FIFO to the core clock. A trigger that finds the FIFO full is lost. It still takes its number, and the event table later allocates it as an empty event marked lost. Its frame is sent with no hits, BCID 0 in the header and the lost flag set in the trailer.
 
