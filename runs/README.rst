@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something, failed ones included. Slack is the worst setup slack at slow_1p08V_125C with 5% OCV and the setup uncertainty, and TNS is summed over all clocks. Up to placement the clocks are ideal and hold only shows that no path is short by construction. From the clock tree on, clocks are propagated and hold is the worst over both corners and the three modes. Rows marked sign-off take slack and hold from the sign-off command's extracted timing, the others from the flow's own estimates. Overflow is in global-route tracks, and DRC counts the router's violations on the final database. The records beside this table give the cause and the fix.
+Each row is one run of the flow that decided something, failed ones included. Slack is the worst setup slack at slow_1p08V_125C with 5% OCV and the setup uncertainty, and TNS is summed over all clocks. Up to placement the clocks are ideal and hold only shows that no path is short by construction. From the clock tree on, clocks are propagated and hold is the worst over both corners and the three modes. Rows marked sign-off take slack and hold from the sign-off command's extracted timing, the others from the flow's own estimates. Overflow is in global-route tracks, and DRC counts the router's violations on the final database. The records beside this table give the cause and the fix. ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +114,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.4%
      - `signoff-layout <signoff-layout.rst>`_
+   * - final 4 (sign-off)
+     - GDS, whole sign-off
+     - +0.82
+     - 0
+     - +0.095
+     - 2
+     - 0
+     - 55.4%
+     - `signoff-full <signoff-full.rst>`_
