@@ -119,7 +119,7 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - +0.82
      - 0
      - +0.095
-     - 2
+     - 4
      - 0
      - 55.4%
      - `signoff-full <signoff-full.rst>`_
