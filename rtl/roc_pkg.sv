@@ -16,8 +16,8 @@ package roc_pkg;
   localparam int DATA_ADDR_BITS = 9;
   localparam int STATUS_ADDR_BITS = 8;
 
-  // Trigger FIFO entry: {number, bcid}
-  localparam int TRIGGER_BITS = NUMBER_BITS + BCID_BITS;
+  // Trigger FIFO entry: {lost marker, number, bcid}
+  localparam int TRIGGER_BITS = 1 + NUMBER_BITS + BCID_BITS;
   localparam int TRIGGER_DEPTH = 32;
 
   // Record: {tag, count, overflow}

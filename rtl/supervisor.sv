@@ -1,7 +1,8 @@
 // Event table, record handling, allocation and close
 //
 // We allocate one table entry per trigger, in trigger order, from the trigger FIFO, and
-// make lost entries for trigger numbers that never reached it. Each column fetches one
+// make lost entries for trigger numbers that never reached it, up to the next trigger or
+// up to the number that a lost marker carries. Each column fetches one
 // record at a time from its status FIFO, extends its tag to a 16-bit trigger number,
 // looks up the entry one cycle ahead and classes the record in the next cycle against
 // the entry's present flags. Entries close when every enabled column has reported or
@@ -114,6 +115,7 @@ module supervisor
   logic [NUM_COLUMNS-1:0]                      late_now;
 
   // Allocation
+  logic                   trig_marker;
   logic [NUMBER_BITS-1:0] trig_number;
   logic [BCID_BITS-1:0]   trig_bcid;
   logic                   room;
@@ -126,15 +128,16 @@ module supervisor
   logic [NUMBER_BITS-1:0] seed_base;
   logic [NUMBER_BITS-1:0] seed;
 
-  assign trig_number = trig_rd_data[TRIGGER_BITS-1:BCID_BITS];
+  assign trig_marker = trig_rd_data[TRIGGER_BITS-1];
+  assign trig_number = trig_rd_data[TRIGGER_BITS-2:BCID_BITS];
   assign trig_bcid = trig_rd_data[BCID_BITS-1:0];
   assign room = live != DEPTH;
   assign first_alloc = ~started & ~trig_empty;
   assign in_order = trig_number == alloc;
-  assign alloc_real = started & ~trig_empty & room & in_order;
-  assign alloc_skip = started & ~trig_empty & room & ~in_order;
+  assign alloc_real = started & ~trig_empty & room & in_order & ~trig_marker;
+  assign alloc_skip = started & ~trig_empty & room & (~in_order | trig_marker);
   assign allocate = first_alloc | alloc_real | alloc_skip;
-  assign trig_rd_en = first_alloc | alloc_real;
+  assign trig_rd_en = first_alloc | (started & ~trig_empty & room & in_order);
 
   // Until the first allocation, head and alloc follow issued. Every jump of them
   // invalidates the lookups of the next cycle, which only track single steps.
@@ -470,7 +473,8 @@ module supervisor
   assert property (@(posedge clk) disable iff (!rst_n) !drain_take || head_ready);
   assert property (@(posedge clk) disable iff (!rst_n) !drain_done || entry_taken[head_index]);
   assert property (@(posedge clk) disable iff (!rst_n) !allocate || !entry_valid[alloc_index]);
-  assert property (@(posedge clk) disable iff (!rst_n) !alloc_skip || $signed(trig_number - alloc) > 0);
+  assert property (@(posedge clk) disable iff (!rst_n) !alloc_skip || $signed(trig_number - alloc) > 0 || (trig_marker && in_order));
+  assert property (@(posedge clk) disable iff (!rst_n) !first_alloc || !trig_marker);
   assert property (@(posedge clk) disable iff (!rst_n) live <= DEPTH);
 
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_check

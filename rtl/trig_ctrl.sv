@@ -1,7 +1,9 @@
 // Trigger control: numbers each trigger, stamps it with the bunch counter and passes both to the core clock
-// through one 32-entry FIFO of gated flip-flop banks. The trigger count also crosses alone in Gray code as
-// issued, for record classes only. busy is a bunch-domain register raised by the reset sequence and by the
-// status and trigger FIFO levels against their thresholds.
+// through one 32-entry FIFO of gated flip-flop banks. A trigger that finds the FIFO full is lost. Once the
+// FIFO has room again with no trigger to write, a marker entry carries the newest lost number, so that the
+// table allocates the lost numbers without waiting for a later trigger. The trigger count also crosses
+// alone in Gray code as issued, for record classes only. busy is a bunch-domain register raised by the
+// reset sequence and by the status and trigger FIFO levels against their thresholds.
 module trig_ctrl
   import roc_pkg::*;
 (
@@ -82,6 +84,11 @@ module trig_ctrl
   logic [TRIGGER_BITS-1:0] entry [TRIGGER_DEPTH];
   logic [PTR_BITS-1:0]     wr_ptr;
   logic                    write;
+  logic                    write_marker;
+  logic [NUMBER_BITS-1:0]  entry_number;
+
+  // Every trigger since the newest lost one was lost too, so the marker takes the number before this one.
+  assign entry_number = write_marker ? trigger_count - 1'b1 : trigger_count;
 
   for (genvar i = 0; i < TRIGGER_DEPTH; i++) begin : g_entry
     logic                    entry_clk;
@@ -95,7 +102,7 @@ module trig_ctrl
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {trigger_count, bcid};
+      word <= {write_marker, entry_number, bcid};
     end
 
     assign entry[i] = word;
@@ -104,6 +111,8 @@ module trig_ctrl
   // Trigger FIFO write side
   // write_open rises one edge after the datapath reset ends, so nothing is written in reset.
   logic                write_open;
+  logic                write_trigger;
+  logic                lost_pending;
   logic [PTR_BITS-1:0] wr_ptr_next;
   logic [PTR_BITS-1:0] wr_gray;
   logic [PTR_BITS-1:0] rd_gray;
@@ -111,18 +120,22 @@ module trig_ctrl
   logic [PTR_BITS-1:0] trigger_level;
   logic                trigger_full;
 
-  assign write = trigger_q && write_open && !trigger_full;
+  assign write_trigger = trigger_q && write_open && !trigger_full;
+  assign write_marker = lost_pending && !trigger_q && !trigger_full;
+  assign write = write_trigger || write_marker;
   assign wr_ptr_next = wr_ptr + PTR_BITS'(write);
   assign trigger_level = wr_ptr_next - PTR_BITS'(gray_to_binary(NUMBER_BITS'(rd_gray_synced)));
 
   always_ff @(posedge clk_bunch or negedge dp_bunch_rst_n) begin
     if (!dp_bunch_rst_n) begin
       write_open   <= 1'b0;
+      lost_pending <= 1'b0;
       wr_ptr       <= '0;
       wr_gray      <= '0;
       trigger_full <= 1'b0;
     end else begin
       write_open   <= 1'b1;
+      lost_pending <= (lost_pending || (trigger_q && write_open && trigger_full)) && !write;
       wr_ptr       <= wr_ptr_next;
       wr_gray      <= wr_ptr ^ (wr_ptr >> 1);
       trigger_full <= trigger_level == PTR_BITS'(TRIGGER_DEPTH);
