@@ -212,7 +212,7 @@ Until the first ``bcr`` after ``rst_n``, the counter runs from the release of ``
 
 Each trigger is written with its number and BCID into a 32-entry trigger FIFO to the core clock. A trigger that finds the FIFO full is lost. It still takes its number, and the event table later allocates it as an empty event marked lost. Its frame is sent with no hits, BCID 0 in the header and the lost flag set in the trailer.
 
-The table allocates a lost entry only when the next trigger that was written reaches the head of the trigger FIFO. The front-ends still send records for a lost trigger, and these are ahead records until the entry exists. So after a lost trigger at the very end of a run, every column's record of it waits at the head of its status FIFO, with the column's later records behind it, until a later trigger arrives. Until then the lost trigger is only seen in ``TRIGGER_COUNT``.
+The table allocates the lost numbers in trigger order, when the next trigger that was written reaches the head of the trigger FIFO. When no trigger is written in the first bunch cycle in which the FIFO has room again, the FIFO instead takes a marker entry with the number of the newest lost trigger, and the table allocates the lost numbers up to it when the marker reaches the head. So a lost trigger at the very end of a run also gets its frame, without waiting for a later trigger. The front-ends still send records for a lost trigger. These are ahead records until the entry exists, and late once it does, because a lost entry is closed at allocation.
 
 A trigger that finds the trigger FIFO in reset is not written, and it is not allocated as a lost event either. It still takes its number once the bunch domain has left ``rst_n``, so it shows as a gap in the tags of the frames (section Resets).
 
@@ -243,7 +243,7 @@ Each column's records are read one at a time from its status FIFO. A record's 8-
    * - n is newer than the newest trigger issued
      - future: error, waits as described below
 
-A duplicate or future record waits at the head of its FIFO until every entry that holds counted words of its column has drained, and its words are then discarded at once. It sets the ``RECORD_ERROR`` flag and increments ``ERROR_RECORDS``. A late record increments ``LATE_RECORDS`` and sets the ``LATE_RECORD`` flag. Counted, late and error records update the column's last accepted record, with the exception of future records.
+A duplicate or future record keeps that class while it waits at the head of its FIFO, until every entry that holds counted words of its column is freed, and its words are then discarded at once. A future record therefore stays an error even if its trigger is issued while it waits. It sets the ``RECORD_ERROR`` flag and increments ``ERROR_RECORDS``. A late record increments ``LATE_RECORDS`` and sets the ``LATE_RECORD`` flag. Counted, late and error records update the column's last accepted record, with the exception of future records.
 
 An entry closes when every column enabled in ``COLUMN_ENABLE`` has reported, or when ``TIMEOUT`` core cycles have passed since allocation. The timeout is compared for every live entry in every cycle, with the register's present value. A closed entry takes no more counted records. An entry of a lost trigger is closed at allocation.
 

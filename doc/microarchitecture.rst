@@ -159,7 +159,7 @@ The write pointer is published in Gray code after the write edge, so the read si
 Trigger control and back-pressure
 ---------------------------------
 
-``trig_ctrl`` registers ``trigger`` and ``bcr``. Each trigger increments the 16-bit trigger count and is written as ``{count, bcid}`` (28 bits) into a 32-entry FIFO of flip-flops when it has room, from the second bunch edge after ``dp_bunch_rst_n`` rises. The trigger count also crosses to the core in Gray code as ``issued``. ``busy`` is a register in the bunch domain, set while ``force_busy`` is high, any status FIFO's ``wr_level`` is at least the status threshold, or the trigger FIFO holds at least the trigger threshold.
+``trig_ctrl`` registers ``trigger`` and ``bcr``. Each trigger increments the 16-bit trigger count and is written as ``{0, count, bcid}`` (29 bits) into a 32-entry FIFO of flip-flops when it has room, from the second bunch edge after ``dp_bunch_rst_n`` rises. A trigger that finds the FIFO full sets ``lost_pending``. At the first edge with room and no trigger, the FIFO takes the marker ``{1, count - 1, bcid}`` instead, whose number is the newest lost one because every trigger since it was lost too, and ``lost_pending`` clears. A written trigger clears it as well, since its number already shows the gap. The trigger count also crosses to the core in Gray code as ``issued``. ``busy`` is a register in the bunch domain, set while ``force_busy`` is high, any status FIFO's ``wr_level`` is at least the status threshold, or the trigger FIFO holds at least the trigger threshold.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +223,9 @@ Each column's record takes this path:
    * - R1
      - class from the lookup register, corrected for a free at the last edge, and from the entry's flags in this cycle, where a ``drain_take`` in this cycle counts as draining. Table update (count, discard or wait), skip request, ``last[c]`` update, pop of the head register
 
-All six columns run this path side by side, and each updates only its own fields of an entry, so no two updates meet on one field. A record that waits stays in its head register and is classed again every cycle. The class in R1 is computed from the lookup register and the entry's registered flags. Where an edge changes what the lookup register holds (an entry freed at that edge), R1 corrects for it, and a ``drain_take`` in the same cycle counts as draining, so a record is never classed against a stale entry.
+All six columns run this path side by side, and each updates only its own fields of an entry, so no two updates meet on one field. A record that waits stays in its head register. An ahead record is classed again every cycle, while a duplicate or future record keeps its class (``error_held``) until its column holds no counted words. The class in R1 is computed from the lookup register and the entry's registered flags. Where an edge changes what the lookup register holds (an entry freed at that edge), R1 corrects for it, and a ``drain_take`` in the same cycle counts as draining, so a record is never classed against a stale entry.
 
-Allocation pops the trigger FIFO when the table has room. A trigger whose number is ahead of ``alloc`` makes the skipped numbers lost entries first, one per cycle, and is allocated after them. The first trigger after a reset is allocated at its own number, and ``head`` and ``alloc`` start there. Until then, ``head`` and ``alloc`` follow ``issued`` in every cycle, and ``last[c]`` is 128 below it.
+Allocation pops the trigger FIFO when the table has room. A trigger whose number is ahead of ``alloc`` makes the skipped numbers lost entries first, one per cycle, and is allocated after them. A lost marker (the entry's top bit) makes lost entries up to and including its own number, and is popped with the last of them. The first trigger after a reset is allocated at its own number, and ``head`` and ``alloc`` start there. Until then, ``head`` and ``alloc`` follow ``issued`` in every cycle, and ``last[c]`` is 128 below it.
 
 Each cycle every live entry compares the cycle counter minus its allocation time with ``TIMEOUT``, and checks whether every enabled column has reported. Either closes it at the next edge.
 
