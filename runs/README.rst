@@ -123,3 +123,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.4%
      - `signoff-full <signoff-full.rst>`_
+   * - clock 1 (gated trees first, not adopted)
+     - global route
+     - +1.05
+     - 0
+     - 0.00
+     - 13
+     - not run
+     - 55.2%
+     - `clock-gated-branches <clock-gated-branches.rst>`_
