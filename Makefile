@@ -12,9 +12,10 @@ CORE_SIDE ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 IO_LIBERTY := $(BUILD)/synth/sg13g2_io_slow.lib
 IO_LIBERTY_FAST := $(BUILD)/synth/sg13g2_io_fast.lib
+IO_LIBERTY_TYP := $(BUILD)/handoff/sg13g2_io_typ.lib
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-export PDK_ROOT THREADS CORE_SIDE IO_LIBERTY IO_LIBERTY_FAST NETLIST
+export PDK_ROOT THREADS CORE_SIDE IO_LIBERTY IO_LIBERTY_FAST IO_LIBERTY_TYP NETLIST
 export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
@@ -103,7 +104,8 @@ handoff: $(HANDOFF)/$(TOP).gds
 $(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	sed -e '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/views.sdc
-	for corner in slow fast; do \
+	python3 tools/io_liberty.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IO_LIBERTY_TYP)
+	for corner in slow typ fast; do \
 	    CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
 	        $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$$corner.log; \
 	done

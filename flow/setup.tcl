@@ -14,17 +14,20 @@ foreach master $sram_masters {
 }
 
 # Timing views
-# Setup is repaired at the slow corner and hold at both. The fast I/O view has the same empty
-# analog arc as the slow one, so it is read from the run-time copy too.
+# Setup is repaired at the slow corner and hold at both. The fast and typical I/O views have the
+# same empty analog arc as the slow one, so they are read from run-time copies too. The typical
+# corner serves only the hand-off views.
 # A session can be held to one corner (CORNERS=fast), as the hand-off views need.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 set corner_libs [dict create \
     slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(IO_LIBERTY)] \
-    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(IO_LIBERTY_FAST)]]
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(IO_LIBERTY_FAST)] \
+    typ [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $::env(IO_LIBERTY_TYP)]]
 foreach master $sram_masters {
     dict lappend corner_libs slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     dict lappend corner_libs fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    dict lappend corner_libs typ $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 set corner_libs [dict filter $corner_libs key {*}$corners]
 dict for {corner files} $corner_libs {
