@@ -796,6 +796,39 @@ task automatic run_link_stall();
   startup();
   gap_max = 0;
 
+  // Case lost_trigger_at_run_end: a burst of 70 triggers into a table that nothing closes, and no
+  // trigger after it. The lost ones must get their frames once the trigger FIFO has room.
+  obey_busy = 0;
+  first = model.triggers.size();
+  skip_plans += 70;
+  trigger_requests += 70;
+  while (model.triggers.size() < first + 70)
+    @(posedge clk_bunch);
+  wait_ns(2000.0);
+  obey_busy = 1;
+  check_value(REG_TRIGGER_COUNT, 16'(first + 70), "burst of 70 triggers");
+  for (int serial_index = first; serial_index < first + 70; serial_index++) begin
+    if (model.triggers[serial_index].bunch_edge != model.triggers[first].bunch_edge + serial_index - first)
+      fail_now("the burst of 70 triggers was not sampled in consecutive bunch cycles");
+    for (int column = 0; column < COLUMNS; column++)
+      push_event(column, serial_index, 0);
+  end
+  wait_ns(100000.0);
+  check_value(REG_OCCUPANCY, 0, "after the burst of 70 triggers");
+  check_value(REG_LOST_TRIGGERS, 16'(70 - EVENT_DEPTH - TRIGGER_FIFO_DEPTH), "after the burst of 70 triggers");
+  check_register(REG_LOST_TRIGGERS, "after the burst of 70 triggers");
+  for (int serial_index = first; serial_index < first + 70; serial_index++) begin
+    trigger_info burst = model.triggers[serial_index];
+    bit must_lose = serial_index - first >= EVENT_DEPTH + TRIGGER_FIFO_DEPTH;
+    if (!burst.delivered || burst.lost != must_lose || burst.hit_count != 0)
+      fail_now($sformatf("burst trigger %0d: delivered %b, lost %b, %0d hits", burst.number, burst.delivered, burst.lost,
+                         burst.hit_count));
+  end
+  $display("bench: case lost_trigger_at_run_end: %0d of 70 frames, %0d lost, no later trigger", model.next_frame - first,
+           model.frames_lost);
+  check_counters("after the burst of 70 triggers");
+  clear_counters();
+
   // the first event outlasts the gearbox, so no entry is freed while the link stands
   link_running = 0;
   wait_ns(200.0);
@@ -829,9 +862,7 @@ task automatic run_link_stall();
   obey_busy = 1;
   lost_before = model.frames_lost;
   link_running = 1;
-  // lost triggers are allocated when a later trigger arrives
-  wait_ns(20000.0);
-  fire_uniform(1, serial);
+  // no later trigger: the lost entries come from the lost marker
   drain(80000.0, "link released");
   if (model.frames_lost - lost_before != 20)
     fail_now($sformatf("link stall: %0d triggers lost, expected the 20 beyond the table and the trigger FIFO", model.frames_lost - lost_before));

@@ -60,6 +60,8 @@ package bahia_roc_tb_pkg;
   localparam realtime WRITE_EFFECT = 300.0;     // 32nd SPI edge to the register updated
   localparam realtime POINTER_SYNC = 150.0;     // a FIFO side sees the other side's pointer this late
   localparam realtime TRIGGER_VISIBLE = 150.0;  // trigger sampled to its number seen by the supervisor
+  localparam realtime MARKER_MAX = 450.0;       // previous entry allocated to a lost entry allocated
+  localparam int LOST_FOLLOW = 40;              // link cycles from a lost entry's drain start to its header
   localparam realtime NEVER = 1.0e15;
 
   // Hit word status
@@ -972,22 +974,27 @@ package bahia_roc_tb_pkg;
     function void entry_windows(trigger_info trigger);
       trigger_info previous = previous_entry(trigger, 1);
       trigger_info freeing = previous_entry(trigger, EVENT_DEPTH);
-      realtime start = trigger.t_trig;
       realtime closing_a, closing_b;
-      if (trigger.lost) begin
-        for (int index = trigger.serial + 1; index < triggers.size(); index++)
-          if (triggers[index].numbering == trigger.numbering) begin
-            start = triggers[index].t_trig;
-            break;
-          end
-      end
-      trigger.alloc_min = trigger.lost ? trigger.t_trig : start;
-      trigger.alloc_max = start + ALLOCATE_MAX;
+      trigger.alloc_min = trigger.t_trig;
+      trigger.alloc_max = trigger.t_trig + ALLOCATE_MAX;
       if (previous != null) begin
         if (previous.alloc_min > trigger.alloc_min)
           trigger.alloc_min = previous.alloc_min;
         if (previous.alloc_max + core_period > trigger.alloc_max)
           trigger.alloc_max = previous.alloc_max + core_period;
+      end
+      // A lost number is allocated from the lost marker, or from the next trigger written, which the
+      // trigger FIFO takes in the first bunch cycle that it has room. Either entry sits right behind the
+      // previous one, and a loss in the very next bunch cycle comes with the same entry.
+      if (trigger.lost) begin
+        if (previous == null)
+          trigger.alloc_max = trigger.end_time;
+        else if (previous.lost && trigger.bunch_edge == previous.bunch_edge + 1)
+          trigger.alloc_max = previous.alloc_max + 2 * core_period;
+        else
+          trigger.alloc_max = previous.alloc_max + MARKER_MAX;
+        if (trigger.alloc_max < trigger.t_trig + ALLOCATE_MAX)
+          trigger.alloc_max = trigger.t_trig + ALLOCATE_MAX;
       end
       if (freeing != null) begin
         if (freeing.free_min > trigger.alloc_min)
@@ -1368,6 +1375,8 @@ package bahia_roc_tb_pkg;
       check_lost(trigger, lost, where);
       if (lost && count != 0)
         fail($sformatf("%s: lost event carries %0d hits", where, count));
+      if (lost)
+        check_lost_due(trigger, where);
 
       // hit words by column, in round-robin order
       for (int column = 0; column < COLUMNS; column++) begin
@@ -1505,6 +1514,28 @@ package bahia_roc_tb_pkg;
       end else if (pending_low >= TRIGGER_FIFO_DEPTH) begin
         fail($sformatf("%s: not marked lost, but %0d triggers were waiting in the trigger FIFO", where, pending_low));
       end
+    endfunction
+
+    // First link edge at or after a moment, among the edges still recorded
+    function longint edge_at(realtime moment);
+      longint edge_index = link_edge;
+      while (edge_index > 1 && edge_index > link_edge - 16000 && link_times[(edge_index - 1) % 16384] >= moment)
+        edge_index--;
+      return edge_index;
+    endfunction
+
+    // A lost entry is closed at allocation and drains as soon as it is the oldest, so its header
+    // follows the previous trailer or its own allocation at once. It never waits for a later trigger.
+    function void check_lost_due(trigger_info trigger, string where);
+      trigger_info previous = previous_entry(trigger, 1);
+      longint due = edge_at(trigger.alloc_max) + LOST_FOLLOW;
+      if (trigger.maybe_missing || in_reset_interval(trigger.t_trig, trigger.end_time))
+        return;
+      if (previous != null && previous.trailer_edge + 4 + LOST_FOLLOW > due)
+        due = previous.trailer_edge + 4 + LOST_FOLLOW;
+      if (trigger.header_edge > due)
+        fail($sformatf("%s: lost frame came %0d link cycles after its allocation or the previous frame was due",
+                       where, trigger.header_edge - due + LOST_FOLLOW));
     endfunction
 
     // The stored hits of a counted column must be a subsequence of what the receiver could keep
