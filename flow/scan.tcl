@@ -97,6 +97,16 @@ proc is_first_stage {inst} {
     return [regexp {(^|/|\.)meta(\$|\\?\[|$)} [$inst getName]]
 }
 
+# A synchronizer's first stage must drive only its second stage, and the scan pin of the next flop of
+# its own clock. So no run of one domain in a chain ends on one, where a lockup latch, another clock's
+# flop or the scan output would follow.
+proc last_not_first_stage {part} {
+    if {[llength $part] < 2} { return $part }
+    set end [expr {[llength $part] - 1}]
+    while {$end > 0 && [is_first_stage [lindex $part $end]]} { incr end -1 }
+    return [concat [lrange $part 0 [expr {$end - 1}]] [lrange $part [expr {$end + 1}] end] [list [lindex $part $end]]]
+}
+
 # Each domain's flops, in location order, are shared out evenly among the chains, so that every chain
 # runs from the hit pads through the bunch, SPI and core domains to the link domain by the east pads.
 # Falling-edge flops lead every chain, since a rising edge ahead of them would pass its data straight on.
@@ -124,18 +134,12 @@ proc stitch_scan_chains {chain_count report} {
             set total [llength $ordered]
             for {set index 0} {$index < $chain_count} {incr index} {
                 set part [lrange $ordered [expr {$index * $total / $chain_count}] [expr {($index + 1) * $total / $chain_count - 1}]]
+                set part [last_not_first_stage $part]
                 foreach inst $part { dict set domain_of $inst $key }
                 lset chains $index [concat [lindex $chains $index] $part]
             }
         }
     }
-
-    # A chain never ends on the first stage of a synchronizer
-    set chains [lmap chain $chains {
-        set end [expr {[llength $chain] - 1}]
-        while {$end > 0 && [is_first_stage [lindex $chain $end]]} { incr end -1 }
-        concat [lrange $chain 0 [expr {$end - 1}]] [lrange $chain [expr {$end + 1}] end] [list [lindex $chain $end]]
-    }]
 
     set file [open $report w]
     set latch_count 0
