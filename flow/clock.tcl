@@ -56,7 +56,20 @@ foreach inst [$block getInsts] {
 # Trees
 # The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8 sinks. Without a
 # skew bound the tree builder trades skew for setup slack, which costs hold buffers and port skew.
-clock_tree_synthesis -clk_nets [clock_nets $clock_roots] -root_buf sg13g2_buf_16 \
+# The nets behind the clock gates are built first. The root trees then see each gate's clock pin
+# with the delay of its subtree and clock it that much earlier, so that the gated registers of the
+# trigger FIFO and the gearbox are clocked with the rest of their domain.
+set root_nets [lmap root $clock_roots { [root_net $root] getName }]
+set gated_nets {}
+foreach net [clock_nets $clock_roots] {
+    if {$net ni $root_nets} { lappend gated_nets $net }
+}
+puts "CLOCK [llength $gated_nets] gated nets built ahead of the roots $root_nets"
+
+clock_tree_synthesis -clk_nets $gated_nets -root_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew $clock_max_skew_ns
+clock_tree_synthesis -clk_nets $root_nets -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew $clock_max_skew_ns
 

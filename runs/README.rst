@@ -123,7 +123,7 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.4%
      - `signoff-full <signoff-full.rst>`_
-   * - clock 1 (gated trees first, not adopted)
+   * - clock 1 (gated trees first)
      - global route
      - +1.05
      - 0
@@ -131,4 +131,13 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 13
      - not run
      - 55.2%
+     - `clock-gated-branches <clock-gated-branches.rst>`_
+   * - final 5 (gated trees first, timing sign-off)
+     - GDS, sign-off timing checks
+     - +0.78
+     - 0
+     - +0.093
+     - 8
+     - 0
+     - 55.3%
      - `clock-gated-branches <clock-gated-branches.rst>`_
