@@ -1,5 +1,8 @@
 // Runs of the chip-level testbench, included in bahia_roc_tb
 
+localparam int LATE_SWEEP_STEP = 1;
+bit verbose_cases = $test$plusargs("cases");
+
 //----------------------------------------------------------------------
 // Common tasks
 //----------------------------------------------------------------------
@@ -974,13 +977,55 @@ endtask
 
 task automatic run_records();
   int serial;
+  int burst[$];
+  bit [15:0] value;
   bit [7:0] tag;
   realtime deadline;
   int offsets[10] = '{-2500, -1200, -500, -200, 0, 200, 500, 1200, 2500, 6000};
 
   startup();
-  spi_write(REG_TIMEOUT, 16'd400);
   gap_max = 1;
+
+  // Case duplicate_behind_original: column 0 sends the last trigger's record twice, and both wait
+  // as ahead behind a full table, so that they reach the supervisor back to back
+  spi_write(REG_TIMEOUT, 16'hFFFF);
+  for (int index = 0; index <= EVENT_DEPTH; index++) begin
+    fire_bare(serial);
+    burst.push_back(serial);
+    wait_bunch(9);
+  end
+  tag = tag_of(burst[EVENT_DEPTH]);
+  for (int index = 0; index < EVENT_DEPTH; index++)
+    for (int column = 0; column < COLUMNS; column++)
+      if (column != 1)
+        push_event(column, burst[index], 0);
+  push_event(0, burst[EVENT_DEPTH], 1);
+  push_word(0, {tag, 24'h0}, 8'hFF, burst[EVENT_DEPTH]);
+  wait_sent(0);
+  wait_ns(2000.0);
+  if (model.next_frame > burst[0])
+    fail_now("duplicate behind its original: the oldest entry closed before column 1 reported");
+  for (int index = 0; index <= EVENT_DEPTH; index++)
+    push_event(1, burst[index], 0);
+  for (int column = 2; column < COLUMNS; column++)
+    push_event(column, burst[EVENT_DEPTH], 0);
+  wait_sent(1);
+  wait_ns(3000.0);
+  fire_event('{1, 0, 0, 0, 0, 0}, serial);
+  drain(60000.0, "duplicate behind its original");
+  if (model.triggers[burst[EVENT_DEPTH]].words[0] != 1 || model.triggers[burst[EVENT_DEPTH]].hit_count != 1)
+    fail_now($sformatf("duplicate behind its original: the duplicated trigger's frame holds %0d words of column 0, %0d in all",
+                       model.triggers[burst[EVENT_DEPTH]].words[0], model.triggers[burst[EVENT_DEPTH]].hit_count));
+  check_complete(serial, "trigger after the duplicate");
+  check_value(REG_ERROR_RECORDS, 1, "duplicate behind its original");
+  spi_read(REG_ERROR_FLAGS, value);
+  if (!value[FLAG_RECORD_ERROR])
+    fail_now("duplicate behind its original: RECORD_ERROR is clear");
+  check_counters("duplicate behind its original");
+  $display("bench: case duplicate_behind_original: %0d frames, ERROR_RECORDS 1, next frame with its own hit",
+           model.next_frame - burst[0]);
+
+  spi_write(REG_TIMEOUT, 16'd400);
 
   // late records of column 2, well after the timeout
   for (int index = 0; index < 3; index++) begin
@@ -1243,8 +1288,68 @@ endtask
 task automatic run_lagging();
   int serial;
   int phase_start;
+  int event_a;
+  int event_b;
+  bit [7:0] tag;
+  int outcomes[3] = '{0, 0, 0};
+  bit [15:0] value;
+  realtime start;
 
   startup();
+
+  // Case late_record_at_take: column 0's record of A reaches the supervisor about 110 core cycles
+  // after A is allocated, while TIMEOUT sweeps the close, take and free of A across it
+  spi_write(REG_COLUMN_ENABLE, 16'h0003);
+  spi_write(REG_LATE_RECORDS, 0);
+  for (int limit = 60; limit <= 160; limit += LATE_SWEEP_STEP) begin
+    spi_write(REG_TIMEOUT, 16'(limit));
+    fire_bare(event_a);
+    tag = tag_of(event_a);
+    push_event(1, event_a, 0);
+    start = model.triggers[event_a].t_trig + 20 * BUNCH_PERIOD;
+    push_word(0, model.make_hit(0, tag, event_a), 8'h01, event_a, start);
+    push_word(0, {tag, 24'h0}, 8'hFF, event_a, start);
+    // B must not time out: its own column-0 record comes as late as A's
+    while (!model.triggers[event_a].delivered && $realtime - start < 5000.0)
+      wait_ns(100.0);
+    spi_write(REG_TIMEOUT, 16'd1150);
+    wait_ns(model.triggers[event_a].t_trig + 10000.0 - $realtime - BUNCH_PERIOD);
+    fire_bare(event_b);
+    push_event(0, event_b, 2);
+    push_event(1, event_b, 1);
+    start = $realtime;
+    while (!model.triggers[event_b].delivered && $realtime - start < 20000.0)
+      wait_ns(200.0);
+    if (model.triggers[event_a].counted[0] && model.triggers[event_a].words[0] == 1 && !model.triggers[event_a].trailer_bits[7])
+      outcomes[0]++;
+    else if (!model.triggers[event_a].counted[0] && model.triggers[event_a].trailer_bits[7])
+      outcomes[1]++;
+    else if (!model.triggers[event_a].counted[0])
+      outcomes[2]++;
+    else
+      fail_now($sformatf("late record at TIMEOUT %0d: frame A has %0d words of column 0 and late flag %b", limit,
+                         model.triggers[event_a].words[0], model.triggers[event_a].trailer_bits[7]));
+    if (!model.triggers[event_b].delivered || model.triggers[event_b].hit_count != 3 || model.triggers[event_b].words[0] != 2
+        || model.triggers[event_b].words[1] != 1)
+      fail_now($sformatf("late record at TIMEOUT %0d: frame B delivered %b with %0d words, %0d of column 0", limit,
+                         model.triggers[event_b].delivered, model.triggers[event_b].hit_count, model.triggers[event_b].words[0]));
+    if (verbose_cases)
+      $display("bench: TIMEOUT %0d: A counted %b late flag %b", limit, model.triggers[event_a].counted[0],
+               model.triggers[event_a].trailer_bits[7]);
+  end
+  check_register(REG_LATE_RECORDS, "late record sweep");
+  spi_read(REG_LATE_RECORDS, value);
+  if (value != outcomes[1] + outcomes[2])
+    fail_now($sformatf("late record sweep: LATE_RECORDS %0d, but %0d frames of A lack column 0", value, outcomes[1] + outcomes[2]));
+  if (outcomes[0] == 0 || outcomes[1] + outcomes[2] == 0)
+    fail_now("late record sweep: A was not seen both counted and late");
+  $display("bench: case late_record_at_take: TIMEOUT 60 to 160 in steps of %0d, A counted %0d, late and flagged %0d, late after its free %0d",
+           LATE_SWEEP_STEP, outcomes[0], outcomes[1], outcomes[2]);
+  check_counters("late record sweep");
+  spi_write(REG_COLUMN_ENABLE, 16'h003F);
+  for (int column = 2; column < COLUMNS; column++)
+    link_need_low[column] = 1;
+
   spi_write(REG_TIMEOUT, 16'd150);
   gap_max = 0;
   set_traffic(12, 0, 2);
