@@ -1,6 +1,8 @@
 // Runs of the chip-level testbench, included in bahia_roc_tb
 
 localparam int LATE_SWEEP_STEP = 1;
+localparam int SCAN_FLUSH = 2300;
+localparam int SCAN_CHECK = 1500;
 bit verbose_cases = $test$plusargs("cases");
 
 //----------------------------------------------------------------------
@@ -657,6 +659,12 @@ task automatic run_clocks();
   bit [15:0] value;
   bit [31:0] command;
   longint link_out_count;
+  int scan_errors;
+  int frame_cycles;
+  int unwritten[$];
+  bit [7:0] tag;
+  bit [3:0] nibbles[$];
+  realtime start;
 
   // clk_core starts 10 us after rst_n rises: busy holds, and no trigger is lost while busy is low
   core_running = 0;
@@ -685,7 +693,8 @@ task automatic run_clocks();
   bcr_requests = 1;
   check_register(REG_TRIGGER_COUNT, "clk_core late");
 
-  // no clk_link through rst_n: busy holds, the registers still answer
+  // no clk_link through rst_n: busy holds, the registers still answer, and triggers that ignore
+  // busy find the trigger FIFO in reset, since the datapath waits for the link domain
   link_running = 0;
   pulse_rst(50.0);
   fork
@@ -694,11 +703,24 @@ task automatic run_clocks();
       spi_write(REG_SCRATCH, 16'h600D);
       check_register(REG_SCRATCH, "clk_link absent");
     end
+    begin
+      wait_bunch(20);
+      obey_busy = 0;
+      repeat (4) begin
+        fire_bare(serial);
+        unwritten.push_back(serial);
+        wait_bunch(10);
+      end
+      obey_busy = 1;
+    end
   join
   link_running = 1;
   first_access_event(2, serial);
   first_serials.push_back(serial);
   drain(60000.0, "clk_link late");
+  foreach (unwritten[index])
+    if (model.triggers[unwritten[index]].delivered)
+      fail_now($sformatf("trigger %0d sent while clk_link was absent has a frame", model.triggers[unwritten[index]].number));
 
   // no clk_bunch through rst_n
   bunch_running = 0;
@@ -747,6 +769,17 @@ task automatic run_clocks();
     check_complete(first_serials[index], "first event after a late clock or all resets");
   check_counters("end of clocks");
 
+  // An event held open until its timeout drains in test mode, where the data SRAMs are disabled.
+  // Each column's two words then repeat the SRAM's held output instead of the two stored words.
+  fire_bare(serial);
+  tag = tag_of(serial);
+  for (int column = 0; column < 5; column++) begin
+    push_word(column, {tag, 3'(column), 21'h00000}, 8'h01, serial);
+    push_word(column, {tag, 3'(column), 21'h0F0F0}, 8'h01, serial);
+    push_word(column, {tag, 24'h0}, 8'hFF, serial);
+  end
+  wait_ns(3000.0);
+
   // in test mode every domain runs from clk_core, so the forwarded link clock follows it
   model.link_checking = 0;
   test_mode = 1;
@@ -766,11 +799,66 @@ task automatic run_clocks();
   spi_cs_n = 1;
   repeat (20)
     @(negedge clk_core);
+  nibbles.delete();
+  start = $realtime;
+  while ($realtime - start < 15000.0) begin
+    @(negedge link_clk_out);
+    if (link_frame === 1'b1)
+      nibbles.push_back(link_data[7:4]);
+    else if (nibbles.size() > 0)
+      break;
+  end
+  if (nibbles.size() != 48)
+    fail_now($sformatf("test mode: frame of %0d bytes, expected a header, ten words and a trailer", nibbles.size()));
+  else
+    for (int word = 1; word <= 5; word++) begin
+      bit same = 1;
+      for (int position = 0; position < 4; position++)
+        same &= nibbles[4 * word + position] == nibbles[4 * (word + 5) + position];
+      if (!same)
+        fail_now($sformatf("test mode: the two words of column %0d differ, so its data SRAM was read", word - 1));
+    end
   test_mode = 0;
   model.spi_written(REG_SCRATCH, 16'h6E5A, $realtime);
   wait_ns(500.0);
   check_register(REG_SCRATCH, "written over SPI in test mode");
-  pulse_rst(50.0);
+
+  // Scan shift with every hit pad low flushes zeros through each chain, after which the scan outputs
+  // on link_data[3:0] must stay low. Triggers keep the functional byte busy with frames meanwhile,
+  // which the scan outputs must hide, so they are kept away from the model.
+  spi_write(REG_TIMEOUT, 16'd40);
+  scan_test = 1;
+  scan_errors = 0;
+  frame_cycles = 0;
+  @(negedge clk_core);
+  test_mode = 1;
+  scan_en = 1;
+  for (int cycle = 0; cycle < SCAN_FLUSH + SCAN_CHECK; cycle++) begin
+    @(negedge clk_core);
+    trigger = cycle % 100 == 0;
+    if (cycle >= SCAN_FLUSH) begin
+      frame_cycles += link_frame === 1'b1;
+      if (link_data[3:0] !== 4'b0000) begin
+        if (scan_errors == 0)
+          fail_now($sformatf("scan shift: link_data[3:0] is %b after %0d shift cycles", link_data[3:0], cycle));
+        scan_errors++;
+      end
+    end
+  end
+  trigger = 0;
+  scan_en = 0;
+  $display("bench: scan shift: link_data[3:0] low in %0d of %0d cycles after %0d flush cycles, link_frame high in %0d",
+           SCAN_CHECK - scan_errors, SCAN_CHECK, SCAN_FLUSH, frame_cycles);
+
+  // test mode ends inside rst_n, so that no frame of the scan phase reaches the functional link
+  fork
+    pulse_rst(100.0);
+    begin
+      #(20.0);
+      test_mode = 0;
+    end
+  join
+  scan_test = 0;
   wait_ready();
   model.link_checking = 1;
   first_access_event(1, serial);

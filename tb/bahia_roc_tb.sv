@@ -193,6 +193,9 @@ module bahia_roc_tb;
   bit busy_seen = 1;
   realtime rst_release_time = 0;
 
+  // Set through the scan phase of test mode, whose triggers make no frame that the model can check
+  bit scan_test = 0;
+
   always @(posedge clk_bunch) begin
     bunch_edge++;
     if (rst_n && !rst_seen_high) begin
@@ -201,7 +204,7 @@ module bahia_roc_tb;
       model.rst_released(bunch_edge, $realtime);
     end
     model.soft_reset_tick($realtime);
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && !scan_test) begin
       if (bcr)
         model.bcr_sampled(bunch_edge);
       if (trigger) begin
@@ -249,13 +252,16 @@ module bahia_roc_tb;
 
   longint link_out_edges = 0;
   realtime link_out_last = 0;
+  logic link_out_mode = 0;
 
+  // the link domain's clock mux switches at once, so the period across a change of test_mode is free
   always @(negedge link_clk_out) begin
     link_out_edges++;
     if (link_out_edges > 2 && $realtime - link_out_last > LINK_PERIOD * 1.01 && link_running
-        && $realtime - link_out_last < LINK_PERIOD * 1.99)
+        && $realtime - link_out_last < LINK_PERIOD * 1.99 && test_mode === link_out_mode)
       fail_now($sformatf("link_clk_out period %0.3f ns", $realtime - link_out_last));
     link_out_last = $realtime;
+    link_out_mode = test_mode;
     // scan outputs replace link_data[3:0] in test mode
     if (test_mode === 1'b0)
       model.link_sample(link_frame, link_data, $realtime, !rst_n);
@@ -281,13 +287,16 @@ module bahia_roc_tb;
         trigger_requests++;
       end
     end
-    if (trigger_requests > 0 && (!obey_busy || busy_high_cycles < busy_reaction) && rst_n === 1'b1
-        && bunch_edge >= rst_release_edge + 6) begin
-      trigger = 1;
-      trigger_requests--;
-      trigger_maybe_missing = model.reset_pending;
-    end else begin
-      trigger = 0;
+    // the scan phase drives trigger from clk_core itself
+    if (!scan_test) begin
+      if (trigger_requests > 0 && (!obey_busy || busy_high_cycles < busy_reaction) && rst_n === 1'b1
+          && bunch_edge >= rst_release_edge + 6) begin
+        trigger = 1;
+        trigger_requests--;
+        trigger_maybe_missing = model.reset_pending;
+      end else begin
+        trigger = 0;
+      end
     end
     // BCR, like a trigger, is held while the bunch counter may be in reset
     bcr = bcr_requests > 0 && rst_n === 1'b1 && bunch_edge >= rst_release_edge + 6;
@@ -329,6 +338,13 @@ module bahia_roc_tb;
   always @(posedge clk_bunch) begin
     #(INPUT_DELAY);
     for (int column = 0; column < COLUMNS; column++) begin
+      // hit pads are the scan inputs, held low through the scan phase
+      if (scan_test) begin
+        hit_data[column] = 0;
+        hit_frame[column] = 0;
+        link_last_frame[column] = 0;
+        continue;
+      end
       if (link_nibble[column] == 0 && word_ready(column)) begin
         link_current[column] = link_queue[column].pop();
         link_nibble[column] = 8;
