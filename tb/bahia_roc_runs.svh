@@ -1178,6 +1178,11 @@ task automatic run_records();
     int holder;
     int late_entry;
     int counts[COLUMNS];
+    // In the first pass of each column the stalled entry takes a table position that is a multiple
+    // of four, so that the late entry two positions on differs from it in address bit 1 alone. The
+    // table gives trigger n the position n mod EVENT_DEPTH after rst_n.
+    while (pass < COLUMNS && (model.trigger_count % EVENT_DEPTH % 4 != 0 || model.trigger_count % EVENT_DEPTH > EVENT_DEPTH - 3))
+      fire_uniform(0, serial);
     if (pass == COLUMNS)
       fire_uniform(0, serial);
     spi_write(REG_TIMEOUT, 16'd1150);
