@@ -6,8 +6,10 @@ SHELL := bash
 TOP := bahia_roc
 BUILD := build
 THREADS ?= 4
-# Empty until the outline is frozen: the floorplan then derives the core from 52% utilization.
-CORE_SIDE ?=
+# Core side in um, fixed at RTL freeze. The floorplan step derived it from 52% utilization of the
+# frozen RTL's synthesis (cells 765,617 um2 with scan twins, macros 1,249,024 um2, side 1,968.3 um,
+# rounded down to the 30.24 um grid). Set it empty to derive the side again.
+CORE_SIDE ?= 1965.60
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 IO_LIBERTY := $(BUILD)/synth/sg13g2_io_slow.lib
@@ -160,9 +162,12 @@ include model/Makefile.inc
 # The own checks read the sign-off run's parasitics and supply currents from its folder.
 -include scripts/checks.mk
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 bahia-roc integration notes
 ===========================
 
-bahia-roc is a square die of 2.646 mm in IHP SG13G2 with 72 wire-bonded pads, one per detector module. It takes six hit links from the front-end chips on the west and south edges, is configured over SPI on the north edge, and sends its frames to the module's serializer from the east edge. The outline is derived in the plan (section Floorplan) and is fixed at RTL freeze.
+bahia-roc is a square die of 2.646 mm in IHP SG13G2 with 72 wire-bonded pads, one per detector module. It takes six hit links from the front-end chips on the west and south edges, is configured over SPI on the north edge, and sends its frames to the module's serializer from the east edge. The outline is derived in the plan (section Floorplan) and has been fixed since RTL freeze.
 
 Port behavior and timing are fixed in the interface specification (sections Pads and ports, Output link, SPI and Resets). These notes cover what the module and its board need beyond that.
 
@@ -10,7 +10,7 @@ Pads
 
 All signal pads are 3.3 V cells from the kit's I/O library, driven from the 1.2 V core. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and the two monitor pads ``sg13g2_IOPadAnalog``. The ring has 19 pads on the west, south and north edges and 15 on the east edge, with one ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pad on each. The corner cells are ``sg13g2_Corner`` and the gaps are filled with ``sg13g2_Filler`` cells.
 
-The floorplan script (``flow/floorplan.tcl``) places every pad by its instance name in the order below. Each edge is listed from its low end, so the west and east edges run from south to north and the south and north edges from west to east. The center of each pad is measured along its edge from the die's lower left corner. The centers are those of the latest routed layout, in a die of 2,646.24 um. They move with the outline until RTL freeze, while the order stays. The west, south and north pads are spread evenly, and the east link pads are 100 um apart around ``link_clk_out``, level with the gearbox.
+The floorplan script (``flow/floorplan.tcl``) places every pad by its instance name in the order below. Each edge is listed from its low end, so the west and east edges run from south to north and the south and north edges from west to east. The center of each pad is measured along its edge from the die's lower left corner. The centers are those of the latest routed layout, in a die of 2,646.24 um. The outline is fixed, so they stay where they are. The west, south and north pads are spread evenly, and the east link pads are 100 um apart around ``link_clk_out``, level with the gearbox.
 
 .. list-table:: West edge, from the south end
    :header-rows: 1

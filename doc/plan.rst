@@ -324,7 +324,7 @@ The core is square and its side follows from 52% utilization, counting standard 
 
 Outside the macros and the keep-out, the cells fill only 28% of the area, so the floorplan is set by the macros and their routing, not by cell area.
 
-The sizes in the table are the plan's estimates. The floorplan script (``flow/floorplan.tcl``) derives the side from the synthesized netlist, with every flop counted at the area of its scan twin, and prints it. At the first synthesis (depth 32) the standard cells took 0.77 mm2, the derived side was 1,971 um, and the script rounded it up to a core of 1,995.84 um and a die of 2,676.48 um (``runs/synthesis-first.rst``). Since then the script rounds down to the 30.24 um grid, so that cells and macros fill at least the planned 52%. At depth 31 the cells take 0.763 mm2, the derived side is 1,967.1 um, and the core is 1,965.60 um in a die of 2,646.24 um, as printed by the floorplan step of the latest routed layout (``FLOORPLAN cells 763059 um2, macros 1249024 um2, derived side 1967.1 um, core 1965.60 um, die 2646.24 um``). The core is 60.6 um and the die 67 um larger than planned, because the logic came out 6% over 31,000 cells and the scan twins are larger. The outline is fixed at RTL freeze.
+The sizes in the table are the plan's estimates. The floorplan script (``flow/floorplan.tcl``) derives the side from the synthesized netlist, with every flop counted at the area of its scan twin, and prints it. At the first synthesis (depth 32) the standard cells took 0.77 mm2, the derived side was 1,971 um, and the script rounded it up to a core of 1,995.84 um and a die of 2,676.48 um (``runs/synthesis-first.rst``). Since then the script rounds down to the 30.24 um grid, so that cells and macros fill at least the planned 52%. The outline was fixed at RTL freeze from the frozen RTL's synthesis, where the floorplan step printed ``FLOORPLAN cells 765617 um2, macros 1249024 um2, derived side 1968.3 um, core 1965.60 um, die 2646.24 um`` (clean build of commit cb3ae8c). Cells and macros then fill 52.1% of a core of 1,965.60 um, in a die of 2,646.24 um (7,002,586 um2). The Makefile now gives the floorplan this side (``CORE_SIDE``) instead of deriving it. The core is 60.6 um and the die 67 um larger than planned, because the logic came out 7% over 31,000 cells and the scan twins are larger.
 
 Every SRAM is placed in R0, so its pin edge faces south onto a channel of its own, and its Metal4 supply bars run vertically under the horizontal Metal5 straps. The SRAMs block Metal1 to Metal4, so each one is a wall for vertical routing and a barrier for Metal3. We keep full-height vertical passages between the stacks. The channel below each data SRAM is at least 80 um and below each status SRAM at least 60 um, rounded up to whole rows, and every channel opens at both ends.
 
