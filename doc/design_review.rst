@@ -129,7 +129,25 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_t
      - ``busy`` resets high and stays high until every side of every datapath FIFO has left reset, and it rises at once on a soft reset request.
      - ``+test=clocks`` (``clk_core`` 10 us late, ``busy`` held and no trigger lost), ``+test=soft_reset`` (triggers that ignore ``busy`` through the reset), ``+test=link_stall`` (soft reset with the link stopped)
      - passes
+   * - M1
+     - high
+     - A trigger lost at a full trigger FIFO was allocated only when a later trigger arrived. After a lost trigger at the very end of a run, its records waited as ahead records at the head of every column and its frame never came (message model with ``LOST_MARKER`` off).
+     - Once the trigger FIFO has room and no trigger is written, it takes a marker entry with the newest lost number, and the table allocates the lost numbers up to it (interface specification, section Triggers).
+     - ``+test=link_stall`` (lost trigger at run end, ``tests/cases/lost_trigger_at_run_end.rst``, with no trigger after the burst)
+     - passes
+   * - M2
+     - medium
+     - A late record classed in the cycle in which its entry was taken, freed or closed by timeout could leave its words in the data FIFO (pipeline model with ``TAKE_COUNTS_AS_DRAINING`` or ``FREE_CORRECTION`` off).
+     - A take counts as draining, and the class corrects for an entry freed at the last edge (microarchitecture description, section Supervisor).
+     - ``+test=lagging`` (``tests/cases/late_record_at_take.rst``, ``TIMEOUT`` swept from 60 to 160 core cycles in steps of one)
+     - passes
+   * - M3
+     - medium
+     - A duplicate record right behind its original was classed before the original's table write, counted again, and left the original's words in the data FIFO (pipeline model of the first supervisor description).
+     - A column holds one record at a time, so the second record is classed against the entry after the first one's write.
+     - ``+test=records`` (``tests/cases/duplicate_behind_original.rst``)
+     - passes
 
-The message model found one more case after both reviews. A trigger lost at a full trigger FIFO is allocated only when a later trigger arrives, so after a lost trigger at the very end of a run its records wait as ahead records at the head of every column, and the events behind them are not drained until the next trigger. The model passes only with a marker for the newest lost trigger written into the trigger FIFO, which the chip does not have. The interface specification (section Triggers) states the chip's behaviour, and the case is written up as ``tests/cases/lost_trigger_at_run_end.rst`` but is not yet a bench run. It stays open.
+The Murphi models found three more cases after both reviews (M1 to M3). Each counterexample is written up in ``tests/cases/`` and runs as a phase of a bench run.
 
 The first review also recomputed the following and found them sound as planned: macro area and core size at 52%, the keep-out share, the 72 pads and their ring length, SRAM read timing after derate and uncertainty, the five-cycle readout latency, the gearbox credits, the port budgets of ``busy``, ``error``, SPI and the hit links, the 85% link load, the SRAMs' no-conflict rule and the test-mode tie-offs.
