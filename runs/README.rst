@@ -141,3 +141,21 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.3%
      - `clock-gated-branches <clock-gated-branches.rst>`_
+   * - make signoff 1 (commit cb3ae8c, sign-off)
+     - GDS, whole sign-off, FAIL (crossings, record)
+     - +0.93
+     - 0
+     - +0.047
+     - 6
+     - 0
+     - 55.5%
+     - `signoff-make <signoff-make.rst>`_
+   * - make signoff 2 (commit 15d3e81, sign-off)
+     - GDS, whole sign-off, PASS
+     - +0.78
+     - 0
+     - +0.093
+     - 8
+     - 0
+     - 55.3%
+     - `signoff-make <signoff-make.rst>`_
