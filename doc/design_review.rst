@@ -3,7 +3,7 @@ bahia-roc design review
 
 The plan was reviewed before design work started. Each case below was worked through the plan step by step until it failed: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R13 come from the first review. S1 to S6 come from a second review of the corrected plan and the interface specification. Every fix is now part of the plan, the interface specification or the microarchitecture description.
 
-A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_tb.sv`` with that plusarg, and the phase of the run that covers the finding is given in parentheses. The twelve runs are listed in ``design.json`` and written in ``tb/bahia_roc_runs.svh``. All twelve passed in the bench check of commit e2e9ba4 (18 of 18 items). The Murphi models are ``model/messages.m`` (messages between receivers, FIFOs and the supervisor) and ``model/pipeline.m`` (the supervisor pipeline), and their results are in ``model/README.rst``. Layout figures name the run record in ``runs/`` and the run in its table. A finding stays open until the test or run that covers it passes.
+A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_tb.sv`` with that plusarg, and the phase of the run that covers the finding is given in parentheses. The twelve runs are listed in ``design.json`` and written in ``tb/bahia_roc_runs.svh``. All twelve passed in the whole sign-off run of commit 15d3e81 (bench 18 of 18 items, and on both netlists from four starts each), which is recorded in ``runs/signoff-make.rst``. The Murphi models are ``model/messages.m`` (messages between receivers, FIFOs and the supervisor) and ``model/pipeline.m`` (the supervisor pipeline), and their results are in ``model/README.rst``. Layout figures name the run record in ``runs/`` and the run in its table. A finding stays open until the test or run that covers it passes.
 
 .. list-table::
    :header-rows: 1
