@@ -519,7 +519,7 @@ For the database frozen at sign-off and for the database after the late change, 
    * - netlist
      - Verilog of the routed chip with its pads
    * - SPEF
-     - extracted parasitics for each RC corner (maximum, nominal, minimum)
+     - extracted parasitics, one file for each corner. The kit's extraction rules hold only the nominal RC, so the three files are the same nominal extraction. Sign-off derives its maximum and minimum RC from it with the capacitance scaled by 1.12 and 0.88
    * - SDC
      - constraints for the modes ``func``, ``shift`` and ``capture``
 
