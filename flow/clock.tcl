@@ -68,10 +68,10 @@ puts "CLOCK [llength $gated_nets] gated nets built ahead of the roots $root_nets
 
 clock_tree_synthesis -clk_nets $gated_nets -root_buf sg13g2_buf_8 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew $clock_max_skew_ns
+    -sink_clustering_size 8 -sink_clustering_max_diameter 120 {*}[tree_skew_options $clock_max_skew_ns]
 clock_tree_synthesis -clk_nets $root_nets -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew $clock_max_skew_ns
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}[tree_skew_options $clock_max_skew_ns]
 
 # Leaf nets of one root: nets behind buffers alone that reach register clock pins
 proc leaf_nets {root_name} {

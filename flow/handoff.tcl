@@ -16,10 +16,10 @@ set_propagated_clock [all_clocks]
 set_extraction_rules_file $extraction_rules
 
 # The rules hold one model, so the parasitics of the two corners differ only in the cells' timing.
-extract_parasitics -exact -allow_connection_faults
+extract_routed_parasitics
 write_spef $handoff/$top.$corner.spef
 read_spef $handoff/$top.$corner.spef
-write_timing_model -corner $corner -library_name ${top}_$corner $handoff/$top.$corner.lib
+write_corner_timing_model $corner ${top}_$corner $handoff/$top.$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$top.lef

@@ -5,6 +5,9 @@ set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bis
 
 set_thread_count $::env(THREADS)
 
+# Commands that only the router has, under neutral names
+source tools/layout.tcl
+
 # Physical views
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
