@@ -146,3 +146,9 @@ min = 1000
 
 [[goal]]
 figure = "bench_link_load_pct"
+
+# outline fixed at RTL freeze: square core 1,965.60 um at 52% utilization, die 2,646.24 um square
+[[goal]]
+figure = "die_area_um2"
+min = 7002000
+max = 7003200
