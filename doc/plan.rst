@@ -136,6 +136,13 @@ At 86% load the queue tail falls by a factor of only 0.75 per event, so no depth
 
 We require that occupancy alone raises ``busy`` for less than 1e-5 of the time in normal running at 1 MHz. The smallest depth that meets this is 31, which is the lower bound of ``EVENT_DEPTH``. At the first synthesis the chip had 33,536 logic cells at a depth of 32 and 32,950 at 31, so every allowed depth lies above 31,000 and the design takes the bound itself, 31. A depth of 24 misses it by a factor of six. With one dead column that is still enabled, every event closes by timeout, and even a depth of 32 gives 3.3e-5 of dead time until the column is disabled in ``COLUMN_ENABLE``.
 
+Planned cell count
+^^^^^^^^^^^^^^^^^^
+
+The statement of work's 31,000 cells is an estimate, made before the occupancy bound fixed the smallest depth. The planned size is therefore corrected to the synthesis of the frozen RTL at its depth of 31, which has 33,185 logic cells (1,509 buffers and 2 ties aside). Syntheses of the same RTL at depths 30 and 32 gave 32,511 and 33,590 logic cells, so one table entry moves the count by 405 to 674 cells, about 540 on average. The depths that the plan allows run from the bound, 31, to the top of the accepted range, 48, which at 540 cells per entry is about 33,200 to 42,400 cells. None of them comes nearer 31,000 than the bound itself. Reaching 31,000 would take a depth of about 27, which the occupancy requirement above rules out.
+
+The project's cell count check holds the synthesized netlist to 33,185 logic cells within 1.0% (32,853 to 33,517). The band is narrower than one entry's worth of cells, so a change of depth fails the check, and wide enough for the few cells that a resynthesis or the late change moves.
+
 The model is slightly pessimistic in one respect. An entry is freed when its trailer slot is issued, not when the trailer leaves the link, so the gearbox FIFO holds up to 16 words (about one event) of the queue outside the table. The spread of the hit count works the other way and lengthens the queue by about 5% in the mean. The workload run of the testbench prints the peak occupancy that it saw, which can be held against the first table.
 
 Readout path and latency
@@ -304,7 +311,7 @@ The core is square and its side follows from 52% utilization, counting standard 
      - 6 x 419.95 x 136.97 um
      - 0.345 mm2
    * - standard cells
-     - about 31,000 cells (estimate until the first synthesis)
+     - about 31,000 cells (the first estimate; 33,185 logic cells at the frozen depth, see Planned cell count)
      - 0.60 mm2
    * - core side
      - sqrt(1.849 mm2 / 0.52)

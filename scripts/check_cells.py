@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Logic cells of the synthesized netlist against the planned 31,000, buffers and ties aside."""
+"""Logic cells of the synthesized netlist against the planned size, buffers and ties aside."""
 import argparse
 import os
 import re
@@ -10,7 +10,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_pending import record  # noqa: E402
 
 KEY = "cell_count"
-PLANNED = 31000
+# Planned size at the frozen event table depth, and the band around it. The band is narrower than one
+# table entry's worth of cells, so that a change of depth fails the check.
+PLANNED = 33185
+TOLERANCE_PCT = 1.0
 COUNTER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_count.py")
 
 
@@ -18,6 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--planned", type=int, default=PLANNED)
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="band around the planned size, in percent")
     parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
@@ -37,10 +41,12 @@ def main():
     logic = int(counts["logic_cells"])
     share = 100.0 * (logic - options.planned) / options.planned
     print(f"FIGURE logic_cells {logic}")
-    if logic > options.planned:
-        return miss(f"{logic} logic cells, {share:.1f}% over the planned {options.planned} "
-                    f"({counts['buffers']} buffers and {counts['ties']} ties aside)")
-    print(f"{KEY}: PASS {logic} logic cells, {-share:.1f}% under the planned {options.planned}")
+    if abs(share) > options.tolerance:
+        side = "over" if share > 0 else "under"
+        return miss(f"{logic} logic cells, {abs(share):.1f}% {side} the planned {options.planned}, outside "
+                    f"{options.tolerance}% ({counts['buffers']} buffers and {counts['ties']} ties aside)")
+    print(f"{KEY}: PASS {logic} logic cells, {share:+.1f}% from the planned {options.planned}, "
+          f"within {options.tolerance}%")
     record(KEY, True, "", options.pending)
     return 0
 

@@ -1,4 +1,4 @@
-// Bad input for the cell count check: 32,000 logic cells and 6,400 buffers in a small hierarchy
+// Bad input for the cell count check: 32,000 logic cells, outside the planned band, and 6,400 buffers
 module leaf (input a, output y);
   wire [9:0] n;
   sg13g2_nand2_1 g0 (.A(a), .B(a), .Y(n[0]));
