@@ -30,11 +30,15 @@ COMMAND_cell_count = python3 scripts/check_cells.py --netlist $(SYNTH_NETLIST) -
 # The floorplan and scan targets again on the routed layout, with the chains as placement stitched them
 COMMAND_floorplan = python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --chains $(BUILD)/place/$(TOP).chains \
     --settings flow/settings.tcl --floorplan flow/floorplan.tcl --pending $(PENDING)
+# Antennas on the merged GDS, since seal ring and fill join no gate
+COMMAND_antenna = python3 scripts/check_antenna.py --gds $(BUILD)/gds/merged.gds --top $(TOP) --folder $(CHECKS_DIR)/antenna \
+    --threads $(THREADS) --pending $(PENDING)
 
-OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan
+OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan antenna
 
 .PHONY: own-checks own-checks-bad check-scan check-unknown check-clocks check-current check-latency check-cells check-layout \
-    check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad
+    check-antenna check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad \
+    check-antenna-bad
 
 check-scan:
 	$(COMMAND_scan_shift)
@@ -56,6 +60,9 @@ check-cells:
 
 check-layout:
 	$(COMMAND_floorplan)
+
+check-antenna:
+	$(COMMAND_antenna)
 
 # Every check runs, whatever the others gave, and its figures and verdict are printed
 own-checks:
@@ -102,4 +109,33 @@ check-latency-bad:
 check-cells-bad:
 	! python3 scripts/check_cells.py --netlist tests/cases/cells_over.v --pending $(CASES_PENDING)
 
-own-checks-bad: check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad
+# The check must fail on the gate's own antenna items, not on a run that could not start
+check-antenna-bad:
+	mkdir -p $(CASES_DIR)/antenna
+	klayout -b -r tests/cases/antenna_long_gate.py -rd output=$(abspath $(CASES_DIR))/antenna/long_gate.gds
+	status=0; python3 scripts/check_antenna.py --gds $(CASES_DIR)/antenna/long_gate.gds --top antenna_long_gate \
+	    --folder $(CASES_DIR)/antenna --threads $(THREADS) --pending $(CASES_PENDING) > $(CASES_DIR)/antenna/check.log \
+	    || status=$$?; cat $(CASES_DIR)/antenna/check.log; test $$status -ne 0
+	grep -q '^antenna: FAIL [0-9]* items' $(CASES_DIR)/antenna/check.log
+
+own-checks-bad: check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad \
+    check-antenna-bad
+
+# Unit benches, each judged by its closing line, because the simulator can exit 0 after a failed check
+UNIT_DIR ?= $(BUILD)/unit
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.sv))))
+
+.PHONY: unit
+
+unit:
+	@mkdir -p $(UNIT_DIR); failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	    log=$(UNIT_DIR)/$$bench.log; \
+	    if $(subst {top},$$bench,$(subst {files},tests/unit/$$bench.f,$(SIMULATE_RTL))) > $$log 2>&1 \
+	        && grep -Eq "^(PASS $$bench|$$bench PASS|$$bench: [0-9]+ passed, 0 failed)$$" $$log && ! grep -qw FAIL $$log; then \
+	        echo "$$bench: PASS"; \
+	    else \
+	        echo "$$bench: FAIL, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "unit benches: $$failed of $(words $(UNIT_BENCHES)) failed"; test $$failed -eq 0
