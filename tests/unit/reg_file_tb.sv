@@ -2,6 +2,8 @@
 `timescale 1ns / 1ps
 module reg_file_tb;
 
+  import roc_pkg::*;
+
   localparam real CORE_HALF = 4.3475;
   localparam real BUNCH_HALF = 12.5;
 
@@ -19,7 +21,7 @@ module reg_file_tb;
   logic [15:0] timeout;
   logic        soft_reset_req;
   logic [15:0] issued;
-  logic [5:0]  occupancy;
+  logic [$clog2(EVENT_DEPTH + 1)-1:0] occupancy;
   logic        table_full;
   logic        draining;
   logic        lost_trigger;
@@ -300,15 +302,19 @@ module reg_file_tb;
     draining = 1'b1;
     settle_bunch(2);
     expect_register(7'h08, 16'h0006, "STATUS table full and draining");
-    occupancy = 6'd7;
+    occupancy = 7;
     @(negedge clk_core);
-    occupancy = 6'd12;
+    occupancy = 12;
     @(negedge clk_core);
-    occupancy = 6'd3;
+    occupancy = 3;
     expect_register(7'h09, 16'd3, "OCCUPANCY");
     expect_register(7'h0A, 16'd12, "PEAK_OCCUPANCY holds the largest");
     write_register(7'h0A, 16'h0000);
     expect_register(7'h0A, 16'd3, "PEAK_OCCUPANCY restarts after a write");
+    occupancy = EVENT_DEPTH;
+    expect_register(7'h09, 16'(EVENT_DEPTH), "OCCUPANCY with the table full");
+    occupancy = 0;
+    expect_register(7'h0A, 16'(EVENT_DEPTH), "PEAK_OCCUPANCY of a full table");
 
     // Saturation
     @(negedge clk_core);
