@@ -286,11 +286,48 @@ Each event becomes one frame: a header, its hit words in the order above, and a 
    * - 22
      - table was full when this trigger was waiting
    * - 21:16
-     - reserved, 0
+     - timed-out column mask (bit 16 + c for column c), described below; 0 in the frozen database
    * - 15:0
      - CRC-16 of header and hit words
 
 The CRC uses the polynomial x^16 + x^12 + x^5 + 1 (``16'h1021``), starts at ``16'hFFFF``, takes each word most significant bit first, with no reflection and no final inversion. The CRC of the header ``32'h00000000`` alone is ``16'h84C0``, and of ``32'h12345678`` alone ``16'h30EC``.
+
+Timed-out column mask
+^^^^^^^^^^^^^^^^^^^^^
+
+The front-ends need to know which columns an event was closed without. Bit 16 + c of the trailer is set when the event was closed by its timeout (bit 24 set), column c is enabled in ``COLUMN_ENABLE``, and column c has no counted record for the event. The mask is formed when the arbiter grants the event's trailer, from the entry's reported columns, its timeout flag and the present value of ``COLUMN_ENABLE``. A closed entry takes no more counted records, so only the enable can change between the close and the trailer. The design as frozen before this field was added (the frozen database) sends 0 in bits 21:16 of every trailer.
+
+.. list-table:: Mask in each case that can meet in one entry
+   :header-rows: 1
+
+   * - Case
+     - Mask bit of column c
+   * - every enabled column reported before the timeout (bit 24 clear)
+     - 0
+   * - the timeout closed the entry and column c had not reported
+     - 1
+   * - column c reports after the timeout closed the entry (a late record, bit 23 set)
+     - 1, the late record does not clear it
+   * - column c's record is counted in the same core cycle in which the timeout closes the entry
+     - 0, the record is counted and its words are sent (bit 24 may then be set with a mask of 0)
+   * - column c is disabled in ``COLUMN_ENABLE`` when the trailer is granted
+     - 0
+   * - column c is enabled again after a timeout close and before the trailer
+     - 1, since it has no counted record
+   * - ``COLUMN_ENABLE`` is written while a timed-out event waits to drain (see below)
+     - the old or the new enable, the order is free
+   * - the empty event of a lost trigger (bit 25 set, closed at allocation)
+     - 0
+   * - ``TIMEOUT`` is raised while entries are open
+     - entries close later and their masks are formed the same way; an entry already closed stays closed
+   * - ``TIMEOUT`` is lowered below the age of open entries
+     - each closes by timeout in the next core cycle, with a 1 for every enabled column that has not reported
+   * - a soft reset or ``rst_n`` while the entry is open
+     - the entry is cleared and sends no trailer; the first event after the reset starts with no column reported and follows the rules above
+
+The enable is read when the trailer is granted, not when the entry closed, so ``COLUMN_ENABLE`` is meant to be changed with the table empty (``OCCUPANCY`` 0), as between runs. A write that takes effect while a timed-out event waits to drain applies to that event's mask or not, and the order is free for every event whose close lies before the write's last SPI clock edge and whose trailer's first byte on ``link_data`` comes later. For example, a column disabled after it timed out in an event that is still queued behind a stalled link leaves a mask of 0 in that event's trailer, with bit 24 set. Holding the enable of each entry at its close would remove this case, but it costs six registers per entry (186 in the table) with their read multiplexers, which is far above what a late change on the routed database can take.
+
+The field adds no state to an event table entry. Per column it adds one register of the trailer slot in the arbiter with its load multiplexer, and a three-input term at the table's head (timeout flag, enable and not reported), and the framer puts the six bits where it put zeros. The six registers are scan registers on the chain of their neighbours, like every other register of the core clock.
 
 A frame that is in flight when a soft reset starts is cut short: ``link_frame`` falls at the reset and the rest of the frame is never sent.
 
@@ -506,7 +543,7 @@ Resets
 
 ``rst_n`` acts at once and asynchronously. Its release is taken up by each clock domain two of that domain's clock edges later. The datapath leaves reset only when the core, bunch and link domains have all left reset, and a domain whose clock is absent stays in reset. So a missing clock holds the whole datapath in reset and ``busy`` high, and the registers are still accessible over SPI if ``clk_core`` runs. The SPI held write and its request are cleared by ``rst_n`` but not by ``spi_cs_n``.
 
-The soft reset keeps the trigger number, the bunch counter, the configuration, the error flags and the counters. When it is written, ``busy`` rises at once. 184 core cycles later (1.6 us) the datapath is reset in all three domains for 16 core cycles, and then released as after ``rst_n``. Events still in the table when the datapath is reset are lost. Triggers that arrive while the trigger FIFO is in reset are not written and are not allocated as lost events later. Both show only as a gap in the tags of the frames and in ``TRIGGER_COUNT``, since the trigger system is expected to have stopped when ``busy`` rose. After the soft reset the table allocates from the first trigger that reaches the trigger FIFO, each receiver is out of step and finds the next word boundary, and records of older triggers are late. A frame in flight is cut short.
+The soft reset keeps the trigger number, the bunch counter, the configuration, the error flags and the counters. When it is written, ``busy`` rises at once. 184 core cycles later (1.6 us) the datapath is reset in all three domains for 16 core cycles, and then released as after ``rst_n``. Events still in the table when the datapath is reset are lost. Triggers that arrive while the trigger FIFO is in reset are not written and are not allocated as lost events later, and a lost-trigger marker that is still waiting for room when the datapath is reset is dropped with the FIFO. Both show only as a gap in the tags of the frames and in ``TRIGGER_COUNT``, since the trigger system is expected to have stopped when ``busy`` rose. After the soft reset the table allocates from the first trigger that reaches the trigger FIFO, each receiver is out of step and finds the next word boundary, and records of older triggers are late. A frame in flight is cut short.
 
 A write of ``CONTROL`` bit 0 while a soft reset is running is ignored. The sequence ends when the core domain sees the datapath out of reset, about four bunch cycles before ``busy`` falls, so a new request is always taken once ``busy`` is low.
 

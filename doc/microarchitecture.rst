@@ -170,9 +170,9 @@ Trigger control and back-pressure
    * - ``trig_rd_en``
      - core
      - pop one trigger, in a cycle in which ``trig_empty`` is low
-   * - ``trig_rd_data[27:0]``
+   * - ``trig_rd_data[28:0]``
      - core
-     - trigger number (27:12) and BCID (11:0) at the head (a register, showing the next head from the edge that pops)
+     - marker flag (28), trigger number (27:12) and BCID (11:0) at the head (a register, showing the next head from the edge that pops); a marker entry carries the newest lost number and no BCID
    * - ``trig_empty``
      - core
      - no trigger available (a register)
