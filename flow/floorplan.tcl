@@ -344,7 +344,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $topmetal1_strap_width_um
     -pitch $strap_pitch_um -offset $topmetal1_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $topmetal2_strap_width_um \
     -pitch $strap_pitch_um -offset [expr {$strap_pitch_um / 4}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# The via stacks from each TopMetal1 strap down to the rails are kept to a few cuts wide. At the strap's
+# full width they close Metal2 to Metal5 over 6 um beside every row, which leaves a column of the core
+# every half strap pitch with almost no vertical tracks, and global routing overflowed there.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # The SRAMs bring their supplies up on Metal4 bars, which Metal5 straps cross and join to TopMetal1.

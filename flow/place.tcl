@@ -13,6 +13,45 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Scan flops, before any placement
 swap_scan_flops
 
+# Routing room at the stacks' corners
+# The SRAMs close Metal2 and Metal4 to vertical wires, so every net between the readout, the supervisor
+# and the SRAM pins north of a stack turns round the stack's top corner on the side of the corridor
+# between the stacks. Cells packed against such a corner take the vertical tracks that these nets need,
+# so the placer is held to a lower density in a zone beside each of the three: the west data stack's
+# north-east corner, and the north-west corners of the east data stack and of the east status SRAMs.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set stacks [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $sram_masters $master] < 0} continue
+    set box [$inst getBBox]
+    set side [expr {[$box xMin] < $core_middle ? "west" : "east"}]
+    set stack "$side $master"
+    if {![dict exists $stacks $stack]} {
+        dict set stacks $stack [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $stacks $stack] west_edge east_edge stack_top
+    dict set stacks $stack [list [expr {min($west_edge, [$box xMin])}] [expr {max($east_edge, [$box xMax])}] [expr {max($stack_top, [$box yMax])}]]
+}
+foreach {side master} {west RM_IHPSG13_2P_512x32_c2_bm_bist east RM_IHPSG13_2P_512x32_c2_bm_bist
+                       east RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    lassign [dict get $stacks "$side $master"] west_edge east_edge stack_top
+    set stack_top [expr {$stack_top / 1000.0}]
+    if {$side eq "west"} {
+        set near [expr {$east_edge / 1000.0}]
+        set far [expr {$near + $corner_zone_um(wide)}]
+    } else {
+        set near [expr {$west_edge / 1000.0}]
+        set far [expr {$near - $corner_zone_um(wide)}]
+    }
+    set zone [lmap value [list [expr {min($near, $far)}] [expr {$stack_top - $corner_zone_um(below)}] \
+        [expr {max($near, $far)}] [expr {$stack_top + $corner_zone_um(above)}]] {format %.2f $value}]
+    create_blockage -region $zone -max_density $corner_zone_density
+    puts "CORNER zone $zone um at density $corner_zone_density"
+}
+
 # First placement, which orders the chains
 global_placement -density $place_density
 stitch_scan_chains $scan_chains [stage_file place chains]
@@ -22,7 +61,6 @@ stitch_scan_chains $scan_chains [stage_file place chains]
 # the first placement so that they land where that logic is.
 set spare_kinds {sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_xor2_1 2
                  sg13g2_a21oi_1 2 sg13g2_dfrbpq_1 4}
-set block [ord::get_db_block]
 foreach unit {supervisor framer} {
     set count 0
     set sum_x 0

@@ -21,6 +21,8 @@ set ring_spacing_um 2.4
 set ring_core_offset_um 3.0
 set topmetal1_strap_width_um 6.0
 set topmetal2_strap_width_um 4.8
+# Cut columns of the via stacks between the rails and the TopMetal1 straps
+set rail_via_columns 2
 set strap_pitch_um 75.6
 set sram_strap_width_um 1.8
 set sram_strap_pitch_um 20.0
@@ -32,6 +34,9 @@ set async_inputs {rst_n}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density 0.60
+# Zones beside the stacks' top corners, where the placer is held to a lower density
+array set corner_zone_um {wide 60.0 below 120.0 above 60.0}
+set corner_zone_density 0.35
 set scan_chains 4
 set scan_balance 0.05
 
@@ -39,8 +44,9 @@ set scan_balance 0.05
 set max_fanout 8
 set clock_max_skew_ns 0.25
 set hold_margin_ns 0.1
-# On extracted wires the estimate is close, so the routed repair keeps a smaller margin.
-set routed_hold_margin_ns 0.05
+# The routed repair keeps the same margin. With 0.05 ns the hold slack into the SRAM pins came out
+# anywhere from 0.079 to 0.093 ns at sign-off, depending on the placement.
+set routed_hold_margin_ns 0.1
 set spi_clock_delay_buffers 4
 
 # Global route

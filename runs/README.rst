@@ -159,3 +159,66 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.3%
      - `signoff-make <signoff-make.rst>`_
+   * - units A (gearbox region)
+     - global route
+     - -0.29
+     - -0.29
+     - 0.00
+     - 1,211
+     - not run
+     - 55.5%
+     - `groute-overflow-zero <groute-overflow-zero.rst>`_
+   * - units B (supervisor region)
+     - global route
+     - -1.45
+     - -80.0
+     - 0.00
+     - 77,453
+     - not run
+     - 56.5%
+     - `groute-overflow-zero <groute-overflow-zero.rst>`_
+   * - units C (supervisor and link regions)
+     - placement
+     - -3.59
+     - -693
+     - 0.00
+     -
+     - not run
+     -
+     - `groute-overflow-zero <groute-overflow-zero.rst>`_
+   * - corners D (one zone)
+     - global route
+     - +0.73
+     - 0
+     - 0.00
+     - 2
+     - not run
+     - 55.3%
+     - `groute-overflow-zero <groute-overflow-zero.rst>`_
+   * - corners E (three zones)
+     - detailed route
+     - +0.85
+     - 0
+     - 0.00
+     - 2
+     - not run
+     - 55.3%
+     - `groute-overflow-zero <groute-overflow-zero.rst>`_
+   * - rail vias F (sign-off timing, grid, power and IR only)
+     - final database
+     - +0.84
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 55.4%
+     - `groute-overflow-zero <groute-overflow-zero.rst>`_
+   * - rail vias F, routed hold margin 0.10 ns (sign-off timing, grid, power and IR only)
+     - final database
+     - +0.84
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 55.7%
+     - `groute-overflow-zero <groute-overflow-zero.rst>`_
