@@ -7,6 +7,9 @@ SYNTHESIZE = python3 tools/io_liberty.py $(IO_LIBERTY_SOURCE) $(IO_LIBERTY) && \
     python3 tools/io_liberty.py $(IO_LIBERTY_FAST_SOURCE) $(IO_LIBERTY_FAST) && \
     SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SDC=constraints/func.sdc gatesyn tools/synth.tcl
 
+# The same synthesis of another copy of the RTL: $(call SYNTHESIZE_COPY,folder,files)
+SYNTHESIZE_COPY = SYNTH_DIR=$(1) RTL_FILES="$(2)" SDC=constraints/func.sdc gatesyn tools/synth.tcl
+
 # Layout: OpenROAD scripts, run in the router
 LAYOUT := laypnr -exit
 
