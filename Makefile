@@ -27,7 +27,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
 
 .PHONY: function
-.PHONY: all ci synth floorplan place clock groute route final gds handoff signoff early check check-bad equivalence bench image clean
+.PHONY: all ci synth floorplan place clock groute route final gds handoff signoff early check check-bad equivalence bench image clean \
+    late-sources late-synth late late-gds late-handoff
 
 all: groute check equivalence early
 
@@ -86,32 +87,98 @@ gds: $(BUILD)/final/$(TOP).gds
 
 # The kit's metal fill is used as it is. Its Activ and GatPoly fill runs over the whole flat chip and
 # takes far too long at this size, so flow/fill.py puts those layers into the open areas instead.
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py flow/fill.py
-	mkdir -p $(BUILD)/gds
-	$(KLAYOUT) -r flow/gds.py -rd design=$(BUILD)/final/$(TOP).def -rd output=$(BUILD)/gds/merged.gds \
-	    2>&1 | tee $(BUILD)/gds/gds.log
-	die=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(BUILD)/final/$(TOP).def) && \
+# $(call MAKE_GDS,def,work folder,gds)
+define MAKE_GDS
+	mkdir -p $(2)
+	$(KLAYOUT) -r flow/gds.py -rd design=$(1) -rd output=$(2)/merged.gds 2>&1 | tee $(2)/gds.log
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(1)) && \
 	    $(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
-	    -rd input=$(BUILD)/gds/merged.gds -rd output=$(BUILD)/gds/sealed.gds 2>&1 | tee -a $(BUILD)/gds/gds.log
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/gds/metal_fill.gds -rd no_activ \
-	    $(BUILD)/gds/sealed.gds 2>&1 | tee -a $(BUILD)/gds/gds.log
-	$(KLAYOUT) -r flow/fill.py -rd input=$(BUILD)/gds/metal_fill.gds -rd output=$@ 2>&1 | tee -a $(BUILD)/gds/gds.log
+	    -rd input=$(2)/merged.gds -rd output=$(2)/sealed.gds 2>&1 | tee -a $(2)/gds.log
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/metal_fill.gds -rd no_activ \
+	    $(2)/sealed.gds 2>&1 | tee -a $(2)/gds.log
+	$(KLAYOUT) -r flow/fill.py -rd input=$(2)/metal_fill.gds -rd output=$(3) 2>&1 | tee -a $(2)/gds.log
+endef
 
-# Hand-off views: GDS, abstract, timing model and parasitics per corner, netlist and constraints.
-# Each corner is written in a session of its own, so that no view takes another corner's delays.
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py flow/fill.py
+	$(call MAKE_GDS,$(BUILD)/final/$(TOP).def,$(BUILD)/gds,$@)
+
+# Hand-off views: GDS, abstract, timing model and parasitics per corner, netlist, constraints by mode
+# and the pad list. Each corner is written in a session of its own, so that no view takes another
+# corner's delays.
 HANDOFF := $(BUILD)/handoff
+
+# $(call MAKE_HANDOFF,stage,folder)
+define MAKE_HANDOFF
+	mkdir -p $(2)
+	sed -e '/set_driving_cell/d' constraints/func.sdc > $(2)/views.sdc
+	python3 tools/io_liberty.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IO_LIBERTY_TYP)
+	for corner in slow typ fast; do \
+	    CORNERS=$$corner HANDOFF_STAGE=$(1) HANDOFF_DIR=$(2) HANDOFF_SDC=$(2)/views.sdc \
+	        $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(2)/handoff_$$corner.log; \
+	done
+	for mode in func shift capture; do cp constraints/$$mode.sdc $(2)/$(TOP).$$mode.sdc; done
+	python3 scripts/pad_list.py $(BUILD)/$(1)/$(TOP).def > $(2)/$(TOP).pads.csv
+	cp $(BUILD)/$(1)/$(TOP).gds $(2)/$(TOP).gds
+endef
 
 handoff: $(HANDOFF)/$(TOP).gds
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds flow/handoff.tcl
-	mkdir -p $(HANDOFF)
-	sed -e '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/views.sdc
-	python3 tools/io_liberty.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IO_LIBERTY_TYP)
-	for corner in slow typ fast; do \
-	    CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
-	        $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$$corner.log; \
-	done
-	cp $(BUILD)/final/$(TOP).gds $@
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds flow/handoff.tcl scripts/pad_list.py
+	$(call MAKE_HANDOFF,final,$(HANDOFF))
+
+# Late change
+# The frozen sources stay as they are. A copy of the RTL, benches and models takes the patches in eco/,
+# is synthesized, and its changed registers and their cones are copied into the routed database.
+LATE := $(BUILD)/late
+LATE_SOURCES := $(LATE)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FROZEN_SOURCES := $(RTL_FILES) $(wildcard tb/* tests/unit/* model/*) design.json
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CONE_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+
+late-sources: $(LATE_SOURCES)/design.json
+
+$(LATE_SOURCES)/design.json: $(ECO_PATCHES) $(FROZEN_SOURCES)
+	rm -rf $(LATE_SOURCES)
+	mkdir -p $(LATE_SOURCES)/tests
+	cp -r rtl tb model design.json $(LATE_SOURCES)/
+	cp -r tests/unit $(LATE_SOURCES)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(LATE_SOURCES) -p1 --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_sources.py $(LATE_SOURCES)/design.json $(LATE_SOURCES)
+
+late-synth: $(LATE)/synth/$(TOP).v
+
+$(LATE)/synth/$(TOP).v: $(LATE_SOURCES)/design.json $(NETLIST) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(LATE)/synth
+	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) && \
+	    { $(call SYNTHESIZE_COPY,$(LATE)/synth,$$files); } 2>&1 | tee $(LATE)/synth/synth.log
+	python3 scripts/cell_count.py $@ | tee $(LATE)/synth/cells.txt
+
+$(LATE)/change.json: $(NETLIST) $(LATE)/synth/$(TOP).v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --frozen $(NETLIST) --patched $(LATE)/synth/$(TOP).v $(addprefix --liberty ,$(CONE_LIBERTY)) \
+	    --out $@ --write-netlist $(LATE)/synth/frozen_patched.v 2>&1 | tee $(LATE)/change.log
+
+$(LATE)/change.tcl: $(LATE)/change.json scripts/tcl_data.py
+	python3 scripts/tcl_data.py $< $@
+
+late: $(LATE)/final/$(TOP).odb
+
+$(LATE)/final/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(LATE)/change.tcl flow/late_change.tcl $(FLOW_COMMON) flow/scan.tcl
+	mkdir -p $(LATE)/final
+	CHANGE_LIST=$(LATE)/change.tcl $(LAYOUT) flow/late_change.tcl 2>&1 | tee $(LATE)/final/late_change.log
+
+late-gds: $(LATE)/final/$(TOP).gds
+
+$(LATE)/final/$(TOP).gds: $(LATE)/final/$(TOP).odb flow/gds.py flow/fill.py
+	$(call MAKE_GDS,$(LATE)/final/$(TOP).def,$(LATE)/gds,$@)
+
+late-handoff: $(LATE)/handoff/$(TOP).gds
+
+$(LATE)/handoff/$(TOP).gds: $(LATE)/final/$(TOP).gds flow/handoff.tcl scripts/pad_list.py
+	$(call MAKE_HANDOFF,late/final,$(LATE)/handoff)
 
 # Sources, specification files and the testbench
 bench:

@@ -8,7 +8,9 @@ set corner $::env(CORNERS)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
-read_db [stage_file final odb]
+# The frozen database, or the late change's (HANDOFF_STAGE=late/final)
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "final"}]
+read_db [stage_file $stage odb]
 # The views are timed without the board's driver, which would count the slow library's buffer into
 # every input arc of the fast view.
 read_constraints $::env(HANDOFF_SDC)

@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="folder with the RTL, or a patched copy of it")
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {top} for the bench and {files} for its file list")
+    parser.add_argument("--bench", default=os.path.join(ROOT, BENCH), help="readout unit bench, or a patched copy of it")
     parser.add_argument("--folder", default="build/checks/latency")
     parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
@@ -73,7 +74,7 @@ def main():
         return 1
 
     sources = [os.path.join(options.rtl, name) for name in ("roc_pkg.sv", "arbiter.sv", "framer.sv")]
-    missing = [path for path in sources + [os.path.join(ROOT, BENCH)] if not os.path.isfile(path)]
+    missing = [path for path in sources + [options.bench] if not os.path.isfile(path)]
     if missing:
         return miss(f"cannot run, missing {', '.join(missing)}")
     for name, text in ASSERTIONS.items():
@@ -86,7 +87,7 @@ def main():
         stream.write(HARNESS)
     files = os.path.join(options.folder, "files.f")
     with open(files, "w") as stream:
-        stream.write("\n".join([os.path.abspath(path) for path in sources] + [os.path.join(ROOT, BENCH), os.path.abspath(harness)]) + "\n")
+        stream.write("\n".join([os.path.abspath(path) for path in sources] + [os.path.abspath(options.bench), os.path.abspath(harness)]) + "\n")
     command = options.simulate.format(top="readout_latency_tb", files=files)
     log = os.path.join(options.folder, "readout_latency.log")
     with open(log, "w") as stream:

@@ -10,11 +10,15 @@ CHECKS_DIR ?= $(BUILD)/checks
 
 include tools/simulator.mk
 
-# The routed layout once it exists, the placed one until then
-LAYOUT_DIR := $(if $(wildcard $(BUILD)/final/$(TOP).def),$(BUILD)/final,$(BUILD)/place)
+# The routed layout once it exists, the placed one until then. The late change's layout is checked by
+# giving these its own folders and sources.
+LAYOUT_DIR ?= $(if $(wildcard $(BUILD)/final/$(TOP).def),$(BUILD)/final,$(BUILD)/place)
 LAYOUT_NETLIST := $(LAYOUT_DIR)/$(TOP).v
 LAYOUT_DEF := $(LAYOUT_DIR)/$(TOP).def
+LAYOUT_GDS ?= $(BUILD)/gds/merged.gds
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+CHAINS ?= $(BUILD)/place/$(TOP).chains
+SOURCE_DIR ?= .
 
 # One command per check, each judged on its own
 COMMAND_scan_shift = python3 scripts/check_scan.py --netlist $(LAYOUT_NETLIST) --simulate '$(SIMULATE_NETLIST)' \
@@ -24,14 +28,14 @@ COMMAND_reset_unknown = python3 scripts/check_unknown.py --netlist $(LAYOUT_NETL
 COMMAND_clock_tree = python3 scripts/check_clocks.py --def $(LAYOUT_DEF) --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' \
     --folder $(CHECKS_DIR)/clocks --pending $(PENDING)
 COMMAND_current_density = python3 scripts/check_current.py --def $(LAYOUT_DEF) --ir $(SIGNOFF_OUT)/ir --pending $(PENDING)
-COMMAND_readout_latency = python3 scripts/check_latency.py --simulate '$(SIMULATE_RTL)' --folder $(CHECKS_DIR)/latency \
-    --pending $(PENDING)
+COMMAND_readout_latency = python3 scripts/check_latency.py --rtl $(SOURCE_DIR)/rtl --bench $(SOURCE_DIR)/tests/unit/readout_tb.sv \
+    --simulate '$(SIMULATE_RTL)' --folder $(CHECKS_DIR)/latency --pending $(PENDING)
 COMMAND_cell_count = python3 scripts/check_cells.py --netlist $(SYNTH_NETLIST) --pending $(PENDING)
 # The floorplan and scan targets again on the routed layout, with the chains as placement stitched them
-COMMAND_floorplan = python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --chains $(BUILD)/place/$(TOP).chains \
+COMMAND_floorplan = python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --chains $(CHAINS) \
     --settings flow/settings.tcl --floorplan flow/floorplan.tcl --pending $(PENDING)
 # Antennas on the merged GDS, since seal ring and fill join no gate
-COMMAND_antenna = python3 scripts/check_antenna.py --gds $(BUILD)/gds/merged.gds --top $(TOP) --folder $(CHECKS_DIR)/antenna \
+COMMAND_antenna = python3 scripts/check_antenna.py --gds $(LAYOUT_GDS) --top $(TOP) --folder $(CHECKS_DIR)/antenna \
     --threads $(THREADS) --pending $(PENDING)
 
 OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan antenna

@@ -1,0 +1,371 @@
+# Late change on the signed-off routed database
+# The change list (scripts/eco_cones.py, as a Tcl value) names the registers of the patched RTL whose next state
+# changed and the cone cells that feed them. They are copied into the frozen database, on spare cells
+# where the masters match, the dead cells of the old cones are swept, and only the touched nets are
+# routed again. No frozen cell moves.
+source flow/setup.tcl
+source flow/settings.tcl
+source flow/report.tcl
+source flow/scan.tcl
+
+read_db [stage_file final odb]
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_models
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $extraction_rules
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set stream [open $::env(CHANGE_LIST)]
+set change [string trim [read $stream]]
+close $stream
+
+# The router follows the edits from here, so that only the touched nets are routed again
+global_route -start_incremental
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set frozen_insts [$block getInsts]
+set frozen_count 0
+foreach inst $frozen_insts {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr frozen_count }
+}
+set touched_nets {}
+set added_insts {}
+set removed_names {}
+
+proc change_error {message} {
+    flow_error "late change: $message"
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { change_error "no instance $name in the database" }
+    return $inst
+}
+
+# A net of the change list: a frozen net by name, a new net, or the net on a pin of a frozen register
+proc change_net {spec} {
+    global touched_nets
+    set block [ord::get_db_block]
+    if {[dict exists $spec frozen]} {
+        set net [$block findNet [dict get $spec frozen]]
+        if {$net eq "NULL"} { change_error "no net [dict get $spec frozen] in the database" }
+    } elseif {[dict exists $spec new]} {
+        set net [$block findNet [dict get $spec new]]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $block [dict get $spec new]] }
+    } elseif {[dict exists $spec like_pin]} {
+        lassign [dict get $spec like_pin] name pin
+        set net [[[find_inst $name] findITerm $pin] getNet]
+        if {$net eq "NULL"} { change_error "pin $name/$pin has no net" }
+    } else {
+        change_error "a net without frozen, new or like_pin: $spec"
+    }
+    if {$net ni $touched_nets} { lappend touched_nets $net }
+    return $net
+}
+
+proc attach {inst pin net} {
+    global touched_nets
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { change_error "[$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        if {$old ni $touched_nets} { lappend touched_nets $old }
+        $iterm disconnect
+    }
+    $iterm connect $net
+    return $old
+}
+
+# Spare cells
+# A spare is free while its inputs sit on its own tie net.
+set spares {}
+foreach inst $frozen_insts {
+    if {[string match spare_*_tie_* [$inst getName]] || ![string match spare_* [$inst getName]]} continue
+    lappend spares $inst
+}
+proc take_spare {master} {
+    global spares
+    foreach inst $spares {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set spares [lsearch -all -inline -not -exact $spares $inst]
+        $inst setDoNotTouch 0
+        return $inst
+    }
+    return NULL
+}
+
+# Registers whose inputs changed keep their cells, and their old input nets are swept below
+set old_inputs {}
+set new_registers {}
+foreach register [dict get $change registers] {
+    if {[dict get $register new]} {
+        lappend new_registers $register
+        continue
+    }
+    set inst [find_inst [dict get $register name]]
+    dict for {pin spec} [dict get $register pins] {
+        set old [attach $inst $pin [change_net $spec]]
+        if {$old ne "NULL"} { lappend old_inputs $old }
+    }
+}
+
+# New registers are scan flops from the start, clocked and reset like a frozen neighbour
+foreach register $new_registers {
+    set master [dict get $register master]
+    if {[dict exists $scan_twins $master]} { set master [dict get $scan_twins $master] }
+    set inst [odb::dbInst_create $block [$db findMaster $master] [dict get $register name]]
+    lappend added_insts $inst
+    dict for {pin spec} [dict get $register pins] {
+        attach $inst $pin [change_net $spec]
+    }
+    set like [find_inst [dict get $register like]]
+    attach $inst SCE [[$like findITerm SCE] getNet]
+}
+
+# Cone cells, on a spare of the same master where one is left
+set spares_used 0
+foreach cell [dict get $change cells] {
+    set inst [take_spare [dict get $cell master]]
+    if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] [dict get $cell name]]
+        lappend added_insts $inst
+    } else {
+        incr spares_used
+    }
+    dict for {pin spec} [dict get $cell pins] {
+        attach $inst $pin [change_net $spec]
+    }
+}
+
+# Dead cells of the old cones: a net that nothing reads any more loses its driver, back through the
+# cone, as long as the driver is plain logic (never a register, a macro, a pad or a spare)
+proc loads_of {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return [expr {$loads + [llength [$net getBTerms]]}]
+}
+set pending [lmap net $old_inputs { $net getName }]
+while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [loads_of $net]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [$iterm isInputSignal]} { lappend pending [$input getName] }
+    }
+    lappend removed_names [$inst getName]
+    set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "LATE [llength $added_insts] cells added ($spares_used spares taken), [llength $removed_names] removed"
+
+# Scan
+# Each new register joins the chain right behind the frozen register that it is clocked like, so the
+# chain stays in one clock domain there and grows by one flop.
+proc scan_successors {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach candidate $nets {
+            foreach iterm [$candidate getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD" || [string match scan_lockup_* [$inst getName]] || [string match g_scan_out* [$inst getName]]} {
+                    lappend found $iterm
+                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+set chain_inserts {}
+foreach register $new_registers {
+    set inst [$block findInst [dict get $register name]]
+    set like [find_inst [dict get $register like]]
+    set behind $like
+    while {[dict exists $chain_inserts [$behind getName]]} {
+        set behind [$block findInst [lindex [dict get $chain_inserts [$behind getName]] end]]
+    }
+    set successors [scan_successors [[$behind findITerm Q] getNet]]
+    if {[llength $successors] != 1} {
+        change_error "[llength $successors] scan successors behind [$behind getName], expected one"
+    }
+    set successor [lindex $successors 0]
+    set behind_net [$successor getNet]
+    attach $inst SCD $behind_net
+    set scan_net [[$inst findITerm Q] getNet]
+    $successor disconnect
+    $successor connect $scan_net
+    lappend touched_nets $scan_net $behind_net
+    dict lappend chain_inserts [$like getName] [$inst getName]
+    puts "SCAN [$inst getName] stitched behind [$behind getName]"
+}
+
+# The chains as placement wrote them, with the new registers in their places
+set stream [open [stage_file place chains]]
+set chains [split [string trim [read $stream]] "\n"]
+close $stream
+set stream [open [stage_file late/final chains] w]
+foreach chain $chains {
+    set entries {}
+    foreach entry $chain {
+        lappend entries $entry
+        set name [lindex [split $entry :] 0]
+        if {[dict exists $chain_inserts $name]} {
+            set domain [lrange [split $entry :] 1 end]
+            foreach added [dict get $chain_inserts $name] {
+                lappend entries [join [concat [list $added] $domain] :]
+            }
+        }
+    }
+    puts $stream $entries
+}
+close $stream
+
+# Places of the new cells
+# A cell goes to the middle of the cells that it connects to, over nets of at most 16 pins, so that
+# clock, reset and scan enable nets do not pull it. Cells that touch only new cells follow them.
+proc neighbour_center {inst placed} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
+            lassign [$neighbour getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && $inst ni $added_insts} { dict set placed [$inst getName] 1 }
+}
+set unplaced $added_insts
+for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
+    set left {}
+    foreach inst $unplaced {
+        set center [neighbour_center $inst $placed]
+        if {$center eq ""} {
+            lappend left $inst
+            continue
+        }
+        $inst setLocation {*}$center
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+    }
+    set unplaced $left
+}
+if {[llength $unplaced]} { change_error "[llength $unplaced] new cells have no placed neighbour" }
+
+# Room for them: the fill cells under and beside each new cell leave, in its row and two rows on each side
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
+set fillers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+}
+foreach inst $added_insts {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set row [expr {$row_base + round(($y - $row_base) / double($row_height)) * $row_height}]
+    foreach step {-2 -1 0 1 2} {
+        set row_y [expr {$row + $step * $row_height}]
+        if {![dict exists $fillers $row_y]} continue
+        foreach filler [dict get $fillers $row_y] {
+            lassign $filler low high name
+            if {$high <= $x - 3 * $width || $low >= $x + 4 * $width} continue
+            set cell [$block findInst $name]
+            if {$cell eq "NULL"} continue
+            lappend removed_names $name
+            odb::dbInst_destroy $cell
+        }
+    }
+}
+
+# The new cells are legalized alone: every other cell is locked meanwhile
+set held {}
+foreach inst [$block getInsts] {
+    if {$inst in $added_insts || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routes of the touched nets only
+foreach net [lsort -unique $touched_nets] {
+    if {[$block findNet [$net getName]] eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+file mkdir [file dirname [stage_file late/final odb]]
+unset_dont_use sg13g2_antennanp
+for {set round 1} {$round <= 3} {incr round} {
+    detailed_route -output_drc [stage_file late/final route_drc.rpt] -verbose 1
+    set antenna_faults [check_antennas]
+    puts "LATE route round $round: $antenna_faults antenna violations"
+    if {$antenna_faults == 0} break
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin_pct
+}
+set_dont_use sg13g2_antennanp
+
+# Fill cells into the gaps that are left
+filler_placement -prefix LATE_FILL_ $fill_cells
+global_connect
+check_placement -verbose
+set filled [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] LATE_FILL_*]]
+puts "LATE [llength $removed_names] cells removed with the fill cells, $filled fill cells added"
+
+# Checks of the final wires
+check_routed_rules [stage_file late/final drc.rpt]
+set antenna_faults [check_antennas -report_file [stage_file late/final antenna.rpt]]
+set wiring_faults [count_wiring_faults]
+set report [open [stage_file late/final drc.rpt]]
+set router_faults [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "METRIC late drc $router_faults antenna $antenna_faults wiring $wiring_faults"
+if {$router_faults || $antenna_faults || $wiring_faults} {
+    flow_error "the late change has $router_faults router violations, $antenna_faults antenna violations and $wiring_faults wiring faults"
+}
+
+# Figures of the change: cells added and removed, against the frozen database's cells without fill
+set logic_removed [llength [lsearch -all -inline -not [lmap name $removed_names {expr {[string match FILLER_* $name] ? "fill" : $name}}] fill]]
+puts [format "METRIC late cells_added %d cells_removed %d frozen_cells %d change_pct %.3f" \
+    [llength $added_insts] $logic_removed $frozen_count [expr {100.0 * ([llength $added_insts] + $logic_removed) / $frozen_count}]]
+
+read_test_modes
+extract_routed_parasitics
+report_stage late/final
+save_stage late/final
