@@ -40,7 +40,7 @@
     "files": ["tb/bahia_roc_tb_pkg.sv", "tb/bahia_roc_tb.sv"],
     "inc": ["tb"],
     "data": [],
-    "seconds": 13,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -370,7 +370,7 @@ The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_s
    * - 15:0
      - write data on ``spi_mosi``, or read data on ``spi_miso``
 
-The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value when the address has arrived (8th rising edge). A write takes effect a few core cycles after the 32nd rising edge, even if ``spi_cs_n`` rises at once. A transfer that ends before its 32nd rising edge does nothing. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
+The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value when the address has arrived (8th rising edge). A write takes effect a few core cycles after the 32nd rising edge, even if ``spi_cs_n`` rises at once. ``busy`` and the receivers act on a new ``COLUMN_ENABLE``, ``STATUS_THRESHOLD`` or ``TRIGGER_THRESHOLD`` from a ``clk_bunch`` edge that comes no sooner than four ``clk_core`` cycles plus three ``clk_bunch`` cycles and no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after the 32nd rising edge (110 ns to 143 ns at the nominal clocks). A transfer that ends before its 32nd rising edge does nothing. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
 
 When an SPI write and a hardware update reach the same register in one core cycle, the SPI write wins, and a counter that is cleared by a write restarts from 0 in that cycle. ``ERROR_FLAGS`` is resolved bit by bit. A bit written with 1 is cleared even if the hardware sets it in that cycle, and a hardware set of a bit written with 0 is kept.
 

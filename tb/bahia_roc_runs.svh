@@ -373,6 +373,7 @@ task automatic run_registers();
     spi_write(REG_TIMEOUT, 16'd1000 + 16'(delay), delay);
     check_register(REG_TIMEOUT, $sformatf("spi_cs_n %0d ns after the last edge", delay));
   end
+  config_at_bound();
   restore_defaults();
   check_counters("end of registers");
 endtask
@@ -864,6 +865,7 @@ task automatic run_clocks();
   first_access_event(1, serial);
   drain(20000.0, "after test mode");
   check_complete(serial, "first event after test mode");
+  reset_with_clock_stopped();
 endtask
 
 //----------------------------------------------------------------------
@@ -1057,6 +1059,7 @@ task automatic run_link_stall();
   first_access_event(2, serial);
   drain(60000.0, "soft reset with the link stopped");
   check_complete(serial, "first event after a soft reset with the link stopped");
+  lost_count_past_bit_13();
 endtask
 
 //----------------------------------------------------------------------
@@ -1522,6 +1525,190 @@ task automatic run_random();
     lag_ns[column] = 0;
   drain(150000.0, "random");
   check_counters("end of random");
+endtask
+
+//----------------------------------------------------------------------
+// Phases that runs add at their end
+//----------------------------------------------------------------------
+
+// Case reset_with_clock_stopped: in test mode the reset synchronizers pass rst_n straight through,
+// so rst_n alone must clear every register, with no clock edge inside it. Each pass sends one
+// end-of-event word on every link with clk_core clocking all domains, stops clk_core a given number
+// of rising edges later and pulses rst_n. A record left anywhere between a receiver and the event
+// table would meet the empty table after the reset and raise the error pad.
+localparam int STOPPED_RESET_PASSES = 28;
+
+task automatic reset_with_clock_stopped();
+  int serial;
+  int errors_before_reset = 0;
+  bit [31:0] word = 32'hA7000000;
+
+  // Test mode reads return the status SRAM's held output, so the last record read before it must be empty.
+  // A held count would otherwise discard words that the data FIFO never had.
+  fire_uniform(0, serial);
+  drain(20000.0, "before the resets in test mode");
+
+  // the bench's bunch and link clocks stop, so that their drivers leave the pads to this phase
+  model.link_checking = 0;
+  bunch_running = 0;
+  link_running = 0;
+  wait_ns(2 * BUNCH_PERIOD);
+  trigger = 0;
+  bcr = 0;
+  for (int column = 0; column < COLUMNS; column++) begin
+    hit_data[column] = 0;
+    hit_frame[column] = 0;
+  end
+  @(negedge clk_core);
+  test_mode = 1;
+
+  for (int edges = 0; edges < STOPPED_RESET_PASSES; edges++) begin
+    rst_n = 0;
+    wait_ns(50.0);
+    rst_n = 1;
+    repeat (4)
+      @(negedge clk_core);
+
+    // one end-of-event word on every link
+    for (int nibble = 7; nibble >= 0; nibble--) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        hit_data[column] = word[4 * nibble +: 4];
+        hit_frame[column] = 1;
+      end
+      @(negedge clk_core);
+    end
+    for (int column = 0; column < COLUMNS; column++) begin
+      hit_data[column] = 0;
+      hit_frame[column] = 0;
+    end
+
+    // rst_n with clk_core stopped after the given number of edges
+    repeat (edges)
+      @(posedge clk_core);
+    core_running = 0;
+    wait_ns(core_period);
+    errors_before_reset += error === 1'b1;
+    rst_n = 0;
+    wait_ns(50.0);
+    rst_n = 1;
+    wait_ns(10.0);
+    core_running = 1;
+    repeat (40) begin
+      @(negedge clk_core);
+      if (error !== 1'b0) begin
+        fail_now($sformatf("reset with clk_core stopped %0d edges after an end-of-event word: error pad %b after the reset",
+                           edges, error));
+        break;
+      end
+    end
+  end
+  // the later passes prove that the word was received in test mode at all
+  if (errors_before_reset == 0)
+    fail_now("reset with clk_core stopped: no pass saw the word's record raise the error pad before its reset");
+  $display("bench: case reset_with_clock_stopped: %0d passes, error pad high before the reset in %0d, low after it in all",
+           STOPPED_RESET_PASSES, errors_before_reset);
+
+  // test mode ends inside rst_n, as after the scan phase
+  bunch_running = 1;
+  link_running = 1;
+  fork
+    pulse_rst(100.0);
+    begin
+      #(20.0);
+      test_mode = 0;
+    end
+  join
+  wait_ready();
+  model.link_checking = 1;
+  first_access_event(1, serial);
+  drain(20000.0, "after the resets in test mode");
+  check_complete(serial, "first event after the resets in test mode");
+endtask
+
+// Case config_at_bound: thresholds written between 0 and their defaults while the chip is idle. The
+// specification gives busy a window for the new value, from four core and three bunch cycles to five
+// core and four bunch cycles after the 32nd rising edge of spi_sclk, and busy is checked just before
+// the window opens and just after it closes.
+localparam int BOUND_WRITES = 16;
+
+task automatic config_at_bound();
+  int misses = 0;
+  for (int write = 0; write < BOUND_WRITES; write++) begin
+    int address = write % 4 < 2 ? REG_TRIGGER_THRESHOLD : REG_STATUS_THRESHOLD;
+    bit raise = write % 2 == 0;
+    bit [15:0] value = raise ? 16'd0 : address == REG_TRIGGER_THRESHOLD ? 16'd16 : 16'd128;
+    int writes_before = spi_writes_done;
+    // vary the phase against the clocks
+    wait_ns($urandom_range(100));
+    fork
+      spi_write(address, value);
+      begin
+        bit early;
+        bit late;
+        while (spi_writes_done == writes_before)
+          #(1.0);
+        #(last_edge_32 + 4 * core_period + 3 * BUNCH_PERIOD - 0.5 - $realtime);
+        early = busy !== !raise;
+        #(core_period + BUNCH_PERIOD + 1.0);
+        late = busy !== raise;
+        if (early) begin
+          misses++;
+          fail_now($sformatf("register %02h written with %0d: busy changed before the window after the 32nd edge",
+                             address, value));
+        end else if (late) begin
+          misses++;
+          fail_now($sformatf("register %02h written with %0d: busy had not changed at the end of the window after the 32nd edge",
+                             address, value));
+        end
+      end
+    join
+  end
+  $display("bench: case config_at_bound: %0d threshold writes, busy changed inside the window in %0d",
+           BOUND_WRITES, BOUND_WRITES - misses);
+endtask
+
+// Case lost_count_past_bit_13: bursts of triggers into a stopped link, with every column disabled so
+// that entries close at once, lose more than 8,192 triggers in all. Each burst is drained as lost frames
+// before the next, and LOST_TRIGGERS must then hold the exact count.
+localparam int LOST_BURSTS = 8;
+localparam int LOST_BURST = 1024 + EVENT_DEPTH + TRIGGER_FIFO_DEPTH + 12;
+
+task automatic lost_count_past_bit_13();
+  int first;
+  int serial;
+  bit [15:0] value;
+
+  spi_write(REG_COLUMN_ENABLE, 16'h0000);
+  spi_write(REG_LOST_TRIGGERS, 0);
+  for (int burst = 0; burst < LOST_BURSTS; burst++) begin
+    link_running = 0;
+    wait_ns(200.0);
+    obey_busy = 0;
+    first = model.triggers.size();
+    trigger_requests += LOST_BURST;
+    while (model.triggers.size() < first + LOST_BURST)
+      @(posedge clk_bunch);
+    obey_busy = 1;
+    link_running = 1;
+    drain(200000.0, "lost count");
+  end
+  spi_read(REG_LOST_TRIGGERS, value);
+  if (value < 8192)
+    fail_now($sformatf("lost count: LOST_TRIGGERS %0d after %0d bursts of %0d triggers, expected at least 8192", value,
+                       LOST_BURSTS, LOST_BURST));
+  check_register(REG_LOST_TRIGGERS, "after more than 8192 lost triggers");
+  $display("bench: case lost_count_past_bit_13: %0d bursts of %0d triggers, LOST_TRIGGERS %0d", LOST_BURSTS, LOST_BURST,
+           value);
+
+  // the columns come back out of step, and the next event is complete
+  spi_write(REG_COLUMN_ENABLE, 16'h003F);
+  for (int column = 0; column < COLUMNS; column++)
+    link_need_low[column] = 1;
+  wait_ns(1000.0);
+  fire_uniform(2, serial);
+  drain(20000.0, "after the lost count");
+  check_complete(serial, "first event after the lost count");
+  check_counters("after the lost count");
 endtask
 
 task automatic run_selected();
