@@ -26,7 +26,7 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_t
      - A row of status SRAMs 1,260 um long spanned the whole 515 um gap between the data stacks at any offset. The SRAMs block every vertical layer, so about 275 nets from the readout had no route north.
      - Floorplan redrawn with full-height vertical passages and the status SRAMs in two stacks beside the supervisor. The plan budgets the tracks of every passage and channel.
      - global route of the final floorplan with no overflow (`groute-routability <../runs/groute-routability.rst>`_), then detailed routing with no violations (`route-clean <../runs/route-clean.rst>`_)
-     - passes, 0 tracks of overflow at place 4 and 5. The final layout has 2 tracks at global route, which detailed routing clears with 0 DRC (final 3).
+     - passes, 0 tracks of overflow at place 4 and 5, and 0 on the final layout since the corner zones and the narrow rail via stacks (`groute-overflow-zero <../runs/groute-overflow-zero.rst>`_, run rail vias F)
    * - R3
      - medium
      - Events ended only on an end-of-event word that the statement of work did not define. Without it a column with no hits (8% of columns at 2.5 hits) never reports, and 40% of events would close by timeout.
@@ -147,6 +147,38 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_t
      - A column holds one record at a time, so the second record is classed against the entry after the first one's write.
      - ``+test=records`` (``tests/cases/duplicate_behind_original.rst``)
      - passes
+   * - E1
+     - high
+     - The late change came with the RTL alone. The testbench's model still required trailer bits 21:16 to be 0, so ``+test=lagging`` on the patched RTL ended with 626 model errors ("trailer reserved bits 000001"), and the specification's claim that every frame's mask is checked was untrue.
+     - The bench patch in ``eco/`` gives the reference model the mask, with the enable window of the specification, and checks it in every trailer of every run.
+     - the twelve bench runs on the patched copy (every trailer), with explicit phases in ``+test=records``, ``+test=lagging``, ``+test=link_stall``, ``+test=workload``, ``+test=rst`` and ``+test=soft_reset``
+     - passes on the patched copy, and 10 of the 12 runs fail on the frozen RTL
+   * - E2
+     - high
+     - The unit benches connect ports by name, so ``readout_tb`` and ``supervisor_tb`` stopped at elaboration on the patched RTL, and the readout latency check, which builds on ``readout_tb``, could not run on the late change.
+     - The unit bench patch in ``eco/`` declares the new ports and checks the mask at the head and in the trailer.
+     - ``readout_tb`` (608 frames, mask in every trailer) and ``supervisor_tb`` (mask at every take and trailer), own check ``readout_latency`` on the patched copy
+     - passes
+   * - E3
+     - medium
+     - The mask takes ``COLUMN_ENABLE`` when the trailer is granted, while bit 24 comes from the close. A column disabled after it timed out, in an event queued behind a stopped link, leaves a trailer with bit 24 set and a mask of 0. A column enabled again before the trailer is marked although the event never waited for it.
+     - Kept, and stated: the enable is meant to change with the table empty, and a write that takes effect while a timed-out event waits to drain may or may not apply to it. Holding the enable of each entry at its close costs 186 registers with their multiplexers, about 650 to 700 cells, which a late change on the routed database cannot take.
+     - ``+test=records`` (column 5 disabled after the close gives 0, column 4 enabled again gives 011000), ``supervisor_tb`` (``phase_mask``)
+     - passes
+   * - E4
+     - low
+     - The case "enable written while the trailer is granted" was tied to an internal cycle that a test at the ports cannot see, so no model could tell which value to expect.
+     - The window is stated at the ports: from the write's last SPI clock edge to the trailer's first byte on ``link_data``, where either value is allowed.
+     - reference model of the bench (either value inside the window, required outside it)
+     - passes
+   * - E5
+     - low
+     - The cost statement left out the load multiplexer of each new slot register and the scan stitching of the six new registers, which plain flops would have escaped.
+     - Both stated in the specification. The late-change script stitches each new register into the chain right behind the register it is clocked like.
+     - own check ``scan_shift`` on the late change's layout
+     - open until the closing run
+
+The late change (the timed-out column mask) was reviewed in the same way, by a reviewer who had no part in it and got only the requirements, the specification of the field and the RTL patch (E1 to E5). The Murphi models were extended with the mask too (``model/README.rst`` on the patched copy).
 
 The Murphi models found three more cases after both reviews (M1 to M3). Each counterexample is written up in ``tests/cases/`` and runs as a phase of a bench run.
 
