@@ -29,6 +29,18 @@ global_route -start_incremental
 set db [ord::get_db]
 set block [ord::get_db_block]
 set frozen_insts [$block getInsts]
+set frozen_names [dict create]
+foreach inst $frozen_insts {
+    dict set frozen_names [$inst getName] [[$inst getMaster] getName]
+}
+
+# Every frozen cell is locked until the end, so that neither the repair nor the legalizer moves one
+set held {}
+foreach inst $frozen_insts {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held [$inst getName]
+}
 set frozen_count 0
 foreach inst $frozen_insts {
     if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr frozen_count }
@@ -81,6 +93,19 @@ proc attach {inst pin net} {
     return $old
 }
 
+# A pin of the change list onto its net. New loads on a frozen net are noted, so that they can be
+# given a buffer of their own.
+set taps [dict create]
+proc connect_spec {inst pin spec} {
+    global taps
+    set net [change_net $spec]
+    set old [attach $inst $pin $net]
+    if {[dict exists $spec frozen] && [[$inst findITerm $pin] isInputSignal]} {
+        dict lappend taps [$net getName] [$inst findITerm $pin]
+    }
+    return $old
+}
+
 # Spare cells
 # A spare is free while its inputs sit on its own tie net.
 set spares {}
@@ -109,7 +134,7 @@ foreach register [dict get $change registers] {
     }
     set inst [find_inst [dict get $register name]]
     dict for {pin spec} [dict get $register pins] {
-        set old [attach $inst $pin [change_net $spec]]
+        set old [connect_spec $inst $pin $spec]
         if {$old ne "NULL"} { lappend old_inputs $old }
     }
 }
@@ -121,7 +146,7 @@ foreach register $new_registers {
     set inst [odb::dbInst_create $block [$db findMaster $master] [dict get $register name]]
     lappend added_insts $inst
     dict for {pin spec} [dict get $register pins] {
-        attach $inst $pin [change_net $spec]
+        connect_spec $inst $pin $spec
     }
     set like [find_inst [dict get $register like]]
     attach $inst SCE [[$like findITerm SCE] getNet]
@@ -138,9 +163,34 @@ foreach cell [dict get $change cells] {
         incr spares_used
     }
     dict for {pin spec} [dict get $cell pins] {
-        attach $inst $pin [change_net $spec]
+        connect_spec $inst $pin $spec
     }
 }
+
+# Taps on frozen nets
+# A frozen net that feeds the new logic does so through a buffer beside its driver, so that the frozen
+# paths on it, some of them the readout's critical ones, see one small input instead of the new wire.
+dict for {name pins} $taps {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer] eco_tap_[llength $added_insts]]
+    set tap_net [odb::dbNet_create $block eco_tap_net_[llength $added_insts]]
+    lappend added_insts $buffer
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tap_net
+    lappend touched_nets $tap_net
+    if {$driver ne "NULL"} {
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+    } else {
+        $buffer setLocation {*}[[[$net getBTerms] getBBox] ll]
+    }
+    $buffer setPlacementStatus PLACED
+}
+puts "LATE [dict size $taps] frozen nets tapped through a buffer"
 
 # Dead cells of the old cones: a net that nothing reads any more loses its driver, back through the
 # cone, as long as the driver is plain logic (never a register, a macro, a pad or a spare)
@@ -283,6 +333,30 @@ for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
 }
 if {[llength $unplaced]} { change_error "[llength $unplaced] new cells have no placed neighbour" }
 
+# Slew, load and fanout of the new nets
+# The cones reuse frozen nets, which can take a frozen driver past its fanout limit, and a new cell can
+# sit far from its loads. The repair buffers or resizes in place only where a limit is broken, with the
+# frozen cells kept to their footprints so that none of them has to move.
+estimate_parasitics -placement
+repair_design -match_cell_footprint
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen_names [$inst getName]] && $inst ni $added_insts} { lappend added_insts $inst }
+}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_names $name] && [dict get $frozen_names $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    }
+}
+puts "LATE repair: [llength $added_insts] cells added in all, [llength $resized] frozen cells resized in their footprints"
+foreach inst [concat $added_insts [lmap name $resized { $block findInst $name }]] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched_nets} { lappend touched_nets $net }
+    }
+}
+
 # Room for them: the fill cells under and beside each new cell leave, in its row and two rows on each side
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
@@ -310,17 +384,8 @@ foreach inst $added_insts {
     }
 }
 
-# The new cells are legalized alone: every other cell is locked meanwhile
-set held {}
-foreach inst [$block getInsts] {
-    if {$inst in $added_insts || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-}
+# The new cells are legalized alone
 detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Routes of the touched nets only
@@ -342,6 +407,10 @@ for {set round 1} {$round <= 3} {incr round} {
 set_dont_use sg13g2_antennanp
 
 # Fill cells into the gaps that are left
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
 filler_placement -prefix LATE_FILL_ $fill_cells
 global_connect
 check_placement -verbose

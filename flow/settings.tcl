@@ -52,6 +52,9 @@ set spi_clock_delay_buffers 4
 # Global route
 set routing_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
+# Late change: the buffer between a frozen net and the new logic that it feeds
+set tap_buffer sg13g2_buf_2
+
 # Detailed route
 set antenna_margin_pct 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -17,8 +17,8 @@ gds = "$build/late/final/bahia_roc.gds"
 [frozen]
 start = "$build/final/bahia_roc.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells next to each new cell leave to make room for it and the gaps are filled again; they carry no logic and no wire"
+except = ["_32291_", "_32292_", "_32293_", "_32294_", "_32295_", "_32296_"]
+reason = "the six AND gates that gave trailer bits 21:16 the header's BCID bits alone; the change replaces each with a multiplexer of the mask, so they are removed"
 
 # The change may add or remove at most 2% of the frozen database's cells
 [[goal]]
