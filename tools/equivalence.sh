@@ -13,7 +13,9 @@ srams=(
     "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
     "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
 )
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+rtl=$(for file in $rtl; do realpath "$file"; done)
 
 # The checker refuses paths through links and inputs in its own folder
 rm -rf "$work"

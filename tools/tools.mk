@@ -16,6 +16,10 @@ LAYOUT := laypnr -exit
 # Equivalence of a netlist with the RTL: $(call EQUIVALENCE,netlist,folder)
 EQUIVALENCE = STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(1) $(2)
 
+# Equivalence of the late change's routed netlist with the patched RTL:
+# $(call EQUIVALENCE_COPY,netlist,folder,synthesis folder,design.json)
+EQUIVALENCE_COPY = NETLIST=$(3)/$(TOP).v STAGES=$(3)/stages DESIGN_JSON=$(4) tools/equivalence.sh $(1) $(2)
+
 # The equivalence target under the tool's own name
 .PHONY: eqcheck
 eqcheck: equivalence
