@@ -28,7 +28,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
 
 .PHONY: function
 .PHONY: all ci synth floorplan place clock groute route final gds handoff signoff early check check-bad equivalence bench image clean \
-    late-sources late-synth late late-gds late-handoff
+    late-sources late-synth late late-gds late-handoff late-equivalence
 
 all: groute check equivalence early
 
@@ -180,6 +180,10 @@ late-handoff: $(LATE)/handoff/$(TOP).gds
 $(LATE)/handoff/$(TOP).gds: $(LATE)/final/$(TOP).gds flow/handoff.tcl scripts/pad_list.py
 	$(call MAKE_HANDOFF,late/final,$(LATE)/handoff)
 
+# The late change's routed netlist against the patched RTL
+late-equivalence: $(LATE)/final/$(TOP).odb
+	$(call EQUIVALENCE_COPY,$(LATE)/final/$(TOP).v,$(LATE)/equivalence,$(LATE)/synth,$(LATE_SOURCES)/design.json)
+
 # Sources, specification files and the testbench
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -231,11 +235,29 @@ include model/Makefile.inc
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 7
 
-signoff: handoff
+# The frozen chip and its late change are judged side by side, each with its own sign-off folder and
+# own checks. The late change's own checks take its layout, its patched sources and its sign-off run.
+LATE_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(LATE)/final LAYOUT_GDS=$(LATE)/gds/merged.gds CHAINS=$(LATE)/final/$(TOP).chains \
+    SYNTH_NETLIST=$(LATE)/synth/$(TOP).v SOURCE_DIR=$(LATE_SOURCES) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-eco \
+    CHECKS_DIR=$(BUILD)/checks-eco
+
+signoff: handoff late-handoff late-equivalence
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
+	    > $(BUILD)/signoff/$(TOP).log 2>&1 & frozen=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-eco \
+	    > $(BUILD)/signoff/$(TOP)-eco.log 2>&1 & late=$$!; \
+	wait $$frozen || status=1; \
+	wait $$late || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log; \
+	$(MAKE) own-checks > $(BUILD)/checks.log 2>&1 & frozen=$$!; \
+	PENDING_KEY_PREFIX=eco_ $(MAKE) own-checks $(LATE_CHECKS) > $(BUILD)/checks-eco.log 2>&1 & late=$$!; \
+	wait $$frozen || status=1; \
+	wait $$late || status=1; \
+	cat $(BUILD)/checks.log $(BUILD)/checks-eco.log; \
 	exit $$status
 
 clean:

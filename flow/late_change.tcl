@@ -276,7 +276,7 @@ close $stream
 set stream [open [stage_file late/final chains] w]
 foreach chain $chains {
     set entries {}
-    foreach entry $chain {
+    foreach entry [split [string trim $chain] " "] {
         lappend entries $entry
         set name [lindex [split $entry :] 0]
         if {[dict exists $chain_inserts $name]} {
@@ -286,7 +286,7 @@ foreach chain $chains {
             }
         }
     }
-    puts $stream $entries
+    puts $stream [join $entries " "]
 }
 close $stream
 

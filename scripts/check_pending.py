@@ -9,7 +9,9 @@ PENDING = "signoff/pending"
 
 
 def record(key, passed, text, path=PENDING):
-    """Writes or replaces the row of key on a miss, and removes it on a pass."""
+    """Writes or replaces the row of key on a miss, and removes it on a pass. The late change's checks
+    set PENDING_KEY_PREFIX, so that their rows stand beside the frozen chip's."""
+    key = os.environ.get("PENDING_KEY_PREFIX", "") + key
     if ":" in key or not key.strip():
         raise ValueError(f"pending key {key!r} must be a word without a colon")
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
