@@ -1,0 +1,70 @@
+# Layout picture of the late change: the routed chip with the cells that the change added, and the
+# spares that it took, drawn highlighted
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_def $::env(DEF)
+
+# Cells of the frozen database, from its DEF
+set stream [open $::env(FROZEN_DEF)]
+set frozen [dict create]
+set in_components 0
+while {[gets $stream line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {$in_components && [regexp {^\s*- (\S+) } $line -> name]} { dict set frozen $name 1 }
+}
+close $stream
+
+# Wires leave this session's copy, so that the cells show
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} continue
+    set taken 0
+    if {[string match spare_* $name] && ![string match spare_*_tie_* $name]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_tie_net_* [$net getName]]} { set taken 1 }
+        }
+    }
+    if {$taken || ![dict exists $frozen $name]} { lappend changed $inst }
+}
+puts "IMAGE [llength $changed] changed cells marked"
+
+# Each picture covers a given area, so that the changed cells can be marked on it afterwards with
+# the circles of a drawing file (ImageMagick's MVG): the whole die, and a zoom onto the cells.
+proc picture {area resolution image radius} {
+    global changed
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign $area low_x low_y high_x high_y
+    save_image -resolution $resolution -area [lmap value $area {expr {$value / double($units)}}] $image
+    set stream [open $image.mvg w]
+    puts $stream "fill none stroke red stroke-width 2"
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - $low_x) / $units / $resolution}]
+        set y [expr {($high_y - ([$box yMin] + [$box yMax]) / 2.0) / $units / $resolution}]
+        puts $stream [format "circle %.1f,%.1f %.1f,%.1f" $x $y [expr {$x + $radius}] $y]
+    }
+    close $stream
+}
+set die [$block getDieArea]
+picture [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $::env(RESOLUTION) $::env(IMAGE) 6
+set boxes [lmap inst $changed { $inst getBBox }]
+set margin [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set zoom [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin}]]
+picture $zoom 1.5 $::env(ZOOM_IMAGE) 8
