@@ -488,39 +488,66 @@ Hold ``rst_n`` low for at least 50 ns with the supplies up. After ``rst_n`` rise
 Test mode
 ---------
 
-For scan test, ``test_mode`` is high and the ``clk_core`` pad runs at 25 MHz for every clock domain. ``scan_en`` high shifts the four chains, which start at ``hit0_data[0]``, ``hit1_data[0]``, ``hit3_data[0]`` and ``hit4_data[0]`` and end on ``link_data[3:0]``. Each chain holds about 1,750 flip-flops, so one load takes about 70 us. In test mode the SRAMs are disabled, the reset synchronizers pass ``rst_n`` straight through, and ``link_clk_out`` carries the ``clk_core`` pad's clock. The other link outputs are not part of the scan interface.
+For scan test, ``test_mode`` is high and the ``clk_core`` pad runs at 25 MHz for every clock domain. ``scan_en`` high shifts the four chains, which start at ``hit0_data[0]``, ``hit1_data[0]``, ``hit3_data[0]`` and ``hit4_data[0]`` and end on ``link_data[3:0]``. Each chain holds 2,039 to 2,042 flip-flops (one of them six more in the late change), so one load takes about 82 us. In test mode the SRAMs are disabled, the reset synchronizers pass ``rst_n`` straight through, and ``link_clk_out`` carries the ``clk_core`` pad's clock. The other link outputs are not part of the scan interface.
 
 Monitor
 -------
 
 ``mon_a`` and ``mon_b`` are analog pads (``sg13g2_IOPadAnalog``) on the north edge. Their core-side pins are wired to the edge of the north-east keep-out, 24.5% of the core side square (481.6 um for the 1,965.60 um core of the latest routed layout), where the process and radiation monitor is placed. The keep-out holds no cells of this design.
 
-Frame format after the late change
-----------------------------------
+Late change
+-----------
 
-A change planned after sign-off puts the mask of columns that timed out into trailer bits 21:16, which are reserved and sent as zero until then. Software that reads the frames should ignore these bits until the change is delivered.
+After sign-off the trailer of every event gained the mask of the columns that timed out, in bits 21:16 (interface specification, section Output link). It was made as an ECO on the signed-off routed database, so there are two databases of the same die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trailer bits 21:16
+     - Made by
+   * - frozen
+     - always 0
+     - the flow from the frozen RTL (``make handoff``)
+   * - late change
+     - timed-out column mask
+     - the frozen database with the changed registers and their logic copied in (``make late-handoff``)
+
+The late change adds six registers (the mask of the trailer slot, each on the scan chain right behind its neighbour ``slot_tag``), their logic and buffers, and removes six gates, out of 48,384 cells. No SRAM, pad, pin or keep-out moved, the outline and the pin order are the same, and no frozen cell moved. The board, the bonding and the pad timing are therefore the same for both, and software that reads the frames needs to know only which of the two it gets: bits 21:16 are never set by the frozen database. One scan chain is six flip-flops longer in the late change.
 
 Hand-off
 --------
 
-For the database frozen at sign-off and for the database after the late change, make will build these views:
+``make signoff`` builds both databases from a clean checkout, writes their views, and runs the sign-off command and the project's own checks on each. ``make handoff`` and ``make late-handoff`` build the views alone, into ``build/handoff`` and ``build/late/handoff``:
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``bahia_roc.gds``
      - full chip with pad ring, seal ring and metal fill
    * - LEF
+     - ``bahia_roc.lef``
      - abstract of the die with its outline and pad pins
    * - Liberty
-     - timing model of the chip at its pads, one per corner (slow, typical, fast)
+     - ``bahia_roc.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - timing model of the chip at its pads, one per corner
    * - netlist
+     - ``bahia_roc.v``
      - Verilog of the routed chip with its pads
    * - SPEF
+     - ``bahia_roc.slow.spef``, ``.typ.spef``, ``.fast.spef``
      - extracted parasitics, one file for each corner. The kit's extraction rules hold only the nominal RC, so the three files are the same nominal extraction. Sign-off derives its maximum and minimum RC from it with the capacitance scaled by 1.12 and 0.88
    * - SDC
-     - constraints for the modes ``func``, ``shift`` and ``capture``
+     - ``bahia_roc.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
+     - constraints of the three modes, and ``bahia_roc.sdc`` as the timing models were written
+   * - pad list
+     - ``bahia_roc.pads.csv``
+     - every pad with its edge, bonding order along the edge, signal, instance, cell and center, generated from the routed DEF by ``scripts/pad_list.py``
 
-Timing and static IR drop reports of both databases come with the views, together with this pad list.
+Bond the pads in the order of the tables above, which the generated pad list repeats with the centers of the routed layout. The order is the same for both databases.
+
+The timing reports (``setup.rpt`` and ``hold.rpt`` for each mode and corner) and the static IR-drop reports come from the sign-off runs, in ``build/signoff/bahia_roc`` and ``build/signoff/bahia_roc-eco``. Short excerpts of both are kept in the run records (``runs/``, record Release).

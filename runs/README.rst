@@ -222,3 +222,39 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.7%
      - `groute-overflow-zero <groute-overflow-zero.rst>`_
+   * - late change 1
+     - placement of the change
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - `late-change-eco <late-change-eco.rst>`_
+   * - late change 2 (sign-off logic, layout and timing checks)
+     - final database
+     - +0.169
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 55.7%
+     - `late-change-eco <late-change-eco.rst>`_
+   * - late change 3 (same checks)
+     - final database
+     - +0.213
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 55.7%
+     - `late-change-eco <late-change-eco.rst>`_
+   * - late change 4 (same checks)
+     - final database
+     - +0.841
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 55.7%
+     - `late-change-eco <late-change-eco.rst>`_
