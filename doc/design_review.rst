@@ -3,7 +3,7 @@ bahia-roc design review
 
 The plan was reviewed before design work started. Each case below was worked through the plan step by step until it failed: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R13 come from the first review. S1 to S6 come from a second review of the corrected plan and the interface specification. Every fix is now part of the plan, the interface specification or the microarchitecture description.
 
-A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_tb.sv`` with that plusarg, and the phase of the run that covers the finding is given in parentheses. The twelve runs are listed in ``design.json`` and written in ``tb/bahia_roc_runs.svh``. All twelve passed in the whole sign-off run of commit 15d3e81 (bench 18 of 18 items, and on both netlists from four starts each), which is recorded in ``runs/signoff-make.rst``. The Murphi models are ``model/messages.m`` (messages between receivers, FIFOs and the supervisor) and ``model/pipeline.m`` (the supervisor pipeline), and their results are in ``model/README.rst``. Layout figures name the run record in ``runs/`` and the run in its table. A finding stays open until the test or run that covers it passes.
+A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_tb.sv`` with that plusarg, and the phase of the run that covers the finding is given in parentheses. The twelve runs are listed in ``design.json`` and written in ``tb/bahia_roc_runs.svh``. All twelve passed in the whole sign-off run of commit cd1cde3 on the frozen chip and on the late change (bench 18 of 18 items, and on both netlists from four starts each), which is recorded in the run record Release. The Murphi models are ``model/messages.m`` (messages between receivers, FIFOs and the supervisor) and ``model/pipeline.m`` (the supervisor pipeline), and their results are in ``model/README.rst``. Layout figures name the run record in ``runs/`` and the run in its table. A finding stays open until the test or run that covers it passes.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +175,8 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_t
      - low
      - The cost statement left out the load multiplexer of each new slot register and the scan stitching of the six new registers, which plain flops would have escaped.
      - Both stated in the specification. The late-change script stitches each new register into the chain right behind the register it is clocked like.
-     - own check ``scan_shift`` on the late change's layout
-     - open until the closing run
+     - own check ``scan_shift`` on the late change's layout (four chains of 2,040 to 2,044 flops, make signoff 3)
+     - passes
 
 The late change (the timed-out column mask) was reviewed in the same way, by a reviewer who had no part in it and got only the requirements, the specification of the field and the RTL patch (E1 to E5). The Murphi models were extended with the mask too (``model/README.rst`` on the patched copy).
 

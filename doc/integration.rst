@@ -423,13 +423,13 @@ Supplies
    * - ``VDD``, ``VSS``
      - 1.2 V (1.08 V to 1.32 V over the corners)
      - 4 each, one per edge
-     - 29 mA typical at 1 MHz triggers, grid sized for 100 mA
+     - 35 mA at 1 MHz triggers (42 mW of core power on the workload, static IR drop 0.55%)
    * - ``IOVDD``, ``IOVSS``
      - 3.3 V
      - 4 each, one per edge
      - about 9 mA while the link runs
 
-The core figure is the estimate of the plan (section Power), about 35 mW, and will be replaced by the power analysis of the workload run. The I/O figure counts the ten link outputs switching 10 pF at 3.3 V. ``link_clk_out`` at 80 MHz takes 8.7 mW, and each of the nine data and frame bits, which change on about half of the bytes, takes 2.2 mW, about 28 mW in all. Every ``VDD`` pad feeds the core ring, so all four must be bonded.
+The core figure is the sign-off command's power analysis of the workload run on the frozen chip (42 mW in the core grid's analysis and 61.8 mW in all, pads included, make signoff 3; 59.4 mW for the late change). The I/O figure counts the ten link outputs switching 10 pF at 3.3 V. ``link_clk_out`` at 80 MHz takes 8.7 mW, and each of the nine data and frame bits, which change on about half of the bytes, takes 2.2 mW, about 28 mW in all. Every ``VDD`` pad feeds the core ring, so all four must be bonded.
 
 Clocks
 ------

@@ -258,3 +258,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.7%
      - `late-change-eco <late-change-eco.rst>`_
+   * - make signoff 3 (clean clone at cd1cde3, sign-off, both databases)
+     - GDS, whole sign-off of both, PASS and PASS
+     - +0.84
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 55.7% (both)
+     - `release <release.rst>`_
