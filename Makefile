@@ -246,6 +246,14 @@ include model/Makefile.inc
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 7
 
+# The sign-off run's timing and static IR-drop reports join the hand-off views:
+# $(call HANDOFF_REPORTS,sign-off folder,hand-off folder)
+HANDOFF_REPORTS = rm -rf $(2)/reports && mkdir -p $(2)/reports/ir && \
+    for mode in func shift capture; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+        mkdir -p $(2)/reports/timing/$$mode/$$corner && \
+        cp $(1)/timing/$$mode/$$corner/setup.rpt $(1)/timing/$$mode/$$corner/hold.rpt $(2)/reports/timing/$$mode/$$corner/ || exit 1; \
+    done; done && cp $(1)/ir/VDD.log $(1)/ir/VSS.log $(1)/ir/VDD.voltage.csv $(1)/ir/VSS.voltage.csv $(2)/reports/ir/
+
 # The frozen chip and its late change are judged side by side, each with its own sign-off folder and
 # own checks. The late change's own checks take its layout, its patched sources and its sign-off run.
 LATE_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(LATE)/final LAYOUT_GDS=$(LATE)/gds/merged.gds CHAINS=$(LATE)/final/$(TOP).chains \
@@ -262,6 +270,8 @@ signoff: handoff late-handoff late-equivalence
 	wait $$frozen || status=1; \
 	wait $$late || status=1; \
 	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log; \
+	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP),$(HANDOFF)) || status=1; \
+	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-eco,$(LATE)/handoff) || status=1; \
 	$(MAKE) own-checks > $(BUILD)/checks.log 2>&1 & frozen=$$!; \
 	PENDING_KEY_PREFIX=eco_ $(MAKE) own-checks $(LATE_CHECKS) > $(BUILD)/checks-eco.log 2>&1 & late=$$!; \
 	wait $$frozen || status=1; \
