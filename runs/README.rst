@@ -267,3 +267,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.7% (both)
      - `release <release.rst>`_
+   * - release 1.0 (commit 09ccbca, signoff run --release on both configurations)
+     - whole sign-off of both on the build of make signoff 3, PASS and PASS
+     - +0.84
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 55.7% (both)
+     - `release <release.rst>`_

@@ -218,3 +218,14 @@ What was not run
 ----------------
 
 The pictures (``make image``) were made from the same build after the run. The Murphi models (``make model``) are run outside ``make signoff``; on the patched copy they pass (7 of 7). Under Verilator's random initial state, seeds 2 and 5 of ten make core-domain assertions fire at the first ``clk_core`` edge, because the datapath reset synchronizer of the core clears on a falling edge of its enable, which a random start can hide. With assertions off the same runs pass with every frame correct, and a planted credit fault is still caught, so the RTL is not at fault; the assertions need a reset-seen condition when the RTL is next opened. The bench of the sign-off run uses seed 3, which is not affected.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 09ccbca, which holds the sources of make signoff 3 and its record in ``signoff.csv``. ``signoff run --release`` was run on both configurations at that commit in the same clone, on the build of make signoff 3 (only ``runs/signoff.csv`` and documents changed after cd1cde3), with the record compared::
+
+    SIGNOFF PASS bahia_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bahia_roc-eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed (bahia_roc), 21 of 21 (bahia_roc-eco)
+
+In release mode the command leaves out the kit's extra DRC rules for a design of over 10,000 cells (``note: the kit's extra rules were not run``); make signoff 3 ran them on both databases with 0 violations. A sign-off run that was started by mistake in the same build folder emptied the sign-off folders of make signoff 3 after their figures had been taken into this record, and ran the machine out of memory, which killed the late change's first release run; that run was started again and is the one above.
