@@ -152,3 +152,9 @@ figure = "bench_link_load_pct"
 figure = "die_area_um2"
 min = 7002000
 max = 7003200
+
+# release 1.1: core power on the workload at the typical corner, the pads' own power into the board aside
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 30.0
