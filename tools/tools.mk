@@ -23,3 +23,16 @@ EQUIVALENCE_COPY = NETLIST=$(3)/$(TOP).v STAGES=$(3)/stages DESIGN_JSON=$(4) too
 # The equivalence target under the tool's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# Tools that make ci calls by name, checked before it starts so that a missing one stops the run
+# with its name: synthesis, the router, the equivalence checker, sign-off and the Python checks
+CI_TOOLS := gatesyn laypnr eqcheck signoff python3
+
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(CI_TOOLS); do \
+	    if command -v $$tool >/dev/null; then echo "found $$tool: $$(command -v $$tool)"; \
+	    else echo "missing tool: $$tool"; missing=$$((missing + 1)); fi; \
+	done; \
+	test $$missing -eq 0
