@@ -45,6 +45,16 @@ module arbiter
   output logic                                       draining
 );
 
+  // Checks wait for a reset that the simulation has seen, since a two-state run from a random
+  // start may hold the reset low from time zero without the edge that would apply it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic                                   active;
   logic [NUM_COLUMNS-1:0][COUNT_BITS-1:0] remaining;
   logic [NUM_COLUMNS-1:0]                 words_left;
@@ -169,11 +179,11 @@ module arbiter
 
   // Grant invariants
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !data_rd_en[c] || $past(active && remaining[c] != '0));
-    assert property (@(posedge clk) disable iff (!rst_n) !data_rd_en[c] || (slot_valid && slot_kind == SLOT_WORD && slot_column == 3'(c)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(active && remaining[c] != '0) || data_rd_level[c] != '0);
-    assert property (@(posedge clk) disable iff (!rst_n) !(data_rd_en[c] && data_rd_skip[c] != '0));
-    assert property (@(posedge clk) disable iff (!rst_n) !(drain_take && head_counts[c] != '0) || head_reported[c]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !data_rd_en[c] || $past(active && remaining[c] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !data_rd_en[c] || (slot_valid && slot_kind == SLOT_WORD && slot_column == 3'(c)));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(active && remaining[c] != '0) || data_rd_level[c] != '0);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(data_rd_en[c] && data_rd_skip[c] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(drain_take && head_counts[c] != '0) || head_reported[c]);
   end
 
 endmodule

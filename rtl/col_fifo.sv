@@ -24,6 +24,16 @@ module col_fifo #(
   input  logic                 test_mode
 );
 
+  // Checks wait for a reset that the simulation has seen, since a two-state run from a random
+  // start may hold the reset low from time zero without the edge that would apply it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int PTR_BITS = ADDR_BITS + 1;
   localparam logic [PTR_BITS-1:0] DEPTH = PTR_BITS'(1 << ADDR_BITS);
 
@@ -141,7 +151,7 @@ module col_fifo #(
 
   // Caller errors
   read_within_level: assert property (
-    @(posedge rd_clk) disable iff (!rd_rst_n)
+    @(posedge rd_clk) disable iff (!rd_rst_n || !reset_seen)
     (PTR_BITS + 1)'(rd_skip) + (PTR_BITS + 1)'(rd_en) <= (PTR_BITS + 1)'(rd_level)
   );
 

@@ -24,6 +24,16 @@ module framer
   output logic                                gbx_wr_last
 );
 
+  // Checks wait for a reset that the simulation has seen, since a two-state run from a random
+  // start may hold the reset low from time zero without the edge that would apply it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [31:0] word);
     logic [15:0] value;
     value = crc;
@@ -125,10 +135,10 @@ module framer
 
   // Every slot reaches the gearbox write five edges after its E0 register.
   // Checked only once reset has been released for four edges, so the history is real.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
     |-> gbx_wr_en == $past(slot_valid, 4));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
     |-> gbx_wr_last == $past(slot_valid && slot_kind == SLOT_TRAILER, 4));
 

@@ -80,9 +80,19 @@ module gearbox
     .q     (rd_gray_synced)
   );
 
-  // The arbiter's credits keep the FIFO from overflowing
+  // The arbiter's credits keep the FIFO from overflowing. A simulation from random state applies a
+  // reset that is low from time zero only at the first clock edge, so the check waits until the
+  // write side has been through a reset.
+  bit write_reset_seen = 1'b0;
+
+  always @(posedge clk_core or negedge dp_core_rst_n) begin
+    if (!dp_core_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
   no_write_when_full: assert property (
-    @(posedge clk_core) disable iff (!dp_core_rst_n)
+    @(posedge clk_core) disable iff (!dp_core_rst_n || !write_reset_seen)
     !gbx_wr_en || gbx_wr_level < 5'(GEARBOX_DEPTH)
   );
 

@@ -29,6 +29,16 @@ module trig_ctrl
   output logic [NUMBER_BITS-1:0]                issued
 );
 
+  // Checks wait for a reset that the simulation has seen, since a two-state run from a random
+  // start may hold the reset low from time zero without the edge that would apply it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_core or negedge dp_core_rst_n) begin
+    if (!dp_core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int PTR_BITS = $clog2(TRIGGER_DEPTH) + 1;
   localparam int INDEX_BITS = PTR_BITS - 1;
 
@@ -191,7 +201,7 @@ module trig_ctrl
   );
 
   no_pop_when_empty: assert property (
-    @(posedge clk_core) disable iff (!dp_core_rst_n)
+    @(posedge clk_core) disable iff (!dp_core_rst_n || !reset_seen)
     !(trig_rd_en && trig_empty)
   );
 
