@@ -9,6 +9,7 @@
     "rtl/scan_out_mux.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_2p_256x16.sv",
+    "rtl/load_register.sv",
     "rtl/event_counter.sv",
     "rtl/reset_ctrl.sv",
     "rtl/hit_rx.sv",

@@ -1,9 +1,14 @@
 // One entry of the event table
+//
+// Each group of registers that loads together has its own clock gate, whose enable is the
+// condition under which that group changes. An entry is touched a few times per event and
+// idles for the rest of its trip round the table, so its registers are clocked only then.
 module event_entry
   import roc_pkg::*;
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // Allocation
   input  logic                                   allocate,
@@ -58,8 +63,52 @@ module event_entry
     assign holds[c] = valid & reported[c] & (words[c] != '0);
   end
 
+  // Clock gates
+  logic                   control_load;
+  logic                   control_clk;
+  logic                   bcid_clk;
+  logic                   time_clk;
+  logic [NUM_COLUMNS-1:0] words_clk;
+
+  assign control_load = ~rst_n | allocate | free | take | close | timeout_close | (|count_write) | (|late_write);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  // The BCID is read at the head of the table and the allocation time beside the entry, so the
+  // two are placed apart and each gets its own gate.
+  clock_gate u_bcid_gate (
+    .clk         (clk),
+    .enable      (allocate),
+    .test_enable (scan_en),
+    .gclk        (bcid_clk)
+  );
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (allocate),
+    .test_enable (scan_en),
+    .gclk        (time_clk)
+  );
+
+  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_words_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_write[c] | late_write[c]),
+      .test_enable (scan_en),
+      .gclk        (words_clk[c])
+    );
+  end
+
   // Control state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clock runs only in cycles of control_load. A timeout_close pulse keeps it open for the cycle
+  // that clears the pulse, and the reset keeps it open so that a simulation whose reset is low from
+  // time zero, with no falling edge, still resets the entry at the first clock edge.
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid         <= 1'b0;
       closed        <= 1'b0;
@@ -100,19 +149,19 @@ module event_entry
     end
   end
 
-  // Event data
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      bcid       <= alloc_bcid;
-      alloc_time <= cycle;
-    end
+  // Event data, loaded at allocation
+  always_ff @(posedge bcid_clk) begin
+    bcid <= alloc_bcid;
   end
 
+  always_ff @(posedge time_clk) begin
+    alloc_time <= cycle;
+  end
+
+  // Word counts, loaded by record and late writes
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_words
-    always_ff @(posedge clk) begin
-      if (count_write[c] || late_write[c]) begin
-        words[c] <= record_count[c];
-      end
+    always_ff @(posedge words_clk[c]) begin
+      words[c] <= record_count[c];
     end
   end
 

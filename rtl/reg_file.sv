@@ -12,6 +12,7 @@ module reg_file
   input  logic                      core_rst_n,
   input  logic                      clk_bunch,
   input  logic                      bunch_rst_n,
+  input  logic                      scan_en,
   input  logic                      reg_rd_en,
   input  logic [6:0]                reg_rd_addr,
   output logic [15:0]               reg_rd_data,
@@ -103,15 +104,16 @@ module reg_file
     .q     (toggles_core)
   );
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      toggles_seen <= '0;
-    end else begin
-      toggles_seen <= toggles_core;
-    end
-  end
-
   assign toggle_events = toggles_core ^ toggles_seen;
+
+  load_register #(.WIDTH(TOGGLE_BITS)) u_toggles_seen (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (|toggle_events),
+    .d       (toggles_core),
+    .q       (toggles_seen)
+  );
   assign {event_dropped_event, tag_event, dropped_event, framing_event} = toggle_events;
 
   // Busy for STATUS
@@ -130,34 +132,64 @@ module reg_file
   logic [7:0]  error_mask;
   logic [15:0] scratch;
 
+  load_register #(.WIDTH(NUM_COLUMNS), .RESET(COLUMN_ENABLE_RESET)) u_column_enable (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (write_strobe[ADDR_COLUMN_ENABLE]),
+    .d       (reg_wr_data[NUM_COLUMNS-1:0]),
+    .q       (column_enable)
+  );
+
+  load_register #(.WIDTH(16), .RESET(TIMEOUT_RESET)) u_timeout (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (write_strobe[ADDR_TIMEOUT]),
+    .d       (reg_wr_data),
+    .q       (timeout)
+  );
+
+  load_register #(.WIDTH(9), .RESET(STATUS_THRESHOLD_RESET)) u_status_threshold (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (write_strobe[ADDR_STATUS_THRESHOLD]),
+    .d       (reg_wr_data[8:0]),
+    .q       (status_threshold_core)
+  );
+
+  load_register #(.WIDTH(6), .RESET(TRIGGER_THRESHOLD_RESET)) u_trigger_threshold (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (write_strobe[ADDR_TRIGGER_THRESHOLD]),
+    .d       (reg_wr_data[5:0]),
+    .q       (trigger_threshold_core)
+  );
+
+  load_register #(.WIDTH(8), .RESET(ERROR_MASK_RESET)) u_error_mask (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (write_strobe[ADDR_ERROR_MASK]),
+    .d       (reg_wr_data[7:0]),
+    .q       (error_mask)
+  );
+
+  load_register #(.WIDTH(16)) u_scratch (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (write_strobe[ADDR_SCRATCH]),
+    .d       (reg_wr_data),
+    .q       (scratch)
+  );
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      column_enable          <= COLUMN_ENABLE_RESET;
-      timeout                <= TIMEOUT_RESET;
-      status_threshold_core  <= STATUS_THRESHOLD_RESET;
-      trigger_threshold_core <= TRIGGER_THRESHOLD_RESET;
-      error_mask             <= ERROR_MASK_RESET;
-      scratch                <= '0;
-      soft_reset_req         <= 1'b0;
+      soft_reset_req <= 1'b0;
     end else begin
-      if (write_strobe[ADDR_COLUMN_ENABLE]) begin
-        column_enable <= reg_wr_data[NUM_COLUMNS-1:0];
-      end
-      if (write_strobe[ADDR_TIMEOUT]) begin
-        timeout <= reg_wr_data;
-      end
-      if (write_strobe[ADDR_STATUS_THRESHOLD]) begin
-        status_threshold_core <= reg_wr_data[8:0];
-      end
-      if (write_strobe[ADDR_TRIGGER_THRESHOLD]) begin
-        trigger_threshold_core <= reg_wr_data[5:0];
-      end
-      if (write_strobe[ADDR_ERROR_MASK]) begin
-        error_mask <= reg_wr_data[7:0];
-      end
-      if (write_strobe[ADDR_SCRATCH]) begin
-        scratch <= reg_wr_data;
-      end
       soft_reset_req <= write_strobe[ADDR_CONTROL] && reg_wr_data[0];
     end
   end
@@ -178,26 +210,26 @@ module reg_file
                      |framing_event};
   assign flag_clear = write_strobe[ADDR_ERROR_FLAGS] ? reg_wr_data[7:0] : 8'h00;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      error_flags <= '0;
-    end else begin
-      error_flags <= (error_flags | flag_set) & ~flag_clear;
-    end
-  end
+  load_register #(.WIDTH(8)) u_error_flags (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    ((|flag_set) | (|flag_clear)),
+    .d       ((error_flags | flag_set) & ~flag_clear),
+    .q       (error_flags)
+  );
 
   // Peak occupancy
   logic [OCCUPANCY_BITS-1:0] peak_occupancy;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      peak_occupancy <= '0;
-    end else if (write_strobe[ADDR_PEAK_OCCUPANCY]) begin
-      peak_occupancy <= '0;
-    end else if (occupancy > peak_occupancy) begin
-      peak_occupancy <= occupancy;
-    end
-  end
+  load_register #(.WIDTH(OCCUPANCY_BITS)) u_peak_occupancy (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (write_strobe[ADDR_PEAK_OCCUPANCY] | (occupancy > peak_occupancy)),
+    .d       (write_strobe[ADDR_PEAK_OCCUPANCY] ? '0 : occupancy),
+    .q       (peak_occupancy)
+  );
 
   // Counters
   logic [15:0] lost_triggers;
@@ -209,60 +241,67 @@ module reg_file
   logic [15:0] tag_errors [NUM_COLUMNS];
 
   event_counter #(.STEP_BITS(1)) u_lost_triggers (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .clear (write_strobe[ADDR_LOST_TRIGGERS]),
-    .step  (lost_trigger),
-    .count (lost_triggers)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .clear   (write_strobe[ADDR_LOST_TRIGGERS]),
+    .step    (lost_trigger),
+    .count   (lost_triggers)
   );
 
   event_counter #(.STEP_BITS(1)) u_events_sent (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .clear (write_strobe[ADDR_EVENTS_SENT]),
-    .step  (event_sent),
-    .count (events_sent)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .clear   (write_strobe[ADDR_EVENTS_SENT]),
+    .step    (event_sent),
+    .count   (events_sent)
   );
 
   event_counter #(.STEP_BITS(STEP_BITS)) u_late_records (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .clear (write_strobe[ADDR_LATE_RECORDS]),
-    .step  (count_ones(late_record)),
-    .count (late_records)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .clear   (write_strobe[ADDR_LATE_RECORDS]),
+    .step    (count_ones(late_record)),
+    .count   (late_records)
   );
 
   event_counter #(.STEP_BITS(STEP_BITS)) u_error_records (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .clear (write_strobe[ADDR_ERROR_RECORDS]),
-    .step  (count_ones(error_record)),
-    .count (error_records)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .clear   (write_strobe[ADDR_ERROR_RECORDS]),
+    .step    (count_ones(error_record)),
+    .count   (error_records)
   );
 
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
     event_counter #(.STEP_BITS(1)) u_framing_errors (
-      .clk   (clk_core),
-      .rst_n (core_rst_n),
-      .clear (write_strobe[ADDR_FRAMING_ERRORS + 7'(c)]),
-      .step  (framing_event[c]),
-      .count (framing_errors[c])
+      .clk     (clk_core),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .clear   (write_strobe[ADDR_FRAMING_ERRORS + 7'(c)]),
+      .step    (framing_event[c]),
+      .count   (framing_errors[c])
     );
 
     event_counter #(.STEP_BITS(1)) u_dropped_hits (
-      .clk   (clk_core),
-      .rst_n (core_rst_n),
-      .clear (write_strobe[ADDR_DROPPED_HITS + 7'(c)]),
-      .step  (dropped_event[c]),
-      .count (dropped_hits[c])
+      .clk     (clk_core),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .clear   (write_strobe[ADDR_DROPPED_HITS + 7'(c)]),
+      .step    (dropped_event[c]),
+      .count   (dropped_hits[c])
     );
 
     event_counter #(.STEP_BITS(1)) u_tag_errors (
-      .clk   (clk_core),
-      .rst_n (core_rst_n),
-      .clear (write_strobe[ADDR_TAG_ERRORS + 7'(c)]),
-      .step  (tag_event[c]),
-      .count (tag_errors[c])
+      .clk     (clk_core),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .clear   (write_strobe[ADDR_TAG_ERRORS + 7'(c)]),
+      .step    (tag_event[c]),
+      .count   (tag_errors[c])
     );
   end
 
@@ -330,11 +369,23 @@ module reg_file
     .q     (config_ack_core)
   );
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = !core_rst_n || (config_idle && (config_live != config_held));
+
+  clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       config_held <= CONFIG_RESET;
       config_req  <= 1'b0;
-    end else if (config_idle && (config_live != config_held)) begin
+    end else begin
       config_held <= config_live;
       config_req  <= ~config_req;
     end

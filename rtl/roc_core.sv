@@ -192,6 +192,7 @@ module roc_core
   supervisor u_supervisor (
     .clk             (clk_core),
     .rst_n           (dp_core_rst_n),
+    .scan_en         (scan_en),
     .status_rd_en    (status_rd_en),
     .status_rd_data  (status_rd_data),
     .status_rd_valid (status_rd_valid),
@@ -327,6 +328,7 @@ module roc_core
     .core_rst_n           (core_rst_n),
     .clk_bunch            (clk_bunch),
     .bunch_rst_n          (bunch_rst_n),
+    .scan_en              (scan_en),
     .reg_rd_en            (reg_rd_en),
     .reg_rd_addr          (reg_rd_addr),
     .reg_rd_data          (reg_rd_data),

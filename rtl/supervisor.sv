@@ -14,6 +14,7 @@ module supervisor
 ) (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        scan_en,
 
   // Status FIFOs
   output logic [NUM_COLUMNS-1:0]                      status_rd_en,
@@ -53,6 +54,16 @@ module supervisor
   output logic                                        lost_alloc,
   output logic                                        timeout_close
 );
+
+  // Checks wait for a reset that the simulation has seen, since a two-state run from a random
+  // start may hold the reset low from time zero without the edge that would apply it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   localparam int INDEX_BITS = $clog2(EVENT_DEPTH);
   localparam int LIVE_BITS = $clog2(EVENT_DEPTH + 1);
@@ -218,6 +229,7 @@ module supervisor
     event_entry u_entry (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .allocate         (here_alloc),
       .alloc_lost       (alloc_skip),
       .alloc_table_full (full_seen),
@@ -470,15 +482,15 @@ module supervisor
   assign table_full = ~room;
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !drain_take || head_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) !drain_done || entry_taken[head_index]);
-  assert property (@(posedge clk) disable iff (!rst_n) !allocate || !entry_valid[alloc_index]);
-  assert property (@(posedge clk) disable iff (!rst_n) !alloc_skip || $signed(trig_number - alloc) > 0 || (trig_marker && in_order));
-  assert property (@(posedge clk) disable iff (!rst_n) !first_alloc || !trig_marker);
-  assert property (@(posedge clk) disable iff (!rst_n) live <= DEPTH);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !drain_take || head_ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !drain_done || entry_taken[head_index]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !allocate || !entry_valid[alloc_index]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !alloc_skip || $signed(trig_number - alloc) > 0 || (trig_marker && in_order));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !first_alloc || !trig_marker);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) live <= DEPTH);
 
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !status_rd_valid[c] || !record_valid[c]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !status_rd_valid[c] || !record_valid[c]);
   end
 
 endmodule

@@ -11,6 +11,7 @@ module reg_file_tb;
   logic        core_rst_n;
   logic        clk_bunch;
   logic        bunch_rst_n;
+  logic        scan_en = 1'b0;
   logic        reg_rd_en;
   logic [6:0]  reg_rd_addr;
   logic [15:0] reg_rd_data;

@@ -11,6 +11,7 @@ module supervisor_tb
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   int   errors = 0;
   int   now = 0;
 
