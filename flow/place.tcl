@@ -105,6 +105,28 @@ global_connect
 
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density -incremental
+
+# Clock gates beside their registers
+# The placer leaves clock nets out, so a gate follows its enable logic alone and can land a few
+# hundred microns from the registers that it clocks. Each gate moves to the middle of its registers,
+# which keeps its branch of the tree short and lets the tree clock it later.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        flow_error "clock gate [$inst getName] clocks no register"
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
