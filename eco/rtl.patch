@@ -1,5 +1,5 @@
 diff --git a/rtl/arbiter.sv b/rtl/arbiter.sv
-index ce15f09..b238caa 100644
+index 0de04c5..a6dc5ed 100644
 --- a/rtl/arbiter.sv
 +++ b/rtl/arbiter.sv
 @@ -19,6 +19,7 @@ module arbiter
@@ -18,7 +18,7 @@ index ce15f09..b238caa 100644
  
    output logic                                       draining
  );
-@@ -147,6 +149,7 @@ module arbiter
+@@ -159,6 +161,7 @@ module arbiter
      if (finish) begin
        slot_overflow <= head_overflow;
        slot_flags    <= head_flags;
@@ -27,7 +27,7 @@ index ce15f09..b238caa 100644
    end
  
 diff --git a/rtl/framer.sv b/rtl/framer.sv
-index 55ec20c..2318727 100644
+index a95d2d3..8f85bd3 100644
 --- a/rtl/framer.sv
 +++ b/rtl/framer.sv
 @@ -14,6 +14,7 @@ module framer
@@ -38,7 +38,7 @@ index 55ec20c..2318727 100644
  
    // Data FIFO capture registers
    input  logic [NUM_COLUMNS-1:0][31:0]        data_rd_data,
-@@ -47,7 +48,7 @@ module framer
+@@ -59,7 +60,7 @@ module framer
                           slot_flags[FLAG_TIMEOUT],
                           slot_flags[FLAG_LATE],
                           slot_flags[FLAG_TABLE_FULL],
@@ -48,7 +48,7 @@ index 55ec20c..2318727 100644
  
    // E1 and E2: slot delay while the data SRAM is read
 diff --git a/rtl/roc_core.sv b/rtl/roc_core.sv
-index bb76e57..76f169c 100644
+index 3774791..3de4746 100644
 --- a/rtl/roc_core.sv
 +++ b/rtl/roc_core.sv
 @@ -178,6 +178,7 @@ module roc_core
@@ -59,7 +59,7 @@ index bb76e57..76f169c 100644
    logic                                   drain_take;
    logic                                   drain_done;
    logic [NUM_COLUMNS-1:0]                 skip_valid;
-@@ -210,6 +211,7 @@ module roc_core
+@@ -211,6 +212,7 @@ module roc_core
      .head_overflow   (head_overflow),
      .head_flags      (head_flags),
      .head_reported   (head_reported),
@@ -67,7 +67,7 @@ index bb76e57..76f169c 100644
      .drain_take      (drain_take),
      .drain_done      (drain_done),
      .skip_valid      (skip_valid),
-@@ -231,6 +233,7 @@ module roc_core
+@@ -232,6 +234,7 @@ module roc_core
    logic [9:0]             slot_hits;
    logic [NUM_COLUMNS-1:0] slot_overflow;
    logic [3:0]             slot_flags;
@@ -75,7 +75,7 @@ index bb76e57..76f169c 100644
    logic                   draining;
    logic                   gbx_wr_en;
    logic [31:0]            gbx_wr_data;
-@@ -248,6 +251,7 @@ module roc_core
+@@ -249,6 +252,7 @@ module roc_core
      .head_overflow (head_overflow),
      .head_flags    (head_flags),
      .head_reported (head_reported),
@@ -83,7 +83,7 @@ index bb76e57..76f169c 100644
      .drain_take    (drain_take),
      .drain_done    (drain_done),
      .skip_valid    (skip_valid),
-@@ -264,6 +268,7 @@ module roc_core
+@@ -265,6 +269,7 @@ module roc_core
      .slot_hits     (slot_hits),
      .slot_overflow (slot_overflow),
      .slot_flags    (slot_flags),
@@ -91,7 +91,7 @@ index bb76e57..76f169c 100644
      .draining      (draining)
    );
  
-@@ -278,6 +283,7 @@ module roc_core
+@@ -279,6 +284,7 @@ module roc_core
      .slot_hits     (slot_hits),
      .slot_overflow (slot_overflow),
      .slot_flags    (slot_flags),
@@ -100,10 +100,10 @@ index bb76e57..76f169c 100644
      .gbx_wr_en     (gbx_wr_en),
      .gbx_wr_data   (gbx_wr_data),
 diff --git a/rtl/supervisor.sv b/rtl/supervisor.sv
-index 1b9c1f7..ba01402 100644
+index 2228d77..eec4498 100644
 --- a/rtl/supervisor.sv
 +++ b/rtl/supervisor.sv
-@@ -40,6 +40,7 @@ module supervisor
+@@ -41,6 +41,7 @@ module supervisor
    output logic [NUM_COLUMNS-1:0]                      head_overflow,
    output logic [3:0]                                  head_flags,
    output logic [NUM_COLUMNS-1:0]                      head_reported,
@@ -111,7 +111,7 @@ index 1b9c1f7..ba01402 100644
    input  logic                                        drain_take,
    input  logic                                        drain_done,
    output logic [NUM_COLUMNS-1:0]                      skip_valid,
-@@ -451,6 +452,7 @@ module supervisor
+@@ -465,6 +466,7 @@ module supervisor
    assign head_bcid = entry_bcid[head_index];
    assign head_overflow = entry_overflow[head_index];
    assign head_reported = entry_reported[head_index];

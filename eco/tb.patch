@@ -1,7 +1,7 @@
 Testbench change for the timed-out column mask in trailer bits 21:16 (git diff of tb/ against the frozen bench).
 
 diff --git a/tb/bahia_roc_runs.svh b/tb/bahia_roc_runs.svh
-index 3420069..fde886f 100644
+index 2980a42..a5c8226 100644
 --- a/tb/bahia_roc_runs.svh
 +++ b/tb/bahia_roc_runs.svh
 @@ -61,16 +61,46 @@ task automatic first_access_event(input int hits, output int serial);
