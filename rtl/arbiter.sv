@@ -49,13 +49,13 @@ module arbiter
   // start may hold the reset low from time zero without the edge that would apply it.
   bit reset_seen = 1'b0;
 
-`ifndef SYNTHESIS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
-`endif
 
   logic                                   active;
   logic [NUM_COLUMNS-1:0][COUNT_BITS-1:0] remaining;

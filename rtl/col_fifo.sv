@@ -28,13 +28,13 @@ module col_fifo #(
   // start may hold the reset low from time zero without the edge that would apply it.
   bit reset_seen = 1'b0;
 
-`ifndef SYNTHESIS
   always @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
-`endif
 
   localparam int PTR_BITS = ADDR_BITS + 1;
   localparam logic [PTR_BITS-1:0] DEPTH = PTR_BITS'(1 << ADDR_BITS);

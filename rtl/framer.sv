@@ -28,13 +28,13 @@ module framer
   // start may hold the reset low from time zero without the edge that would apply it.
   bit reset_seen = 1'b0;
 
-`ifndef SYNTHESIS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
-`endif
 
   function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [31:0] word);
     logic [15:0] value;

@@ -85,13 +85,13 @@ module gearbox
   // write side has been through a reset.
   bit write_reset_seen = 1'b0;
 
-`ifndef SYNTHESIS
   always @(posedge clk_core or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
       write_reset_seen <= 1'b1;
+    end else begin
+      write_reset_seen <= write_reset_seen;
     end
   end
-`endif
 
   no_write_when_full: assert property (
     @(posedge clk_core) disable iff (!dp_core_rst_n || !write_reset_seen)

@@ -59,13 +59,13 @@ module supervisor
   // start may hold the reset low from time zero without the edge that would apply it.
   bit reset_seen = 1'b0;
 
-`ifndef SYNTHESIS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
-`endif
 
   localparam int INDEX_BITS = $clog2(EVENT_DEPTH);
   localparam int LIVE_BITS = $clog2(EVENT_DEPTH + 1);

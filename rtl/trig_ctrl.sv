@@ -33,13 +33,13 @@ module trig_ctrl
   // start may hold the reset low from time zero without the edge that would apply it.
   bit reset_seen = 1'b0;
 
-`ifndef SYNTHESIS
   always @(posedge clk_core or negedge dp_core_rst_n) begin
     if (!dp_core_rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
-`endif
 
   localparam int PTR_BITS = $clog2(TRIGGER_DEPTH) + 1;
   localparam int INDEX_BITS = PTR_BITS - 1;
