@@ -157,9 +157,9 @@ $(LATE)/synth/$(TOP).v: $(LATE_SOURCES)/design.json $(NETLIST) constraints/func.
 	    { $(call SYNTHESIZE_COPY,$(LATE)/synth,$$files); } 2>&1 | tee $(LATE)/synth/synth.log
 	python3 scripts/cell_count.py $@ | tee $(LATE)/synth/cells.txt
 
-$(LATE)/change.json: $(NETLIST) $(LATE)/synth/$(TOP).v scripts/eco_cones.py
+$(LATE)/change.json: $(NETLIST) $(LATE)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb scripts/eco_cones.py
 	python3 scripts/eco_cones.py --frozen $(NETLIST) --patched $(LATE)/synth/$(TOP).v $(addprefix --liberty ,$(CONE_LIBERTY)) \
-	    --out $@ --write-netlist $(LATE)/synth/frozen_patched.v 2>&1 | tee $(LATE)/change.log
+	    --layout $(BUILD)/final/$(TOP).v --out $@ --write-netlist $(LATE)/synth/frozen_patched.v 2>&1 | tee $(LATE)/change.log
 
 $(LATE)/change.tcl: $(LATE)/change.json scripts/tcl_data.py
 	python3 scripts/tcl_data.py $< $@

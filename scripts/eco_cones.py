@@ -764,7 +764,7 @@ def simulate(netlist, seed, words):
 # Change list
 
 class ChangeBuilder:
-    def __init__(self, frozen, patched, frozen_values, patched_values, mask):
+    def __init__(self, frozen, patched, frozen_values, patched_values, mask, layout_nets=None):
         self.frozen = frozen
         self.patched = patched
         self.patched_values = patched_values
@@ -781,8 +781,12 @@ class ChangeBuilder:
         for instance in frozen.instances.values():
             pad_nets |= {instance.pins.get(pin) for pin in instance.model.pad_pins}
         self.by_value = defaultdict(list)
+        # Placement and repair can remove a synthesized net (an inverter folded into its loads), so
+        # only nets that the routed database still has serve as cut points.
         for net, value in frozen_values.items():
             if value in (0, mask) or net in pad_nets:
+                continue
+            if layout_nets is not None and net not in layout_nets:
                 continue
             self.by_value[value].append(net)
 
@@ -906,8 +910,8 @@ def choose_like(name, instance, frozen, frozen_values, patched_values):
     return min(ranked)[-1]
 
 
-def build_change(frozen, patched, frozen_values, patched_values, mask):
-    builder = ChangeBuilder(frozen, patched, frozen_values, patched_values, mask)
+def build_change(frozen, patched, frozen_values, patched_values, mask, layout_nets=None):
+    builder = ChangeBuilder(frozen, patched, frozen_values, patched_values, mask, layout_nets)
     changed = []
     problems = []
 
@@ -1194,6 +1198,29 @@ def report_change(builder, registers, dead, frozen):
     return ties
 
 
+LAYOUT_WIRE = re.compile(r"^\s*(?:wire|input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*;", re.M)
+LAYOUT_CELL = re.compile(r"^\s*[A-Za-z_][A-Za-z0-9_$]*\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.M)
+
+
+def read_layout_names(path):
+    """Net and instance names of a routed netlist, as the database keeps them."""
+    with open(path) as stream:
+        text = stream.read()
+    nets = set()
+    for msb, lsb, name in LAYOUT_WIRE.findall(text):
+        name = database_name(name)
+        if msb:
+            low, high = sorted((int(msb), int(lsb)))
+            nets |= {f"{name}\\[{bit}\\]" for bit in range(low, high + 1)}
+        else:
+            nets.add(name)
+    cells = {database_name(name) for name in LAYOUT_CELL.findall(text)}
+    if not nets or not cells:
+        raise EcoError(f"{path}: no nets or no instances found")
+    print(f"layout: {len(nets)} nets, {len(cells)} instances in {path}")
+    return nets, cells
+
+
 def main():
     parser = argparse.ArgumentParser(description="Change list of a late RTL change from the frozen and the patched synthesis.")
     parser.add_argument("--frozen", required=True, help="frozen synthesized netlist")
@@ -1202,6 +1229,8 @@ def main():
                         help="Liberty with cell functions (repeat for the pads and the SRAMs)")
     parser.add_argument("--out", required=True, help="change list (JSON)")
     parser.add_argument("--write-netlist", help="frozen netlist with the change applied (Verilog)")
+    parser.add_argument("--layout", help="netlist of the routed database; only its nets serve as cut points, "
+                        "and every removed cell must be in it")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-for-test", action="store_true",
                         help="swap one copied cell's master before the self-check, which must then fail")
@@ -1216,8 +1245,13 @@ def main():
 
     frozen_values, mask = simulate(frozen, options.seed, MATCH_WORDS)
     patched_values, _ = simulate(patched, options.seed, MATCH_WORDS)
-    builder, registers = build_change(frozen, patched, frozen_values, patched_values, mask)
+    layout_nets, layout_cells = read_layout_names(options.layout) if options.layout else (None, None)
+    builder, registers = build_change(frozen, patched, frozen_values, patched_values, mask, layout_nets)
     dead = dead_cells(frozen, registers, builder)
+    if layout_cells is not None:
+        missing = [name for name in dead if name not in layout_cells]
+        if missing:
+            raise EcoError(f"cells to remove that the routed database no longer has: {missing[:5]}")
     ties = report_change(builder, registers, dead, frozen)
 
     counts = {
