@@ -64,7 +64,7 @@ Hierarchy
    * - wrappers
      -
      -
-     - ``sram_2p_512x32``, ``sram_2p_256x16``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``scan_out_mux``
+     - ``sram_2p_512x32``, ``sram_2p_256x16``, ``clock_gate``, ``load_register``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``scan_out_mux``
 
 ``roc_pkg`` holds the shared constants: ``NUM_COLUMNS`` = 6, ``EVENT_DEPTH`` = 31 (24 to 48), and the field positions of hit words, records, headers and trailers.
 
@@ -229,6 +229,29 @@ Allocation pops the trigger FIFO when the table has room. A trigger whose number
 
 Each cycle every live entry compares the cycle counter minus its allocation time with ``TIMEOUT``, and checks whether every enabled column has reported. Either closes it at the next edge.
 
+An entry is touched only a few times per event, so its registers are clocked through ``clock_gate`` wrappers, each enabled in exactly the cycles in which its group can change. The gate takes the place of the group's load enable. Gates are open while ``scan_en`` is high, and the gated registers stay on the scan chains.
+
+.. list-table:: Clock gates of one event table entry
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enabled by
+   * - ``u_control_gate``
+     - valid, closed, taken, lost, timed-out and table-full flags, ``timeout_close`` (7)
+     - reset, allocation, take, free, close, a ``timeout_close`` pulse to clear
+   * - ``u_bcid_gate``
+     - BCID (12)
+     - allocation
+   * - ``u_time_gate``
+     - allocation time (16)
+     - allocation
+   * - ``g_words_gate[c].u_gate``
+     - word count of column c (7)
+     - a record or late write of column c to the entry
+
+The reported, late and overflow bits of the six columns stay on the free-running clock. They change on the record writes of all six columns, and an enable built from all six paths through the entry lookup was the worst setup path of the chip (0.37 ns of slack against 0.81 ns for one column's word count). The BCID and the allocation time load together but are read in different places (the head of the table and the entry's own timeout compare), and the placer puts them hundreds of microns apart, so each has its own gate. The control gate is also open during reset, so that a two-state simulation whose reset is low from time zero, with no falling edge, still resets the entry at the first clock edge.
+
 .. list-table:: Supervisor to arbiter
    :header-rows: 1
 
@@ -335,5 +358,7 @@ SPI and registers
 ``spi_slave`` shifts on ``clk_spi``. Its bit counter and shift register reset while ``spi_cs_n`` is high. After the eighth rising edge of a read it holds the address and toggles ``rd_req``. The core side synchronizes the toggle, reads the register with ``reg_rd_en`` and ``reg_rd_addr``, keeps ``reg_rd_data`` in a holding register and toggles ``rd_ack``. The SPI side synchronizes ``rd_ack`` on the turnaround edges and loads the shift register from the holding register on the falling edge after the 16th rising edge. If the acknowledge has not arrived by then, it loads zeros. After the 32nd rising edge of a write it stores address and data in held registers, which only ``spi_rst_n`` clears, and toggles ``wr_req``. The core side synchronizes it and writes with ``reg_wr_en``, ``reg_wr_addr`` and ``reg_wr_data``.
 
 ``reg_file`` holds the registers of the interface specification. Hardware events reach it as pulses in the core domain (supervisor, arbiter) or as toggles from the bunch domain (receivers), which it synchronizes. It drives ``column_enable``, ``timeout`` and ``soft_reset_req`` in the core domain, and keeps shadows of ``column_enable`` and the two thresholds in the bunch domain. A shadow is reloaded from a held copy of the core registers when a toggle from the core arrives, two bunch edges after the copy last changed. The held copy changes only once the previous toggle has been acknowledged.
+
+The configuration registers, the error flags, the peak occupancy, the toggle history, the held copy and every event counter are clocked only when they load, through ``load_register`` (a register behind a ``clock_gate`` whose enable is the load condition or the reset) or, for the held copy, a gate of its own. An event counter loads on a step or a clear. The bunch-domain shadows and the synchronizers are not gated.
 
 The ``error`` level takes a path of its own, so that the pad follows ``ERROR_FLAGS`` within four bunch cycles. A core register holds the OR of the flags under ``ERROR_MASK``, a ``sync_2ff`` takes it to ``clk_bunch``, and a bunch register drives the pad.

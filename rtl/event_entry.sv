@@ -1,8 +1,8 @@
 // One entry of the event table
 //
-// Each group of registers that loads together has its own clock gate, whose enable is the
-// condition under which that group changes. An entry is touched a few times per event and
-// idles for the rest of its trip round the table, so its registers are clocked only then.
+// An entry is touched a few times per event and idles for the rest of its trip round the table.
+// Its control state, BCID, allocation time and each word count therefore sit behind clock gates,
+// each enabled by the condition under which its registers change.
 module event_entry
   import roc_pkg::*;
 (
@@ -70,7 +70,7 @@ module event_entry
   logic                   time_clk;
   logic [NUM_COLUMNS-1:0] words_clk;
 
-  assign control_load = ~rst_n | allocate | free | take | close | timeout_close | (|count_write) | (|late_write);
+  assign control_load = ~rst_n | allocate | free | take | close | timeout_close;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -116,9 +116,6 @@ module event_entry
       lost          <= 1'b0;
       timed_out     <= 1'b0;
       table_full    <= 1'b0;
-      reported      <= '0;
-      late          <= '0;
-      overflow      <= '0;
       timeout_close <= 1'b0;
     end else if (allocate) begin
       valid         <= 1'b1;
@@ -127,9 +124,6 @@ module event_entry
       lost          <= alloc_lost;
       timed_out     <= 1'b0;
       table_full    <= alloc_table_full;
-      reported      <= '0;
-      late          <= '0;
-      overflow      <= '0;
       timeout_close <= 1'b0;
     end else begin
       if (free) begin
@@ -143,9 +137,25 @@ module event_entry
         timed_out <= ~all_reported;
       end
       timeout_close <= close & ~all_reported;
-      reported      <= reported | count_write;
-      late          <= late | late_write;
-      overflow      <= overflow | (count_write & record_overflow);
+    end
+  end
+
+  // Column flags
+  // These stay on the free-running clock. Their writes come from the six record paths through the
+  // entry lookup, and an enable built from all six came out as the worst setup path of the chip.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reported <= '0;
+      late     <= '0;
+      overflow <= '0;
+    end else if (allocate) begin
+      reported <= '0;
+      late     <= '0;
+      overflow <= '0;
+    end else begin
+      reported <= reported | count_write;
+      late     <= late | late_write;
+      overflow <= overflow | (count_write & record_overflow);
     end
   end
 
