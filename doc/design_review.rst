@@ -177,8 +177,28 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/bahia_roc_t
      - Both stated in the specification. The late-change script stitches each new register into the chain right behind the register it is clocked like.
      - own check ``scan_shift`` on the late change's layout (four chains of 2,040 to 2,044 flops, make signoff 3)
      - passes
+   * - P1
+     - high
+     - A gated register with an asynchronous reset resets only when its clock edge or a falling reset edge wakes it. In two-state simulation a reset that is low from time zero never falls, and a closed gate gives no edge, so after reset TIMEOUT read ``16'haaba`` instead of 1150 (``reg_file_tb`` from a random start, 15 to 19 of 67 checks failed), event table entries came out of reset valid and closed, and all twelve runs of the top-level testbench failed in the simulator that sign-off uses.
+     - Every gate of a group with a reset is open while that reset is asserted (``load_register``, the entry's control gate, the held configuration). The gates of the BCID, the allocation time and the word counts have no reset and need none.
+     - the twelve bench runs (sign-off bench 18 of 18), ``reg_file_tb`` and ``supervisor_tb``
+     - passes
+   * - P2
+     - low
+     - The assertions' reset-seen flags were written as registers with an asynchronous set and no else branch. Synthesis warned about their start values and dropped them, and the sign-off's RTL reader refused the form, so the mutant check could not run. Putting them under a synthesis guard, as suggested, failed the sign-off's design check instead, since one tool would read code that another skips.
+     - Each flag is a plain register that is set by the reset and holds its value. Synthesis drops it as unread, and the netlist is the same as before.
+     - sign-off design check (14 of 14) and the mutant check's RTL reader, synthesis netlist compared with the previous one
+     - passes
+   * - P3
+     - medium
+     - Found on the first gated layout, not in the review: the enable of an entry's control gate took the record writes of all six columns through the entry lookup, and the gate is clocked about 0.9 ns ahead of the registers that launch it. In sign-off timing it was the chip's worst setup path, 0.37 ns, where release 1.0 had 0.84 ns.
+     - The reported, late and overflow bits stay on the free-running clock, and the control gate keeps the seven entry flags, whose enable has no record write.
+     - sign-off setup timing of the layout of release 1.1 (run record Power recovery)
+     - passes
 
 The late change (the timed-out column mask) was reviewed in the same way, by a reviewer who had no part in it and got only the requirements, the specification of the field and the RTL patch (E1 to E5). The Murphi models were extended with the mask too (``model/README.rst`` on the patched copy).
+
+The clock gates of release 1.1 were reviewed the same way (P1 and P2), by a reviewer who got the requirements, the interface specification and the RTL change. The reviewer worked allocation with a record or late write in one cycle, late records to closed entries (not yet draining and draining), soft and chip resets with entries open, scan shift and capture, and the register file's write-and-set, clear-and-step, saturation, peak and shadow cases, in four-state lockstep benches against the released RTL (58,871 supervisor cycles and 400,000 register file cycles with no difference) and a bounded proof that a closed gate holds what the ungated entry would hold. Those cases came out sound. P3 came from the layout.
 
 The Murphi models found three more cases after both reviews (M1 to M3). Each counterexample is written up in ``tests/cases/`` and runs as a phase of a bench run.
 
