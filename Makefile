@@ -272,6 +272,8 @@ signoff: handoff late-handoff late-equivalence
 	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP),$(HANDOFF)) || status=1; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-eco,$(LATE)/handoff) || status=1; \
+	$(MAKE) power-report || status=1; \
+	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-eco || status=1; \
 	$(MAKE) own-checks > $(BUILD)/checks.log 2>&1 & frozen=$$!; \
 	PENDING_KEY_PREFIX=eco_ $(MAKE) own-checks $(LATE_CHECKS) > $(BUILD)/checks-eco.log 2>&1 & late=$$!; \
 	wait $$frozen || status=1; \

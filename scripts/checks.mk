@@ -122,8 +122,23 @@ check-antenna-bad:
 	    || status=$$?; cat $(CASES_DIR)/antenna/check.log; test $$status -ne 0
 	grep -q '^antenna: FAIL [0-9]* items' $(CASES_DIR)/antenna/check.log
 
+# Power by unit and by class from a sign-off run's instance table, held to the run's own figures
+POWER_REPORT = python3 scripts/power_report.py $(1)/power/instances.tsv --report $(1)/report.json > $(2)
+
+.PHONY: power-report check-power-bad
+
+power-report:
+	$(call POWER_REPORT,$(SIGNOFF_OUT),$(SIGNOFF_OUT)/power_report.rst)
+	grep '^FIGURE core_power_mw' $(SIGNOFF_OUT)/power_report.rst
+
+# The report must stop on a table row that it cannot read
+check-power-bad:
+	mkdir -p $(CASES_DIR)
+	! python3 scripts/power_report.py tests/cases/power_truncated.tsv > $(CASES_DIR)/power_bad.log 2>&1
+	grep -q 'power_truncated.tsv:6: cannot parse row' $(CASES_DIR)/power_bad.log
+
 own-checks-bad: check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad \
-    check-antenna-bad
+    check-antenna-bad check-power-bad
 
 # Unit benches, each judged by its closing line, because the simulator can exit 0 after a failed check
 UNIT_DIR ?= $(BUILD)/unit
