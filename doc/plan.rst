@@ -141,9 +141,9 @@ Planned cell count
 
 The statement of work's 31,000 cells is an estimate, made before the occupancy bound fixed the smallest depth. The planned size is therefore corrected to the synthesis of the RTL at its depth of 31. At RTL freeze that synthesis had 33,185 logic cells, and no allowed depth (31 to 48, at about 540 cells per entry) came nearer 31,000 than the bound itself.
 
-The clock gates of release 1.1 moved the count again. A gated register loads on its gate's clock and needs no load multiplexer, and an event table entry has 70 such registers (BCID, allocation time and six word counts), as does most of the register file. The same RTL at depth 31 now synthesizes to 28,808 logic cells (1,169 buffers and 2 ties aside), and depths 30 and 32 give 28,418 and 29,064, which is 256 to 390 cells per entry. The planned size is 28,808 at depth 31. The depth stays at 31, with the outline that was fixed with it. A deeper table would come nearer 31,000 (about depth 38), but the extra entries would serve only to reach the estimate, since the occupancy bound asks for 31.
+The clock gates of release 1.1 moved the count again. A gated register loads on its gate's clock and needs no load multiplexer, and an event table entry has 70 such registers (BCID, allocation time and six word counts), as does most of the register file. The same RTL at depth 31 now synthesizes to 28,752 logic cells (1,180 buffers and 2 ties aside), and depths 30 and 32 give 28,213 and 28,978, which is 226 to 539 cells per entry. The planned size is 28,752 at depth 31. The depth stays at 31, with the outline that was fixed with it. A deeper table would come nearer 31,000 (about depth 37), but the extra entries would serve only to reach the estimate, since the occupancy bound asks for 31.
 
-The project's cell count check holds the synthesized netlist to 28,808 logic cells within 0.5% (28,664 to 28,952). The band is narrower than one entry's worth of cells, so the syntheses at depths 30 and 32 both fail the check, and it is wide enough for the few cells that a resynthesis or the late change moves.
+The project's cell count check holds the synthesized netlist to 28,752 logic cells within 0.5% (28,608 to 28,896). The band is narrower than one entry's worth of cells, so the syntheses at depths 30 and 32 both fail the check, and it is wide enough for the few cells that a resynthesis or the late change moves.
 
 The model is slightly pessimistic in one respect. An entry is freed when its trailer slot is issued, not when the trailer leaves the link, so the gearbox FIFO holds up to 16 words (about one event) of the queue outside the table. The spread of the hit count works the other way and lengthens the queue by about 5% in the mean. The workload run of the testbench prints the peak occupancy that it saw, which can be held against the first table.
 
@@ -313,7 +313,7 @@ The core is square and its side follows from 52% utilization, counting standard 
      - 6 x 419.95 x 136.97 um
      - 0.345 mm2
    * - standard cells
-     - about 31,000 cells (the first estimate; 33,185 logic cells at the frozen depth, 28,808 since the clock gates of release 1.1, see Planned cell count)
+     - about 31,000 cells (the first estimate; 33,185 logic cells at the frozen depth, 28,752 since the clock gates of release 1.1, see Planned cell count)
      - 0.60 mm2
    * - core side
      - sqrt(1.849 mm2 / 0.52)

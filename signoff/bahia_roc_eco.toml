@@ -17,7 +17,7 @@ gds = "$build/late/final/bahia_roc.gds"
 [frozen]
 start = "$build/final/bahia_roc.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_33007_", "_33008_", "_33010_", "_33011_", "_33012_"]
+except = ["_32720_", "_32721_", "_32722_", "_32724_", "_32725_"]
 reason = "five of the six AND gates that gave trailer bits 21:16 the header's BCID bits alone; the change replaces each with a multiplexer of the mask, so they are removed (the sixth stays as an input of its bit's new gate)"
 
 # The change may add or remove at most 2% of the frozen database's cells
