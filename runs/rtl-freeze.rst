@@ -52,3 +52,46 @@ The floorplan step of the clean build of commit cb3ae8c derived the square core 
      - 52.1%
 
 The Makefile now passes this side to the floorplan (``CORE_SIDE``). The layout's own buffers, ties and fill raise the placed utilization to about 53.6% and the routed one to about 55.3%.
+
+Release 1.1: clock gates
+------------------------
+
+The RTL was opened again for power (run record Power recovery) and frozen again at commit 172684f. The outline, the event table depth and every port stay as they were at the first freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 26e163a
+     - the core-domain assertions wait for a reset that the simulation has seen
+     - two of ten random starts fired them at the first core edge (weakness of release 1.0)
+   * - 49ccb37
+     - clock gates for the event table entries and the register file, through ``clock_gate`` and the new ``load_register``
+     - power: the event table's registers drew 13.4 mW on the workload
+   * - 7358aa9, 44327db
+     - the assertions' reset-seen flags written as a set-and-hold register
+     - design review P2
+   * - 172684f
+     - the column flags of each entry back on the free-running clock
+     - design review P3, the worst setup path of the first gated layout
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (commit cb3ae8c)
+     - Release 1.1 (commit 172684f)
+   * - logic cells at synthesis
+     - 33,185
+     - 28,752
+   * - flip-flops
+     - 8,162
+     - 8,162
+   * - clock gates
+     - 48
+     - 359
+   * - unit benches
+     - 9 of 9
+     - 9 of 9
