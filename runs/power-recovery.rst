@@ -288,7 +288,7 @@ We took the reported, late and overflow bits (18 per entry) off the control gate
      - 2,158
    * - clock gates
      - 48
-     - 360
+     - 359
      - 359
 
 The hold cells fell by 309 against release 1.0. The clock trees grew by 131 buffers, the small branches below the new gates. The worst hold path of the last layout is a scan hop into a lockup latch at the fast corner (``u_trig.g_entry[11].word[7]`` to ``scan_lockup_9``, +0.126 ns), held by the routed repair's margin of 0.10 ns as in release 1.0. The hold margins of the flow were not changed.
