@@ -276,3 +276,21 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.7% (both)
      - `release <release.rst>`_
+   * - power 1 (first gated layout, build p2 at 520f6e0, sign-off power, IR and slack)
+     - routed, core power 22.2 mW
+     - +0.37 (sign-off)
+     - 0
+     - +0.135 (sign-off)
+     - 0
+     - 0
+     - 55.8%
+     - `power-recovery <power-recovery.rst>`_
+   * - power 2 (column flags ungated, build p5 at 172684f, sign-off slack)
+     - routed, late change made
+     - +1.005 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 0
+     - 0
+     - 55.3%
+     - `power-recovery <power-recovery.rst>`_
