@@ -71,6 +71,30 @@ NARROWEST = 1.0
 SMALLEST = 1.0
 REACH = 2.0
 
+
+
+# A stepped piece can be narrower than 1 um across the diagonal between two inner corners, which the
+# kit's filler width rule counts and a plain width check passes (one such piece on Metal3 broke
+# M3Fil.a1). Each piece that is not a rectangle is replaced by the largest rectangle inside it that is
+# at least 1 um wide both ways, so every fill shape is a rectangle.
+def rectangles(pieces):
+    kept = pya.Region()
+    for piece in pieces.each():
+        if piece.is_box():
+            kept.insert(piece.bbox())
+            continue
+        best = None
+        for part in piece.decompose_trapezoids(0):
+            box = part.bbox()
+            if not part.is_box() or box.width() < um(NARROWEST) or box.height() < um(NARROWEST):
+                continue
+            if best is None or box.area() > best.area():
+                best = box
+        if best is not None:
+            kept.insert(best)
+    return kept
+
+
 core = pya.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("sg13g2_fill_"):
@@ -112,11 +136,18 @@ for name, number in METAL_LAYERS.items():
             fill = free.sized(-um(NARROWEST / 2)).sized(um(NARROWEST / 2))
             fill = fill.with_area(um(SMALLEST) * um(1.0), None, False)
             faults = fill.space_check(um(FILL_SPACE)).polygons() + fill.width_check(um(NARROWEST)).polygons()
-            fill = fill.not_interacting(faults)
+            fill = rectangles(fill.not_interacting(faults))
             top.shapes(target).insert(fill)
             added += fill.area()
         x += um(TILE)
     print(f"FILL {name}: {added * dbu * dbu / 1e6:.3f} mm2 in the core")
+
+# Every fill shape of the core must be a rectangle of at least 1 um each way
+for name, number in METAL_LAYERS.items():
+    for shape in top.shapes(layout.layer(number, 22)).each():
+        box = shape.bbox()
+        if not shape.polygon.is_box() or box.width() < um(NARROWEST) or box.height() < um(NARROWEST):
+            raise RuntimeError(f"FILL {name}: shape {shape.polygon} is not a rectangle of {NARROWEST} um or more")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
