@@ -468,7 +468,7 @@ The core has one supply (``VDD``, ``VSS``) at 1.2 V, and the pad ring has ``IOVD
 Core power
 ~~~~~~~~~~
 
-The estimate below is for the typical corner at 1 MHz triggers and 15 hits per event. It will be replaced by a power analysis with the activity of the workload run.
+The estimate below is for the typical corner at 1 MHz triggers and 15 hits per event. The measured figures of both releases follow it.
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +501,47 @@ The estimate below is for the typical corner at 1 MHz triggers and 15 hits per e
 A flip-flop costs 0.032 pJ per clock cycle inside ``sg13g2_dfrbp_1`` (typical Liberty) plus about 10 fF of clock pin, wire and tree buffer at 1.2 V, which is 0.046 pJ. About 3,200 of the 7,000 flip-flops are the event table, and nearly all flip-flops on the core clock see every clock edge, which is why the clock dominates. The SRAM energies are the typical Liberty values of the two macros.
 
 We size the grid for 100 mA, about three times the estimate scaled to the fast corner (43 mW at 1.32 V, 32 mA). That puts 25 mA through each ``VDD`` pad and each ``VSS`` pad.
+
+Measured power
+~~~~~~~~~~~~~~
+
+The sign-off command's power analysis uses the typical corner, the routed parasitics and the activity of the workload run of the testbench. The core figure leaves out the pads, whose power goes into the board loads of the output link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+     - Release 1.0
+     - Release 1.1
+   * - flip-flops and latches
+     - 31.7 mW with the tree
+     - 27.2 mW
+     - 14.5 mW
+   * - clock tree and clock gates
+     -
+     - 13.4 mW
+     - 10.1 mW
+   * - logic
+     - 2.2 mW
+     - 1.1 mW
+     - 1.0 mW
+   * - SRAMs
+     - 1.4 mW
+     - 0.4 mW
+     - 0.4 mW
+   * - core, pads aside
+     - 35 mW
+     - 42.0 mW
+     - 26.0 mW
+   * - pads
+     -
+     - 19.8 mW
+     - 19.8 mW
+
+The estimate missed release 1.0 by 7 mW, all of it in the flip-flops and the tree, which came to 40.6 mW against 31.7 mW. The chip has 8,162 flip-flops against the 7,200 of the estimate. Every one is a scan flop (``sg13g2_sdfrbpq``), and an event table flop drew 4.5 uW at 115 MHz, which is 0.039 pJ per clock inside the cell where the estimate used the 0.032 pJ of a plain flop. The tree's 2,027 buffers and their wires took another 13.4 mW, more than the 10 fF per flop that the estimate allowed for pin, wire and tree. The logic and the SRAMs came out below the estimate, because most nets and SRAM ports are quiet at 85% link load.
+
+Release 1.1 gates the clocks of the event table and the register file, which load only a few times per event or per configuration write (microarchitecture description, section Supervisor). That took 12.7 mW out of the flip-flops and 3.2 mW out of the tree, and the 359 gates cost about 0.6 mW. The run record Power recovery has the breakdown by unit.
 
 Grid
 ~~~~
