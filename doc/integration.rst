@@ -423,13 +423,13 @@ Supplies
    * - ``VDD``, ``VSS``
      - 1.2 V (1.08 V to 1.32 V over the corners)
      - 4 each, one per edge
-     - 35 mA at 1 MHz triggers (42 mW of core power on the workload, static IR drop 0.55%)
+     - 22 mA at 1 MHz triggers (26 mW of core power on the workload, static IR drop 0.34%)
    * - ``IOVDD``, ``IOVSS``
      - 3.3 V
      - 4 each, one per edge
      - about 9 mA while the link runs
 
-The core figure is the sign-off command's power analysis of the workload run on the frozen chip (42 mW in the core grid's analysis and 61.8 mW in all, pads included, make signoff 3; 59.4 mW for the late change). The I/O figure counts the ten link outputs switching 10 pF at 3.3 V. ``link_clk_out`` at 80 MHz takes 8.7 mW, and each of the nine data and frame bits, which change on about half of the bytes, takes 2.2 mW, about 28 mW in all. Every ``VDD`` pad feeds the core ring, so all four must be bonded.
+The core figure is the sign-off command's power analysis of the workload run on the frozen chip of release 1.1 (26.0 mW in the core and 45.8 mW in all, pads included, make signoff 5; 25.8 mW and 43.5 mW for the late change). Release 1.0 drew 42 mW in the core, before the clock gates. The I/O figure counts the ten link outputs switching 10 pF at 3.3 V. ``link_clk_out`` at 80 MHz takes 8.7 mW, and each of the nine data and frame bits, which change on about half of the bytes, takes 2.2 mW, about 28 mW in all. Every ``VDD`` pad feeds the core ring, so all four must be bonded.
 
 Clocks
 ------
@@ -513,7 +513,7 @@ After sign-off the trailer of every event gained the mask of the columns that ti
      - timed-out column mask
      - the frozen database with the changed registers and their logic copied in (``make late-handoff``)
 
-The late change adds six registers (the mask of the trailer slot, each on the scan chain right behind its neighbour ``slot_tag``), their logic and buffers, and removes six gates, out of 48,384 cells. No SRAM, pad, pin or keep-out moved, the outline and the pin order are the same, and no frozen cell moved. The board, the bonding and the pad timing are therefore the same for both, and software that reads the frames needs to know only which of the two it gets: bits 21:16 are never set by the frozen database. One scan chain is six flip-flops longer in the late change.
+The late change adds six registers (the mask of the trailer slot, each on the scan chain right behind its neighbour ``slot_tag``), their logic and buffers, and removes five gates, out of 43,061 cells in release 1.1. No SRAM, pad, pin or keep-out moved, the outline and the pin order are the same, and no frozen cell moved. The board, the bonding and the pad timing are therefore the same for both, and software that reads the frames needs to know only which of the two it gets: bits 21:16 are never set by the frozen database. One scan chain is six flip-flops longer in the late change.
 
 Hand-off
 --------
