@@ -550,4 +550,4 @@ Hand-off
 
 Bond the pads in the order of the tables above, which the generated pad list repeats with the centers of the routed layout. The order is the same for both databases.
 
-The timing reports (``setup.rpt`` and ``hold.rpt`` for each mode and corner) and the static IR-drop reports come from the sign-off runs, in ``build/signoff/bahia_roc`` and ``build/signoff/bahia_roc-eco``, and ``make signoff`` copies them into ``reports/`` of each hand-off folder. That copy was added after make signoff 3, whose reports were read in the sign-off folders. Short excerpts of both are kept in the run records (``runs/``, record Release).
+The timing reports (``setup.rpt`` and ``hold.rpt`` for each mode and corner) and the static IR-drop reports come from the sign-off runs, in ``build/signoff/bahia_roc`` and ``build/signoff/bahia_roc-eco``, and ``make signoff`` copies them into ``reports/`` of each hand-off folder (since release 1.1; make signoff 3 of release 1.0 predates the copy, and its reports were read in the sign-off folders). Short excerpts of both are kept in the run records (``runs/``, records Release and Release 1.1).

@@ -294,3 +294,21 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.3%
      - `power-recovery <power-recovery.rst>`_
+   * - make signoff 4 (clean clone at 393d3aa, sign-off, both databases)
+     - GDS, whole sign-off of both, FAIL (one Metal3 fill width) and PASS
+     - +1.005 / +0.858
+     - 0
+     - +0.126
+     - 0
+     - 0 router, 1 kit DRC on the frozen chip
+     - 55.3% (both)
+     - `release-1-1 <release-1-1.rst>`_
+   * - make signoff 5 (same clone brought to 4e33b31, sign-off, both databases)
+     - GDS, whole sign-off of both, PASS and PASS
+     - +1.005 / +0.858
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 55.3% (both)
+     - `release-1-1 <release-1-1.rst>`_

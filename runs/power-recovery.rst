@@ -292,3 +292,176 @@ We took the reported, late and overflow bits (18 per entry) off the control gate
      - 359
 
 The hold cells fell by 309 against release 1.0. The clock trees grew by 131 buffers, the small branches below the new gates. The worst hold path of the last layout is a scan hop into a lockup latch at the fast corner (``u_trig.g_entry[11].word[7]`` to ``scan_lockup_9``, +0.126 ns), held by the routed repair's margin of 0.10 ns as in release 1.0. The hold margins of the flow were not changed.
+
+Release 1.1
+-----------
+
+Make signoff 5 (record Release 1.1) measured the frozen chip of release 1.1 at 25.98 mW in the core and the late change at 25.83 mW, against the goal of 30 mW, on the same workload and corner as release 1.0. With the pads the chip draws 45.8 mW, against 61.8 mW before. The table was printed by ``scripts/power_report.py`` from that run's instance table, with release 1.0's release run as the "before" column (``--compare``), and its class sums agree with the sign-off figures.
+
+.. list-table:: Frozen chip by unit, release 1.0 (before) and 1.1 (after), mW
+   :header-rows: 1
+
+   * - Unit
+     - Instances before
+     - Instances after
+     - Before
+     - After
+     - Change
+   * - Supervisor event table entries
+     - 2945
+     - 2945
+     - 13.379
+     - 2.995
+     - -10.384
+   * - Supervisor other
+     - 470
+     - 470
+     - 2.123
+     - 2.123
+     - 0.000
+   * - Register file
+     - 553
+     - 553
+     - 2.641
+     - 0.317
+     - -2.324
+   * - Column receivers (6)
+     - 510
+     - 510
+     - 1.122
+     - 1.129
+     - +0.006
+   * - Column data FIFOs (6)
+     - 2334
+     - 2334
+     - 2.650
+     - 2.652
+     - +0.002
+   * - Column status FIFOs (6)
+     - 1560
+     - 1560
+     - 2.286
+     - 2.286
+     - 0.000
+   * - Trigger logic
+     - 1104
+     - 1104
+     - 0.664
+     - 0.665
+     - 0.000
+   * - Arbiter
+     - 164
+     - 164
+     - 0.795
+     - 0.796
+     - +0.001
+   * - Framer
+     - 161
+     - 161
+     - 0.760
+     - 0.761
+     - +0.001
+   * - Gearbox
+     - 585
+     - 585
+     - 0.316
+     - 0.314
+     - -0.002
+   * - SPI
+     - 128
+     - 128
+     - 0.273
+     - 0.273
+     - +0.001
+   * - Reset logic
+     - 43
+     - 43
+     - 0.125
+     - 0.126
+     - 0.000
+   * - Clock tree
+     - 2035
+     - 2166
+     - 13.344
+     - 9.565
+     - -3.779
+   * - Clock gates
+     - 48
+     - 359
+     - 0.048
+     - 0.584
+     - +0.536
+   * - Hold and repair buffers
+     - 10241
+     - 9492
+     - 0.678
+     - 0.648
+     - -0.031
+   * - SRAMs
+     - 12
+     - 12
+     - 0.356
+     - 0.356
+     - 0.000
+   * - Pads
+     - 72
+     - 72
+     - 19.821
+     - 19.816
+     - -0.005
+   * - Fill, corner and antenna cells
+     - 121219
+     - 118801
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Other and top level
+     - 25210
+     - 20390
+     - 0.404
+     - 0.393
+     - -0.010
+   * - Total
+     - 169394
+     - 161849
+     - 61.785
+     - 45.798
+     - -15.987
+
+The event table keeps 3.0 mW, most of it in the 558 column flags that stay on the free clock. The core clock tree draws 3.8 mW less, because the buffers below each gate switch only in the cycles when it opens, and the gates themselves draw 0.58 mW. Nothing outside the two gated units moved by more than a few microwatts.
+
+.. list-table:: Core power by class, mW
+   :header-rows: 1
+
+   * - Class
+     - 1.0 frozen
+     - 1.1 frozen
+     - 1.0 late change
+     - 1.1 late change
+   * - sequential
+     - 27.16
+     - 14.45
+     - 26.93
+     - 14.32
+   * - clock tree and clock gates
+     - 13.39
+     - 10.15
+     - 13.41
+     - 10.16
+   * - combinational
+     - 1.06
+     - 1.02
+     - 1.03
+     - 0.99
+   * - SRAM macros
+     - 0.36
+     - 0.36
+     - 0.35
+     - 0.35
+   * - core
+     - 41.97
+     - 25.98
+     - 41.72
+     - 25.83
+
+The static IR drop fell with the current, from 0.550% to 0.339% on the worse rail of the frozen chip. The clock trees of the routed frozen chip have 0.262 ns of skew on ``clk_core`` at the slow corner (0.164 ns typical, 0.117 ns fast), against 0.246 ns in release 1.0. The tree builder held every tree to its bound of 0.25 ns at the clock stage, and routing added 12 ps at the slow corner. The sign-off clock check passed 21 of 21 items.
