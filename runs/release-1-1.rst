@@ -81,3 +81,41 @@ The same clone was brought to commit 4e33b31 (``git pull``) and ``make signoff T
      - 8 of 8
 
 The three mutants that survive on both databases are a status SRAM's write clock inverted (no port can see it, as in release 1.0), the saturation value of an event counter (65,536 events of one counter), and a scan output multiplexer held in its functional position, which the top-level testbench cannot see since it never enters test mode. The own check ``scan_shift`` shifts through all four chains and their output multiplexers on each layout.
+
+Worst paths of the frozen chip in make signoff 5, from the sign-off command's reports (``timing/MODE/CORNER``)::
+
+    func slow  setup  1.0052  u_core.g_column[3].u_data_fifo.g_data.u_sram.u_macro -> u_core.g_column[3].u_data_fifo.rd_data[29]
+    func fast  hold   0.1263  u_core.u_trig.g_entry[11].word[7] -> scan_lockup_9 (negative level-sensitive latch, clk_bunch)
+    func fast  hold   0.1328  u_core.u_supervisor.fetch[3] -> u_core.g_column[3].u_status_fifo.g_status.u_sram.u_macro
+
+.. list-table:: Worst slack by mode and corner, frozen chip (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - func
+     - 1.005
+     - 3.329
+     - 3.925
+     - 0.355
+     - 0.217
+     - 0.126
+   * - shift
+     - 2.098
+     - 3.966
+     - 4.215
+     - 0.384
+     - 0.217
+     - 0.126
+   * - capture
+     - 2.098
+     - 3.966
+     - 4.215
+     - 0.384
+     - 0.217
+     - 0.126
