@@ -312,3 +312,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.3% (both)
      - `release-1-1 <release-1-1.rst>`_
+   * - release 1.1 (commit c916e40, signoff run --release on both configurations)
+     - whole sign-off of both on the build of make signoff 5, PASS and PASS
+     - +1.005 / +0.858
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 55.3% (both)
+     - `release-1-1 <release-1-1.rst>`_

@@ -119,3 +119,15 @@ Worst paths of the frozen chip in make signoff 5, from the sign-off command's re
      - 0.384
      - 0.217
      - 0.126
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c916e40, which holds the sources of make signoff 5 and its record in ``signoff.csv``. ``signoff run --release`` was run on both configurations at that commit in the same clone, on the build of make signoff 5 (only ``runs/signoff.csv`` and documents changed after 4e33b31), with the record compared::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bahia_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bahia_roc-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+In release mode the command leaves out the kit's extra DRC rules for a design of over 10,000 cells (``note: the kit's extra rules were not run``). Make signoff 5 ran them on both databases with 0 violations.
