@@ -390,7 +390,7 @@ Coordinates below are for the planned 1,905 um core, from its lower left corner.
 Hits enter on the west and south, wait in the two data stacks, converge on the readout between them and leave through the east strip. The supervisor and framer sit between the status stacks, which is also where the late change (the trailer's mask of timed-out columns) will land. The monitor pads ``mon_a`` and ``mon_b`` are on the north edge facing the keep-out, and their core-side pins are brought to its edge.
 
 Routing tracks
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 Vertical routes use Metal2 and Metal4 (pitch 0.48 um in x) and horizontal routes Metal3 and Metal5 (pitch 0.42 um in y), per the technology LEF. Over an SRAM only Metal5 is free. We count 15% of the tracks in the core area as lost to the via stacks that join the TopMetal1 straps to the Metal1 rails. Net counts come from the signals between the units in the microarchitecture description and are estimates.
 
@@ -466,7 +466,7 @@ Power
 The core has one supply (``VDD``, ``VSS``) at 1.2 V, and the pad ring has ``IOVDD`` and ``IOVSS`` at 3.3 V. The core ring and grid use TopMetal1 (vertical) and TopMetal2 (horizontal), with Metal1 followpins on the rows and Metal5 straps over every SRAM, and they are fed from the four ``VDD`` and four ``VSS`` pads.
 
 Core power
-~~~~~~~~~~
+^^^^^^^^^^
 
 The estimate below is for the typical corner at 1 MHz triggers and 15 hits per event. The measured figures of both releases follow it.
 
@@ -503,7 +503,7 @@ A flip-flop costs 0.032 pJ per clock cycle inside ``sg13g2_dfrbp_1`` (typical Li
 We size the grid for 100 mA, about three times the estimate scaled to the fast corner (43 mW at 1.32 V, 32 mA). That puts 25 mA through each ``VDD`` pad and each ``VSS`` pad.
 
 Measured power
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The sign-off command's power analysis uses the typical corner, the routed parasitics and the activity of the workload run of the testbench. The core figure leaves out the pads, whose power goes into the board loads of the output link.
 
@@ -544,7 +544,7 @@ The estimate missed release 1.0 by 7 mW, all of it in the flip-flops and the tre
 Release 1.1 gates the clocks of the event table and the register file, which load only a few times per event or per configuration write (microarchitecture description, section Supervisor). That took 12.7 mW out of the flip-flops and 3.2 mW out of the tree, and the 359 gates cost about 0.6 mW. The run record Power recovery has the breakdown by unit.
 
 Grid
-~~~~
+^^^^
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +615,7 @@ The DC current limits are the ``DCCURRENTDENSITY`` values of the technology LEF:
 The rail figures assume twice the average current density in the densest logic: 100 mA over the 2.16 mm2 outside macros and keep-out, doubled, is 9.2e-5 mA/um2. A ``VDD`` rail feeds two rows (7.56 um), so it takes 7.0e-4 mA per um of length, and half a strap pitch of it (37.8 um) flows into each strap.
 
 Static IR drop
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The limit is 3% of the supply on each rail, 32 mV at the slow corner's 1.08 V. The straps act as two sheets: TopMetal1 gives 0.021 x 75.6 / 6.0 = 0.26 ohm per square north to south and TopMetal2 gives 0.0145 x 75.6 / 4.8 = 0.23 ohm per square east to west, which behave like one sheet of 0.25 ohm per square. Current spreading from a pad contact of half-width 35 um into a sheet that draws its load evenly drops::
 
