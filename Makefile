@@ -23,7 +23,7 @@ export BUILD_DIR := $(BUILD)
 include tools/tools.mk
 .DEFAULT_GOAL := all
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl flow/timing.tcl
 
 
 .PHONY: function

@@ -38,3 +38,4 @@ if {$router_faults || $antenna_faults || $wiring_faults} {
 extract_routed_parasitics
 report_stage final
 save_stage final
+report_corner_timing final

@@ -44,7 +44,7 @@ proc report_stage {stage {overflow ""}} {
         puts $file [format "%s_wns_ns %.3f" $clock $worst]
         puts $file [format "%s_tns_ns %.3f" $clock $total]
     }
-    set hold [sta::worst_slack_cmd min]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
     set utilization [core_utilization]
     puts [format "METRIC %s hold_wns %.3f utilization %.1f" $stage $hold $utilization]
     puts $file [format "hold_wns_ns %.3f" $hold]
@@ -56,12 +56,49 @@ proc report_stage {stage {overflow ""}} {
     close $file
 }
 
+# Last timing of a saved stage as sign-off reads it, one openroad session a corner (flow/timing.tcl).
+# The router's own extraction reads about 0.07 fF more a pin than OpenRCX, which sign-off uses.
+proc report_corner_timing {stage} {
+    set checks {setup gating_setup hold gating_hold}
+    set metrics [open [stage_file $stage metrics] a]
+    foreach corner {slow fast} {
+        set log [stage_file $stage timing_$corner.log]
+        set result [stage_file $stage timing_$corner.txt]
+        file delete $result
+        set ::env(TIMING_STAGE) $stage
+        set ::env(TIMING_CORNER) $corner
+        set start [clock seconds]
+        if {[catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/timing.tcl >& $log}]} {
+            flow_error "the timing session of the $corner corner failed, see $log"
+        }
+        if {![file exists $result]} {
+            flow_error "the timing session of the $corner corner left no figures, see $log"
+        }
+        set file [open $result]
+        set lines [split [string trim [read $file]] "\n"]
+        close $file
+        foreach mode {func shift capture} {
+            set values {}
+            foreach check $checks {
+                set line [lsearch -inline -regexp $lines "^$mode $check (-?\\d+\\.\\d+|none)( |\$)"]
+                if {$line eq ""} {
+                    flow_error "$result has no $check figure of the $mode mode"
+                }
+                set slack [lindex $line 2]
+                lappend values $check $slack
+                puts $metrics "timing_${corner}_${mode}_${check}_ns $slack"
+            }
+            puts "METRIC $stage timing $corner $mode $values"
+        }
+        puts "METRIC $stage timing $corner seconds [expr {[clock seconds] - $start}]"
+    }
+    close $metrics
+}
+
 # Unconstrained endpoints, unclocked registers and the rest of check_setup stop the flow. Clock
-# sources, analog pads and the asynchronous inputs, which set_max_delay bounds, are no endpoints,
-# and spare flops have their clock tied off until a change uses them.
+# sources, analog pads and the asynchronous inputs, which set_max_delay bounds, are no endpoints.
 proc check_constraints {async_inputs} {
     set exempt $async_inputs
-    foreach pin [get_pins -quiet spare_*/CLK] { lappend exempt [get_full_name $pin] }
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend exempt [get_full_name $source] }
     }
