@@ -51,7 +51,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) cons
 
 place: $(BUILD)/place/$(TOP).odb
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+$(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/scan.tcl scripts/spare_sea.py $(FLOW_COMMON)
 	mkdir -p $(BUILD)/place
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
 

@@ -622,3 +622,107 @@ The limit is 3% of the supply on each rail, 32 mV at the slow corner's 1.08 V. T
    I_pad x R_sheet / (a pi) x (ln(R / 35 um) - 1/2)
 
 where a is 1 for a pad in the middle of an edge (feeding a half disk of radius R = 760 um) and 1/2 for a pad near a corner (a quarter disk of R = 1,075 um). With 25 mA per pad that is 5.0 mV in the middle of an edge and 11.4 mV near a corner. The Metal1 rails add 0.15 mV (7.0e-4 mA/um x 75.6 um squared x 0.31 ohm/um / 8). We take the corner case, since the pad order puts the ``VDD`` pads of the west, south and north edges next to a corner, and expect about 12 mV per rail at the design current, under 40% of the limit, and about 3.5 mV at the estimated current. The sign-off run measures the real drop with the workload's activity.
+
+Spare cells
+-----------
+
+Once the masks are made, a fix can only go into the metal layers, so the frozen chip carries a sea of spare cells that such a fix can be wired from. The sea is built by the placement step from the placed design (``flow/place.tcl`` with ``scripts/spare_sea.py``). No coordinate is typed in, so the sea follows the floorplan and the logic when they move.
+
+Modules
+^^^^^^^
+
+Spares come in modules. A module's gates follow the synthesized cell histogram of the frozen chip, where two-input NAND, NOR and inverters make up 30% of the logic, AOI and OAI cells 34% and XOR and XNOR 11%. Two-input multiplexers are rare in the netlist (22 of 28,752), because register enables became clock gates, but a new register on a spare flop sits on a free-running clock and needs one in front of D for its enable.
+
+.. list-table:: One module
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - any function, decodes and compares
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms in one cell
+   * - ``sg13g2_mux2_1``
+     - 2
+     - register load enables, selects
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compares and parity
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long or heavily loaded new net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold fix
+   * - ``sg13g2_dfrbpq_1``
+     - 4
+     - new registers, with asynchronous reset
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - the module's own ties
+
+A spare's inputs sit on its module's tie nets and its outputs are open. Each tie cell drives at most eight pins, the Liberty fanout limit that sign-off holds every net to, so the 26 gate inputs and four D pins take four tie-low cells and the four resets one tie-high cell. A module is 22 cells.
+
+Spare flops have D tied low and the reset tied high, and their clock pin is a sink of the free-running tree of one clock domain. A new register on a gated leaf would get no edge while its gate is shut (472 of the register file's 526 registers and most of the trigger FIFO are behind gates), and a leaf that already has eight sinks cannot take a ninth. The four flops of a module are shared out between the domains of the registers that the module serves (those for which it is the nearest module) by largest remainder. The flops cost clock power all the time (see Cost below). They are plain flops, made after the scan chains are stitched, so no chain passes through a spare.
+
+Gates and ties are placed on legal sites and fixed from placement on, and kept from every repair. Flops stay free through placement, because the tree builder cannot connect a fixed cell, and the clock step fixes them and keeps them from repair once the trees are built.
+
+Where modules go
+^^^^^^^^^^^^^^^^
+
+The sea is laid after the timing-driven placement, from the registers' places and clock domains:
+
+#. Every SRAM channel gets a module at each mouth, centered in the channel height and 25 um in from the channel's end. That is 24 modules for 12 channels.
+#. Further modules are picked one at a time from candidate sites on a 15 um grid, each at the site that brings the most registers outside the channels within the reach, until every such register has one. Sites inside the channels, within 12 um of an SRAM, within 30 um of the keep-out and in the output-link strip (60 um along the east edge over the span of the link pads) are left out, and no two modules stand closer than 60 um. A module made redundant by later ones is dropped.
+
+The count of modules in each region then follows the count of registers there, since the choice is driven by the registers alone. Module names give their region (``mouth``, ``readout``, ``supervisor``, ``west``, ``east``, ``north``).
+
+.. list-table:: The sea of the release 1.2 base
+   :header-rows: 1
+
+   * - Region
+     - Modules
+     - Spare flops by domain
+   * - channel mouths
+     - 24
+     - ``clk_core`` 52, ``clk_bunch`` 44
+   * - readout
+     - 13
+     - ``clk_core`` 52
+   * - supervisor
+     - 11
+     - ``clk_core`` 41, ``clk_bunch`` 1, SPI 2
+   * - north strip
+     - 6
+     - ``clk_bunch`` 19, ``clk_core`` 1, SPI 4
+   * - west
+     - 5
+     - ``clk_core`` 15, ``clk_bunch`` 5
+   * - east
+     - 3
+     - ``clk_core`` 7, ``clk_bunch`` 4, ``clk_link`` 1
+   * - all
+     - 62
+     - 248 flops, 1,364 cells
+
+Reach
+^^^^^
+
+A fix wires its new cells to registers and gates that already exist, so every register should have a full module nearby. Outside the channels the reach is 150 um from a register to the middle of a module and to a spare flop. At the core clock, 150 um of Metal2 to Metal5 adds about 40 ps through a spare gate, and one hop of twice that leaves nanoseconds on every path of a configuration register. The sites are chosen at 140 um, to leave 10 um for the detailed placement and the clock step, which move registers a few microns.
+
+Inside a channel a module cannot stand without taking the channel's tracks, so a channel register is served from a mouth of its own channel. A data channel is 685.5 um long, so its middle lies 343 um from either end and 318 um from a mouth module 25 um in, plus up to 40 um across the channel: the data channel reach is 345 um. A status channel is 420 um long, which gives 185 um plus 30 um across, and a reach of 240 um.
+
+The own check ``spare_sea`` (``scripts/check_spares.py``) reads the routed layout, counts the modules and spare flops by region and domain and the spares that are still free, checks that each module is complete, that each spare flop is on a free-running tree, that every channel has a module at each mouth and none in its middle, and that every register is within its reach.
+
+Sizing
+^^^^^^
+
+The first sizing rule was 2% of the placed standard cells, about 43 modules. The reach cannot hold with that many: the mouths alone take 24 modules, and covering the registers outside the channels at 150 um takes about 38 more, because the logic runs in a long band between the stacks and along the north strip. The sea is therefore sized by the reach, and comes to 62 modules, 1,364 cells, 3.1% of the 44,551 placed standard cells (fill aside) of the release 1.2 base. The count is fixed before any change is mapped onto it.
+
+Use by a change
+^^^^^^^^^^^^^^^
+
+A change takes, for each new gate, the nearest free spare of the wanted cell within the reach of the middle of the placed cells that the new gate connects to, and never the first one in the database. So a change in the supervisor does not use up the spares that a later change in the register file needs. The late change's log gives the distance of each spare that it takes, and counts the spares left by region and domain. The metal-only change (section Release 1.2 changes in the integration notes) then maps its logic onto spare cells alone.

@@ -73,6 +73,16 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}[tree_skew_options $clock_max_skew_ns]
 
+# Spare flops are sinks of the trees now, and keep their places and cells from here on
+set spare_flops_fixed 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    incr spare_flops_fixed
+}
+puts "CLOCK $spare_flops_fixed spare flops fixed on the trees"
+
 # Leaf nets of one root: nets behind buffers alone that reach register clock pins
 proc leaf_nets {root_name} {
     set pending [list $root_name]

@@ -32,10 +32,11 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_fill_* $master]} continue
     set taken 0
-    if {[string match spare_* $name] && ![string match spare_*_tie_* $name]} {
+    if {[string match spare_* $name] && ![string match spare_*_tie* $name]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_tie_net_* [$net getName]]} { set taken 1 }
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && $net ne "NULL"
+                && ![string match spare_*_tie*_net_* [$net getName]]} { set taken 1 }
         }
     }
     if {$taken || ![dict exists $frozen $name]} { lappend changed $inst }

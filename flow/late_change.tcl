@@ -107,22 +107,81 @@ proc connect_spec {inst pin spec} {
 }
 
 # Spare cells
-# A spare is free while its inputs sit on its own tie net.
+# A spare is free while each of its inputs, the clock of a flop aside, sits on a tie net of the sea. A cone cell takes the nearest
+# free spare of its master within the sea's reach of its placed neighbours, so that the change does not
+# use up the spares of another region. Flops are left alone: new registers join the scan chains.
+proc spare_is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_*_tie*_net_* [$net getName]]} { return 0 }
+    }
+    return 1
+}
 set spares {}
 foreach inst $frozen_insts {
-    if {[string match spare_*_tie_* [$inst getName]] || ![string match spare_* [$inst getName]]} continue
-    lappend spares $inst
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match spare_*_tie* $name] || [$inst findITerm CLK] ne "NULL"} continue
+    if {[spare_is_free $inst]} { lappend spares $inst }
 }
-proc take_spare {master} {
-    global spares
-    foreach inst $spares {
-        if {[[$inst getMaster] getName] ne $master} continue
-        set spares [lsearch -all -inline -not -exact $spares $inst]
-        $inst setDoNotTouch 0
-        return $inst
+puts "LATE [llength $spares] free spare gates before the change"
+
+# Middle of the placed cells on the frozen nets of a change-list cell
+proc frozen_neighbours {cell} {
+    set block [ord::get_db_block]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    dict for {pin spec} [dict get $cell pins] {
+        if {![dict exists $spec frozen]} continue
+        set net [$block findNet [dict get $spec frozen]]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 16} continue
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
     }
-    return NULL
+    if {$count == 0} { return {} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+
+proc take_spare {cell} {
+    global spares spare_reach_um
+    set center [frozen_neighbours $cell]
+    if {$center eq ""} { return NULL }
+    lassign $center x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best NULL
+    set best_distance [expr {$spare_reach_um * $dbu}]
+    foreach inst $spares {
+        if {[[$inst getMaster] getName] ne [dict get $cell master]} continue
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+        if {$distance <= $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} { return NULL }
+    set spares [lsearch -all -inline -not -exact $spares $best]
+    puts [format "LATE spare %s (%s) for %s, %.1f um from its neighbours" [$best getName] [dict get $cell master] \
+        [dict get $cell name] [expr {$best_distance / $dbu}]]
+    # The tie nets are kept from repair; they let go of the spare's pins here, and are kept again below
+    global released_ties
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend released_ties [$net getName]
+        }
+    }
+    return $best
+}
+set released_ties {}
 
 # Registers whose inputs changed keep their cells, and their old input nets are swept below
 set old_inputs {}
@@ -155,7 +214,7 @@ foreach register $new_registers {
 # Cone cells, on a spare of the same master where one is left
 set spares_used 0
 foreach cell [dict get $change cells] {
-    set inst [take_spare [dict get $cell master]]
+    set inst [take_spare $cell]
     if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] [dict get $cell name]]
         lappend added_insts $inst
@@ -191,6 +250,10 @@ dict for {name pins} $taps {
     $buffer setPlacementStatus PLACED
 }
 puts "LATE [dict size $taps] frozen nets tapped through a buffer"
+foreach name [lsort -unique $released_ties] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
 
 # Dead cells of the old cones: a net that nothing reads any more loses its driver, back through the
 # cone, as long as the driver is plain logic (never a register, a macro, a pad or a spare)
@@ -434,7 +497,25 @@ set logic_removed [llength [lsearch -all -inline -not [lmap name $removed_names 
 puts [format "METRIC late cells_added %d cells_removed %d frozen_cells %d change_pct %.3f" \
     [llength $added_insts] $logic_removed $frozen_count [expr {100.0 * ([llength $added_insts] + $logic_removed) / $frozen_count}]]
 
+# Spares left for a later change, by region and by clock domain of the flops
+set left [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_([a-z]+)_\d+_} $name -> region] || [string match spare_*_tie* $name] || ![spare_is_free $inst]} continue
+    if {[$inst findITerm CLK] ne "NULL"} {
+        regexp {u_clk_(\w+)_mux} [lindex [clock_domain $inst] 0] -> domain
+        set kind "flop $domain"
+    } else {
+        set kind gate
+    }
+    dict incr left "$region $kind"
+}
+foreach key [lsort [dict keys $left]] {
+    puts "LATE spares left: $key [dict get $left $key]"
+}
+
 read_test_modes
 extract_routed_parasitics
 report_stage late/final
 save_stage late/final
+report_corner_timing late/final

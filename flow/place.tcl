@@ -1,4 +1,4 @@
-# Placement: scan flops, chains by location, spare cells, timing-driven placement
+# Placement: scan flops, chains by location, timing-driven placement, spare cells
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/report.tcl
@@ -56,55 +56,150 @@ foreach {side master} {west RM_IHPSG13_2P_512x32_c2_bm_bist east RM_IHPSG13_2P_5
 global_placement -density $place_density
 stitch_scan_chains $scan_chains [stage_file place chains]
 
-# Spare cells for a later change
-# They sit beside the supervisor and the framer, where the trailer logic lives, and are made after
-# the first placement so that they land where that logic is.
-set spare_kinds {sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_xor2_1 2
-                 sg13g2_a21oi_1 2 sg13g2_dfrbpq_1 4}
-foreach unit {supervisor framer} {
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach inst [$block getInsts] {
-        if {![string match "*u_$unit*" [$inst getName]] || ![$inst isPlaced]} continue
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-    }
-    if {$count == 0} {
-        flow_error "no placed cell of u_$unit to put the spares beside"
-    }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    set number 0
-    foreach {kind copies} $spare_kinds {
-        set master [[ord::get_db] findMaster $kind]
-        for {set copy 0} {$copy < $copies} {incr copy} {
-            set spare [odb::dbInst_create $block $master spare_${unit}_$number]
-            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_${unit}_tie_$number]
-            set tie_net [odb::dbNet_create $block spare_${unit}_tie_net_$number]
-            [$tie findITerm L_LO] connect $tie_net
-            foreach iterm [$spare getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $tie_net }
-            }
-            foreach cell [list $spare $tie] {
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-            }
-            # Spare gates keep their place and size; spare flops stay free, since a fixed flop stops the tree builder.
-            if {![string match *dfrbp* $kind]} {
-                set_dont_touch [get_cells [$spare getName]]
-            }
-            incr number
-        }
-    }
-    puts "SPARES $number cells beside u_$unit"
-}
-global_connect
-
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density -incremental
+
+# Spare-cell sea
+# scripts/spare_sea.py picks the module sites from the placed registers. Gates and ties go onto legal
+# sites and are fixed from here on, and the detailed placement moves other cells out of their way.
+# Flops stay free, on the root net of their domain, so that the tree builder takes them as sinks; the
+# clock stage fixes them once the trees exist.
+set dbu [$block getDbUnitsPerMicron]
+set stream [open [stage_file place sea_layout.txt] w]
+set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+puts $stream "core $core_um"
+puts $stream "halo $macro_halo_um"
+puts $stream "channel RM_IHPSG13_2P_512x32_c2_bm_bist $data_channel_um"
+puts $stream "channel RM_IHPSG13_2P_256x16_c2_bm_bist $status_channel_um"
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master in $sram_masters} {
+        puts $stream "sram [$inst getName] $master [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]"
+    } elseif {[$inst findITerm CLK] ne "NULL" && ![string match sg13g2_*lgcp_* $master]} {
+        set domain [lindex [clock_domain $inst] 0]
+        if {![regexp {u_clk_(\w+)_mux} $domain -> domain]} {
+            flow_error "no clock root found for [$inst getName]"
+        }
+        puts $stream "register [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $domain"
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    puts $stream "keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]"
+}
+set link_low 1e30
+set link_high -1e30
+foreach inst [$block getInsts] {
+    if {![string match u_pad_link_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set link_low [expr {min($link_low, [$box yMin] / double($dbu))}]
+    set link_high [expr {max($link_high, [$box yMax] / double($dbu))}]
+}
+puts $stream "strip [expr {[lindex $core_um 2] - $spare_link_strip_um}] $link_low [lindex $core_um 2] $link_high"
+close $stream
+puts [exec python3 scripts/spare_sea.py [stage_file place sea_layout.txt] --reach $spare_design_reach_um \
+    --flops $spare_flops --out [stage_file place sea.txt]]
+set stream [open [stage_file place sea.txt]]
+set sites [split [string trim [read $stream]] "\n"]
+close $stream
+
+# Legal sites for a run of cells: the row nearest the given height whose span holds the run, other
+# than the row at height taken
+proc place_run {cells x y {taken -1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set width 0
+    foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+    set best NULL
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set start [expr {[$box xMin] + int((round($x * $dbu) - $width / 2 - [$box xMin]) / $site_width) * $site_width}]
+        if {$start < [$box xMin] || $start + $width > [$box xMax] || [$box yMin] == $taken} continue
+        set distance [expr {abs([$box yMin] - round($y * $dbu))}]
+        if {$best eq "NULL" || $distance < [lindex $best 0]} {
+            set best [list $distance $row $start]
+        }
+    }
+    if {$best eq "NULL"} { flow_error "no row holds the spare cells near $x $y um" }
+    lassign $best distance row start
+    set y_row [[$row getBBox] yMin]
+    foreach cell $cells {
+        $cell setOrient [$row getOrient]
+        $cell setLocation $start $y_row
+        $cell setPlacementStatus FIRM
+        incr start [[$cell getMaster] getWidth]
+    }
+    return $y_row
+}
+
+set root_nets [dict create]
+foreach root $clock_roots {
+    regexp {u_clk_(\w+)_mux} $root -> domain
+    dict set root_nets $domain [[[$block findInst $root] findITerm X] getNet]
+}
+set row_height_um [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set spare_count 0
+foreach site $sites {
+    set domains [lassign $site name x y]
+    set module spare_$name
+    set gates {}
+    set loads {}
+    foreach {kind copies} $spare_gates {
+        for {set copy 0} {$copy < $copies} {incr copy} {
+            set gate [odb::dbInst_create $block [[ord::get_db] findMaster $kind] ${module}_[llength $gates]]
+            lappend gates $gate
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+        }
+    }
+    set flops {}
+    set resets {}
+    foreach {domain count} $domains {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set flop [odb::dbInst_create $block [[ord::get_db] findMaster $spare_flop] ${module}_flop_[llength $flops]]
+            lappend flops $flop
+            [$flop findITerm CLK] connect [dict get $root_nets $domain]
+            lappend loads [$flop findITerm D]
+            lappend resets [$flop findITerm RESET_B]
+        }
+    }
+
+    # Ties of the module, each within the fanout limit
+    set ties {}
+    set number 0
+    for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${module}_tielo_$number]
+        set net [odb::dbNet_create $block ${module}_tielo_net_$number]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $loads $first [expr {$first + $max_fanout - 1}]] { $iterm connect $net }
+        lappend ties $tie
+        incr number
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${module}_tiehi_0]
+    set net [odb::dbNet_create $block ${module}_tiehi_net_0]
+    [$tie findITerm L_HI] connect $net
+    foreach iterm $resets { $iterm connect $net }
+    lappend ties $tie
+
+    # Two rows of gates and ties, the flops beside them until the detailed placement
+    set fixed [concat $gates $ties]
+    set half [expr {([llength $fixed] + 1) / 2}]
+    set row_y [place_run [lrange $fixed 0 [expr {$half - 1}]] $x $y]
+    place_run [lrange $fixed $half end] $x [expr {$row_y / double($dbu) + $row_height_um}] $row_y
+    foreach flop $flops {
+        $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $flop setPlacementStatus PLACED
+    }
+    foreach cell $fixed { set_dont_touch [get_cells [$cell getName]] }
+    foreach tie $ties { set_dont_touch [get_nets [[[$tie getFirstOutput] getNet] getName]] }
+    incr spare_count [expr {[llength $fixed] + [llength $flops]}]
+}
+puts "SPARES [llength $sites] modules, $spare_count cells"
+global_connect
 
 # Clock gates beside their registers
 # The placer leaves clock nets out, so a gate follows its enable logic alone and can land a few

@@ -40,6 +40,22 @@ set corner_zone_density 0.35
 set scan_chains 4
 set scan_balance 0.05
 
+# Spare-cell sea
+# A module holds the gates below, four reset flops on free-running clocks and its own ties. Every
+# register outside the SRAM channels has a module within the reach, and a channel register one at a
+# mouth of its channel.
+set spare_gates {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+                 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1}
+set spare_flop sg13g2_dfrbpq_1
+set spare_flops 4
+set spare_reach_um 150.0
+set spare_data_channel_reach_um 345.0
+set spare_status_channel_reach_um 240.0
+# The sites are chosen before the detailed placement and the clock stage move the registers
+set spare_design_reach_um 140.0
+# Output-link strip along the east edge, facing the link pads, which the sea leaves free
+set spare_link_strip_um 60.0
+
 # Clock tree
 set max_fanout 8
 set clock_max_skew_ns 0.25
