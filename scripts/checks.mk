@@ -37,12 +37,21 @@ COMMAND_floorplan = python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --cha
 # Antennas on the merged GDS, since seal ring and fill join no gate
 COMMAND_antenna = python3 scripts/check_antenna.py --gds $(LAYOUT_GDS) --top $(TOP) --folder $(CHECKS_DIR)/antenna \
     --threads $(THREADS) --pending $(PENDING)
+# Masks of the metal-only change against its base, the late change's GDS
+MASK_BASE_GDS ?= $(BUILD)/late/final/$(TOP).gds
+MASK_CHANGED_GDS ?= $(BUILD)/metal/final/$(TOP).gds
+COMMAND_mask_compare = python3 scripts/check_masks.py --base $(MASK_BASE_GDS) --changed $(MASK_CHANGED_GDS) --top $(TOP) \
+    --threads $(THREADS) --pending $(PENDING)
 
-OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan antenna
+# The spare-cell sea: count by region and domain, reach of every register, a module at each channel mouth
+COMMAND_spare_sea = python3 scripts/check_spares.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --pending $(PENDING)
 
+OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan antenna spare_sea
+
+.PHONY: check-spares check-spares-bad
 .PHONY: own-checks own-checks-bad check-scan check-unknown check-clocks check-current check-latency check-cells check-layout \
     check-antenna check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad \
-    check-antenna-bad
+    check-antenna-bad check-masks check-masks-bad
 
 check-scan:
 	$(COMMAND_scan_shift)
@@ -67,6 +76,9 @@ check-layout:
 
 check-antenna:
 	$(COMMAND_antenna)
+
+check-masks:
+	$(COMMAND_mask_compare)
 
 # Every check runs, whatever the others gave, and its figures and verdict are printed
 own-checks:
@@ -122,6 +134,16 @@ check-antenna-bad:
 	    || status=$$?; cat $(CASES_DIR)/antenna/check.log; test $$status -ne 0
 	grep -q '^antenna: FAIL [0-9]* items' $(CASES_DIR)/antenna/check.log
 
+# One logic cell of the base moved by 10 um, which must fail on the base masks and not on a run that could not start
+check-masks-bad:
+	mkdir -p $(CASES_DIR)/masks
+	klayout -b -r tests/cases/moved_cell.py -rd input=$(abspath $(MASK_BASE_GDS)) \
+	    -rd output=$(abspath $(CASES_DIR))/masks/moved_cell.gds
+	status=0; python3 scripts/check_masks.py --base $(MASK_BASE_GDS) --changed $(CASES_DIR)/masks/moved_cell.gds \
+	    --top $(TOP) --threads $(THREADS) --pending $(CASES_PENDING) > $(CASES_DIR)/masks/check.log || status=$$?; \
+	    cat $(CASES_DIR)/masks/check.log; test $$status -ne 0
+	grep -q '^mask_compare: FAIL [0-9]* base masks changed (Activ, GatPoly' $(CASES_DIR)/masks/check.log
+
 # Power by unit and by class from a sign-off run's instance table, held to the run's own figures
 POWER_REPORT = python3 scripts/power_report.py $(1)/power/instances.tsv --report $(1)/report.json > $(2)
 
@@ -138,7 +160,7 @@ check-power-bad:
 	grep -q 'power_truncated.tsv:6: cannot parse row' $(CASES_DIR)/power_bad.log
 
 own-checks-bad: check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad \
-    check-antenna-bad check-power-bad
+    check-antenna-bad check-power-bad check-spares-bad
 
 # Unit benches, each judged by its closing line, because the simulator can exit 0 after a failed check
 UNIT_DIR ?= $(BUILD)/unit
@@ -158,3 +180,15 @@ unit:
 	    fi; \
 	done; \
 	echo "unit benches: $$failed of $(words $(UNIT_BENCHES)) failed"; test $$failed -eq 0
+
+check-spares:
+	$(COMMAND_spare_sea)
+
+# The sea check must miss a channel mouth whose module is gone
+check-spares-bad:
+	mkdir -p $(CASES_DIR)
+	sed -f tests/cases/spare_mouth_removed.sed $(LAYOUT_DEF) > $(CASES_DIR)/spare_mouth_removed.def
+	! cmp -s $(LAYOUT_DEF) $(CASES_DIR)/spare_mouth_removed.def
+	! python3 scripts/check_spares.py --def $(CASES_DIR)/spare_mouth_removed.def --settings flow/settings.tcl \
+	    --pending $(CASES_PENDING) > $(CASES_DIR)/spare_mouth_removed.log
+	grep '^FAIL mouth' $(CASES_DIR)/spare_mouth_removed.log
