@@ -184,6 +184,8 @@ $(LATE)/handoff/$(TOP).gds: $(LATE)/final/$(TOP).gds flow/handoff.tcl scripts/pa
 late-equivalence: $(LATE)/final/$(TOP).odb
 	$(call EQUIVALENCE_COPY,$(LATE)/final/$(TOP).v,$(LATE)/equivalence,$(LATE)/synth,$(LATE_SOURCES)/design.json)
 
+include scripts/metal.mk
+
 # Sources, specification files and the testbench
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -254,31 +256,44 @@ HANDOFF_REPORTS = rm -rf $(2)/reports && mkdir -p $(2)/reports/ir && \
         cp $(1)/timing/$$mode/$$corner/setup.rpt $(1)/timing/$$mode/$$corner/hold.rpt $(2)/reports/timing/$$mode/$$corner/ || exit 1; \
     done; done && cp $(1)/ir/VDD.log $(1)/ir/VSS.log $(1)/ir/VDD.voltage.csv $(1)/ir/VSS.voltage.csv $(2)/reports/ir/
 
-# The frozen chip and its late change are judged side by side, each with its own sign-off folder and
-# own checks. The late change's own checks take its layout, its patched sources and its sign-off run.
+# The frozen chip, its late change and the metal-only change are each judged with their own sign-off
+# folder and own checks. The changes' own checks take their layout, their patched sources and their
+# sign-off run, and the metal-only change's also compare its masks with the late change's.
 LATE_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(LATE)/final LAYOUT_GDS=$(LATE)/gds/merged.gds CHAINS=$(LATE)/final/$(TOP).chains \
     SYNTH_NETLIST=$(LATE)/synth/$(TOP).v SOURCE_DIR=$(LATE_SOURCES) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-eco \
     CHECKS_DIR=$(BUILD)/checks-eco
+METAL_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(METAL)/final LAYOUT_GDS=$(METAL)/gds/merged.gds CHAINS=$(METAL)/final/$(TOP).chains \
+    SYNTH_NETLIST=$(METAL)/synth/$(TOP).v SOURCE_DIR=$(METAL_SOURCES) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-metal \
+    CHECKS_DIR=$(BUILD)/checks-metal "OWN_CHECKS=$(OWN_CHECKS) mask_compare"
 
-signoff: handoff late-handoff late-equivalence
+# Two sign-off runs at a time fit in memory, so the metal-only change's starts when the frozen chip's ends.
+# $(call SIGNOFF_RUN,configuration,name)
+SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+    --out $(BUILD)/signoff/$(2) > $(BUILD)/signoff/$(2).log 2>&1
+
+signoff: handoff late-handoff late-equivalence metal-handoff metal-equivalence
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) \
-	    > $(BUILD)/signoff/$(TOP).log 2>&1 & frozen=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-eco \
-	    > $(BUILD)/signoff/$(TOP)-eco.log 2>&1 & late=$$!; \
+	$(call SIGNOFF_RUN,$(TOP),$(TOP)) & frozen=$$!; \
+	$(call SIGNOFF_RUN,$(TOP)_eco,$(TOP)-eco) & late=$$!; \
 	wait $$frozen || status=1; \
+	$(call SIGNOFF_RUN,$(TOP)_metal,$(TOP)-metal) & metal=$$!; \
 	wait $$late || status=1; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log; \
+	wait $$metal || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log $(BUILD)/signoff/$(TOP)-metal.log; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP),$(HANDOFF)) || status=1; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-eco,$(LATE)/handoff) || status=1; \
+	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-metal,$(METAL)/handoff) || status=1; \
 	$(MAKE) power-report || status=1; \
 	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-eco || status=1; \
+	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-metal || status=1; \
 	$(MAKE) own-checks > $(BUILD)/checks.log 2>&1 & frozen=$$!; \
 	PENDING_KEY_PREFIX=eco_ $(MAKE) own-checks $(LATE_CHECKS) > $(BUILD)/checks-eco.log 2>&1 & late=$$!; \
+	PENDING_KEY_PREFIX=metal_ $(MAKE) own-checks $(METAL_CHECKS) > $(BUILD)/checks-metal.log 2>&1 & metal=$$!; \
 	wait $$frozen || status=1; \
 	wait $$late || status=1; \
-	cat $(BUILD)/checks.log $(BUILD)/checks-eco.log; \
+	wait $$metal || status=1; \
+	cat $(BUILD)/checks.log $(BUILD)/checks-eco.log $(BUILD)/checks-metal.log; \
 	exit $$status
 
 clean:

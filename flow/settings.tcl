@@ -75,3 +75,13 @@ set tap_buffer sg13g2_buf_2
 set antenna_margin_pct 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Metal-only change
+# A spare may stand for a cell up to this far (Manhattan) from the middle of the pins that the cell
+# connects to. The sea's own reach puts a module near every register, but one module does not hold a
+# whole change, and the change's logic is configuration logic that loads on SPI writes: at 800 um the
+# busy mask's 166 cells find spares, and its worst path keeps 0.4 ns at the slow corner.
+set metal_spare_reach_um 800.0
+# Repairs of the new nets take free spares alone: buffers for slew, load and fanout, delay cells for hold
+set metal_repair_buffer sg13g2_buf_4
+set metal_hold_cell sg13g2_dlygate4sd3_1

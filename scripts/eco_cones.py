@@ -241,6 +241,7 @@ class CellModel:
         self.buses = {}
         self.functions = {}
         self.kind = "logic"
+        self.clock_gate = False
         self.is_pad = False
         self.pad_pins = set()
         self.clock_pins = set()
@@ -286,6 +287,7 @@ def read_cell(cell_group, types):
     model = CellModel(cell_group.args[0])
     cell_types = {group.args[0]: group for group in cell_group.groups("type")}
     model.is_pad = cell_group.attributes.get("pad_cell") == "true"
+    model.clock_gate = "clock_gating_integrated_cell" in cell_group.attributes
     three_state = False
     for group in cell_group.groups("pin", "bus"):
         direction = group.attributes.get("direction", "").strip()
@@ -684,6 +686,9 @@ def read_netlist(path, cells, label):
                 flatten(inner, full_name + "/", inner_ports)
                 continue
             model = cells.get(master)
+            if model is None and not any(nets.values()):
+                # Pad ring fillers and corners of a routed netlist connect nothing
+                continue
             if model is None:
                 reader.fail(offset, f"unknown cell {master} ({full_name}); give its Liberty with --liberty")
             pins = {}
@@ -764,8 +769,11 @@ def simulate(netlist, seed, words):
 # Change list
 
 class ChangeBuilder:
-    def __init__(self, frozen, patched, frozen_values, patched_values, mask, layout_nets=None):
+    def __init__(self, frozen, patched, frozen_values, patched_values, mask, layout_nets=None, prefix="eco",
+                 never_cut=frozenset()):
         self.frozen = frozen
+        self.prefix = prefix
+        self.never_cut = never_cut
         self.patched = patched
         self.patched_values = patched_values
         self.mask = mask
@@ -800,7 +808,7 @@ class ChangeBuilder:
 
     def new_net(self):
         self.net_count += 1
-        name = f"eco_net_{self.net_count}"
+        name = f"{self.prefix}_net_{self.net_count}"
         if name in self.frozen.nets:
             raise EcoError(f"the frozen netlist already has a net {name}")
         return {"new": name}
@@ -820,7 +828,7 @@ class ChangeBuilder:
                 stack.pop()
                 continue
             value = self.patched_values[net]
-            if value not in (0, self.mask) and value in self.by_value:
+            if value not in (0, self.mask) and value in self.by_value and net not in self.never_cut:
                 self.specs[net] = self.cut(net)
                 stack.pop()
                 continue
@@ -843,7 +851,7 @@ class ChangeBuilder:
         return self.specs[root]
 
     def copy_cell(self, instance):
-        name = f"eco_{len(self.cells) + 1}"
+        name = f"{self.prefix}_{len(self.cells) + 1}"
         if name in self.frozen.instances:
             raise EcoError(f"the frozen netlist already has an instance {name}")
         pins = {}
@@ -910,8 +918,11 @@ def choose_like(name, instance, frozen, frozen_values, patched_values):
     return min(ranked)[-1]
 
 
-def build_change(frozen, patched, frozen_values, patched_values, mask, layout_nets=None):
-    builder = ChangeBuilder(frozen, patched, frozen_values, patched_values, mask, layout_nets)
+def build_change(frozen, patched, frozen_values, patched_values, mask, layout_nets=None, prefix="eco", layout_only=(),
+                 never_cut=frozenset()):
+    """layout_only names registers and macros of a routed frozen netlist that synthesis never has.
+    never_cut names patched nets that no frozen net may stand for, and a register that reads one has changed."""
+    builder = ChangeBuilder(frozen, patched, frozen_values, patched_values, mask, layout_nets, prefix, never_cut)
     changed = []
     problems = []
 
@@ -936,11 +947,12 @@ def build_change(frozen, patched, frozen_values, patched_values, mask, layout_ne
             problems.append(f"{name} is a register only in the patched netlist")
             continue
         pins = [pin for pin in instance.model.inputs
-                if patched_values.get(instance.pins.get(pin)) != frozen_values.get(twin.pins.get(pin))]
+                if patched_values.get(instance.pins.get(pin)) != frozen_values.get(twin.pins.get(pin))
+                or instance.pins.get(pin) in never_cut]
         if pins:
             changed.append((name, pins, f"{', '.join(pins)} changed"))
     for name, instance in frozen.instances.items():
-        if instance.model.kind in ("state", "macro") and name not in patched.instances:
+        if instance.model.kind in ("state", "macro") and name not in patched.instances and name not in layout_only:
             problems.append(f"{name} is gone from the patched netlist")
     patched_ports = set(patched.outputs)
     for net in frozen.outputs:
