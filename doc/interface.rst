@@ -340,7 +340,7 @@ Back-pressure and errors
 
 ``busy`` is high when any of these holds:
 
-- the write-side level of any status FIFO's memory is at least ``STATUS_THRESHOLD``;
+- the write-side level of the status FIFO memory of any column that is not set in ``BUSY_MASK`` is at least ``STATUS_THRESHOLD``;
 - the trigger FIFO holds at least ``TRIGGER_THRESHOLD`` triggers;
 - the datapath is in reset, or any side of a datapath FIFO has not yet left reset;
 - a soft reset has been requested and has not yet ended.
@@ -350,6 +350,17 @@ The status FIFO level counts the records in the SRAM as seen from the bunch cloc
 ``busy`` is high from ``rst_n`` low until the datapath has left reset in all three datapath clock domains. The trigger system must stop sending triggers within 16 bunch cycles of ``busy`` rising. With ``TRIGGER_THRESHOLD`` at its default of 16, a trigger is then never lost.
 
 ``error`` is high while any bit of ``ERROR_FLAGS`` that is set in ``ERROR_MASK`` is set. It follows the register within four bunch cycles.
+
+Busy mask
+^^^^^^^^^
+
+``BUSY_MASK`` lets the trigger system keep running when one column's status FIFO fills, for example behind a front-end that repeats its end-of-event words. When bit c is set, the level of column c's status FIFO no longer raises ``busy``. The other causes of ``busy`` stay as listed above: the trigger FIFO level, the resets and the soft reset, and the level of every column whose bit is clear. The register is part of the configuration, so ``rst_n`` clears it and the soft reset keeps it.
+
+A masked column whose status FIFO is full drops events as section Receiver states. Every word of an event that starts then is dropped and counted in ``DROPPED_HITS`` c, no record is written, and ``EVENT_DROPPED`` is set. The other columns and the triggers go on. Because the event table never gets the column's record, the entry closes by its timeout, and the trailer has bit 24 and bit 16 + c of the timed-out column mask set. For example, with ``BUSY_MASK`` at ``16'h0004`` and column 2's status FIFO full, an event with two hits in every column arrives with the ten hits of columns 0, 1, 3, 4 and 5 and with trailer bits 24 and 18 set, and ``DROPPED_HITS`` 2 grows by two. Once its status FIFO has room again, the column stores its next event.
+
+Only the database of the metal-only change of release 1.2 (``bahia_roc-metal``) has the register. In the frozen database and in the late change's database (``bahia_roc-eco``), ``7'h31`` is an unlisted address, which reads 0 and ignores writes, and the level of every column raises ``busy``.
+
+The change adds 18 flip-flops: the six bits of the register in the core domain, their held copy for the transfer to the bunch domain and the six bits in the bunch domain. With them come the address decode and read path, the compare that starts a transfer and six gates on the per-column level flags. They are made from spare cells, with no clock gate, and none of them is on a scan chain.
 
 SPI
 ---
@@ -370,7 +381,7 @@ The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_s
    * - 15:0
      - write data on ``spi_mosi``, or read data on ``spi_miso``
 
-The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value when the address has arrived (8th rising edge). A write takes effect a few core cycles after the 32nd rising edge, even if ``spi_cs_n`` rises at once. ``busy`` and the receivers act on a new ``COLUMN_ENABLE``, ``STATUS_THRESHOLD`` or ``TRIGGER_THRESHOLD`` from a ``clk_bunch`` edge that comes no sooner than four ``clk_core`` cycles plus three ``clk_bunch`` cycles and no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after the 32nd rising edge (110 ns to 143 ns at the nominal clocks). A transfer that ends before its 32nd rising edge does nothing. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
+The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value when the address has arrived (8th rising edge). A write takes effect a few core cycles after the 32nd rising edge, even if ``spi_cs_n`` rises at once. ``busy`` and the receivers act on a new ``COLUMN_ENABLE``, ``STATUS_THRESHOLD``, ``TRIGGER_THRESHOLD`` or ``BUSY_MASK`` from a ``clk_bunch`` edge that comes no sooner than four ``clk_core`` cycles plus three ``clk_bunch`` cycles and no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after the 32nd rising edge (110 ns to 143 ns at the nominal clocks). These four registers reach the bunch domain together in one transfer. A write that arrives while the bunch domain has not yet taken an earlier transfer waits for it, which can only happen while ``clk_bunch`` is absent. The bunch domain then takes the values of the earlier transfer first and, no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after that, the newest values of all four registers. So the newest value of each register always takes effect, and a value that is written over while it waits never does. A transfer that ends before its 32nd rising edge does nothing. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
 
 When an SPI write and a hardware update reach the same register in one core cycle, the SPI write wins, and a counter that is cleared by a write restarts from 0 in that cycle. ``ERROR_FLAGS`` is resolved bit by bit. A bit written with 1 is cleared even if the hardware sets it in that cycle, and a hardware set of a bit written with 0 is kept.
 
@@ -487,6 +498,11 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - RW
      - 0
      - no function
+   * - ``7'h31``
+     - ``BUSY_MASK``
+     - RW
+     - 0
+     - bits 5:0, one per column. A set bit keeps the column's status FIFO level from raising ``busy`` (metal-only change's database, section Busy mask)
 
 .. list-table:: ERROR_FLAGS
    :header-rows: 1
