@@ -15,7 +15,7 @@ proc repair_routed_design {hold_margin_ns drc_report} {
 
 # Exact extraction of the routed wires, with the same allowance for the ports
 proc extract_routed_parasitics {} {
-    extract_parasitics -exact -allow_connection_faults
+    extract_parasitics -exact -allow_connection_faults -for_timing
 }
 
 # Rule check of the routed wires without routing, written to a report

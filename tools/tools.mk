@@ -10,6 +10,10 @@ SYNTHESIZE = python3 tools/io_liberty.py $(IO_LIBERTY_SOURCE) $(IO_LIBERTY) && \
 # The same synthesis of another copy of the RTL: $(call SYNTHESIZE_COPY,folder,files)
 SYNTHESIZE_COPY = SYNTH_DIR=$(1) RTL_FILES="$(2)" SDC=constraints/func.sdc gatesyn tools/synth.tcl
 
+# A metal-only change's cone onto the free spare masters: $(call SYNTHESIZE_CONE,folder), which holds
+# the cone.v and masters.txt that scripts/metal_cones.py writes
+SYNTHESIZE_CONE = CONE_DIR=$(1) gatesyn tools/synth_cone.tcl
+
 # Layout: OpenROAD scripts, run in the router
 LAYOUT := laypnr -exit
 
