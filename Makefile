@@ -213,7 +213,7 @@ equivalence: $(BUILD)/place/$(TOP).odb
 	$(call EQUIVALENCE,$(BUILD)/place/$(TOP).v,$(BUILD)/equivalence)
 
 # Layout pictures for the documents
-image: doc/layout_placed.png doc/layout.png doc/layout_late.png
+image: doc/layout_placed.png doc/layout.png doc/layout_late.png doc/layout_metal.png
 
 # Generated from the final DEF by flow/image.tcl, the routed chip without its supply grid
 doc/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
@@ -221,14 +221,22 @@ doc/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
 	    openroad -exit -no_init flow/image.tcl
 	convert $(BUILD)/final/$(TOP).png -colors 32 $@
 
-# Generated from the late change's DEF by flow/image_late.tcl: the die and a zoom onto the changed
-# cells, side by side, with each added or reused cell circled in red
-doc/layout_late.png: $(LATE)/final/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/image_late.tcl
-	DEF=$(LATE)/final/$(TOP).def FROZEN_DEF=$(BUILD)/final/$(TOP).def IMAGE=$(LATE)/final/$(TOP).png \
-	    ZOOM_IMAGE=$(LATE)/final/$(TOP)_zoom.png RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_late.tcl
-	convert $(LATE)/final/$(TOP).png -draw "$$(cat $(LATE)/final/$(TOP).png.mvg)" $(LATE)/final/$(TOP)_marked.png
-	convert $(LATE)/final/$(TOP)_zoom.png -draw "$$(cat $(LATE)/final/$(TOP)_zoom.png.mvg)" $(LATE)/final/$(TOP)_zoom_marked.png
-	convert $(LATE)/final/$(TOP)_marked.png $(LATE)/final/$(TOP)_zoom_marked.png -resize x756 +append -colors 32 $@
+# Generated from a change's DEF by flow/image_change.tcl: the die and a zoom onto the changed cells,
+# side by side, with each added cell and each spare that the change took circled in red.
+# $(call CHANGE_IMAGE,stage folder,DEF of the start database,picture)
+define CHANGE_IMAGE
+	DEF=$(1)/$(TOP).def FROZEN_DEF=$(2) IMAGE=$(1)/$(TOP).png ZOOM_IMAGE=$(1)/$(TOP)_zoom.png RESOLUTION=3.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image_change.tcl
+	convert $(1)/$(TOP).png -draw "$$(cat $(1)/$(TOP).png.mvg)" $(1)/$(TOP)_marked.png
+	convert $(1)/$(TOP)_zoom.png -draw "$$(cat $(1)/$(TOP)_zoom.png.mvg)" $(1)/$(TOP)_zoom_marked.png
+	convert $(1)/$(TOP)_marked.png $(1)/$(TOP)_zoom_marked.png -resize x756 +append -colors 32 $(3)
+endef
+
+doc/layout_late.png: $(LATE)/final/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/image_change.tcl
+	$(call CHANGE_IMAGE,$(LATE)/final,$(BUILD)/final/$(TOP).def,$@)
+
+doc/layout_metal.png: $(METAL)/final/$(TOP).odb $(LATE)/final/$(TOP).odb flow/image_change.tcl
+	$(call CHANGE_IMAGE,$(METAL)/final,$(LATE)/final/$(TOP).def,$@)
 
 # Generated from the placed DEF by flow/image.tcl. Standard cells are drawn only from about 3.5 um
 # a pixel down, so the picture is taken there and reduced to 32 colors to stay small.

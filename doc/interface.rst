@@ -360,7 +360,7 @@ A masked column whose status FIFO is full drops events as section Receiver state
 
 Only the database of the metal-only change of release 1.2 (``bahia_roc-metal``) has the register. In the frozen database and in the late change's database (``bahia_roc-eco``), ``7'h31`` is an unlisted address, which reads 0 and ignores writes, and the level of every column raises ``busy``.
 
-The change adds 18 flip-flops: the six bits of the register in the core domain, their held copy for the transfer to the bunch domain and the six bits in the bunch domain. With them come the address decode and read path, the compare that starts a transfer and six gates on the per-column level flags. They are made from spare cells, with no clock gate, and none of them is on a scan chain.
+The change adds 18 flip-flops: the six bits of the register in the core domain, their held copy for the transfer to the bunch domain and the six bits in the bunch domain. With them come the address decode, the read term, the compare that starts a transfer and the status level compare of ``busy``, which the base merges two columns at a time, so the change builds it again with the mask. They are made from spare cells, with no clock gate, and none of them is on a scan chain. In a scan capture they hold whatever the last shift or power-up left, so a pattern set must treat the configuration load, ``busy`` and the holding register's bits 5:0 as unknown after a capture in the metal-only change's database.
 
 SPI
 ---

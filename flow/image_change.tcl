@@ -1,5 +1,5 @@
-# Layout picture of the late change: the routed chip with the cells that the change added, and the
-# spares that it took, drawn highlighted
+# Layout picture of a change on a routed database: the routed chip with the cells that the change
+# added, and the spares that it took, drawn highlighted
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -9,14 +9,22 @@ foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 }
 read_def $::env(DEF)
 
-# Cells of the frozen database, from its DEF
+# Cells of the database that the change started from, and its spares that were already taken there,
+# from its DEF
 set stream [open $::env(FROZEN_DEF)]
 set frozen [dict create]
-set in_components 0
+set taken_before [dict create]
+set section ""
+set net ""
 while {[gets $stream line] >= 0} {
-    if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
-    if {[string match "END COMPONENTS*" $line]} break
-    if {$in_components && [regexp {^\s*- (\S+) } $line -> name]} { dict set frozen $name 1 }
+    if {[regexp {^(COMPONENTS|NETS) } $line -> section]} continue
+    if {[string match "END *" $line]} { set section ""; continue }
+    if {$section eq "COMPONENTS" && [regexp {^\s*- (\S+) } $line -> name]} { dict set frozen $name 1 }
+    if {$section ne "NETS"} continue
+    regexp {^\s*- (\S+)} $line -> net
+    foreach {match inst pin} [regexp -all -inline {\( (spare_\S+) (\w+) \)} $line] {
+        if {$pin ni {X Y Q L_LO L_HI CLK} && ![string match spare_*_tie*_net_* $net]} { dict set taken_before $inst 1 }
+    }
 }
 close $stream
 
@@ -39,7 +47,7 @@ foreach inst [$block getInsts] {
                 && ![string match spare_*_tie*_net_* [$net getName]]} { set taken 1 }
         }
     }
-    if {$taken || ![dict exists $frozen $name]} { lappend changed $inst }
+    if {($taken && ![dict exists $taken_before $name]) || ![dict exists $frozen $name]} { lappend changed $inst }
 }
 puts "IMAGE [llength $changed] changed cells marked"
 
