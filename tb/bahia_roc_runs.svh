@@ -866,6 +866,7 @@ task automatic run_clocks();
   drain(20000.0, "after test mode");
   check_complete(serial, "first event after test mode");
   reset_with_clock_stopped();
+  scan_outputs();
 endtask
 
 //----------------------------------------------------------------------
@@ -1375,6 +1376,7 @@ task automatic run_receiver();
   stop_traffic();
   drain(150000.0, "receiver");
   check_counters("end of receiver");
+  dropped_hits_saturate();
 endtask
 
 //----------------------------------------------------------------------

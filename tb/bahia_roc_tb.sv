@@ -674,6 +674,7 @@ module bahia_roc_tb;
   //--------------------------------------------------------------------
 
   `include "bahia_roc_runs.svh"
+  `include "bahia_roc_test_mode.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
