@@ -203,3 +203,61 @@ The clock gates of release 1.1 were reviewed the same way (P1 and P2), by a revi
 The Murphi models found three more cases after both reviews (M1 to M3). Each counterexample is written up in ``tests/cases/`` and runs as a phase of a bench run.
 
 The first review also recomputed the following and found them sound as planned: macro area and core size at 52%, the keep-out share, the 72 pads and their ring length, SRAM read timing after derate and uncertainty, the five-cycle readout latency, the gearbox credits, the port budgets of ``busy``, ``error``, SPI and the hit links, the 85% link load, the SRAMs' no-conflict rule and the test-mode tie-offs.
+
+Release 1.2
+-----------
+
+The plan's section on the spare-cell sea and the metal-only change was reviewed by a reviewer who had the requirements, the plan and the project as built (C1 to C4). The change itself, the ``BUSY_MASK`` register, was then reviewed by a reviewer who had no part in it and got the specification, the plan and the patched RTL (B1 to B3). That reviewer worked reset, soft reset, scan capture and an SPI write during a handshake in flight through the patched RTL in four-state simulation, and recomputed the configuration window (109.8 ns to 143.5 ns), the crossing's timing, hold in the test modes and the nets' fanout. Those came out sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 15 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - high
+     - A spare flop with a tied clock that joins the nearest leaf later lands near the register file on a gated leaf (472 of its 526 registers are behind gates), so a ``BUSY_MASK`` write gets no edge and is lost. A leaf that already has eight sinks also breaks the fanout limit with a ninth.
+     - Spare flops are sinks of the free-running tree of their domain in the base, with D tied, so a change needs no tree edit (plan, section Spare cells).
+     - ``+test=registers`` (busy mask cases) on the patched RTL and on the changed layout's netlist in sign-off's gate-level runs, sign-off clocks and electrical checks of ``bahia_roc-metal``
+     - release run
+   * - C2
+     - medium
+     - Spares fixed and kept from repair from placement on cannot be connected by the tree builder, so the clock stage stops at the first spare flop.
+     - Spare flops stay free until the trees are built and are then fixed and kept from repair. Spare gates are fixed from placement on.
+     - clock stage log (``CLOCK 248 spare flops fixed on the trees``), sign-off frozen check of ``bahia_roc-metal`` (base layers, 6 of 6)
+     - passes
+   * - C3
+     - medium
+     - The late change took the first spare of a type in database order, wherever it stood, so it could use up the spares that a later change near the register file needs.
+     - A change takes the nearest free spare within reach of the middle of the cells that the new cell connects to. The late change logs the distance of each spare and counts the spares left by region and domain.
+     - late change stage log (three spares taken, 110 to 118 um; spares left by region)
+     - passes
+   * - C4
+     - medium
+     - A register in the middle of a data SRAM channel is about 343 um from either end, so a 150 um reach cannot hold there without a module in the channel, where the read path is tightest.
+     - A module at both mouths of every channel, and a reach of 345 um for data channels and 240 um for status channels.
+     - own check ``spare_sea`` (worst 318.9 um in a data channel and 185.8 um in a status channel)
+     - passes
+   * - B1
+     - high
+     - The change had no per-column level flag to gate: synthesis compares the status levels two columns at a time, and merges the new register into the read multiplexer and the compare that starts a transfer. The cones that differ ran back to the registers: 231 cells, 350 spare gates, more two-input NANDs and AOI cells than the chip has free, and 123 of the cells found no spare within 150 um.
+     - The patched RTL keeps the base read path, the held-copy compare and the holding register's next value as nets, so that the new read term and compare join them with one gate a bit. The level compare of ``busy`` is still rebuilt with the mask (55 cells). The change takes 166 spares. Forcing the 13 pins of the merged compare directly would take about 70 gates, but it needs a change list written by hand outside the flow, and was not done.
+     - metal-only change stage log, ``make metal-equivalence`` (EQUIVALENT), sign-off equiv and rtl checks of ``bahia_roc-metal``
+     - passes
+   * - B2
+     - high
+     - The six bunch-domain bits cannot meet the 150 um reach: the free ``clk_bunch`` spare flops nearest to the mask gates stand 167 to 281 um away, because the supervisor's modules serve mostly ``clk_core`` registers.
+     - The metal-only change has a reach of its own, 800 um, stated with its reason in the plan. Cells in the cones of ``clk_core`` registers take their spares first, and the bunch domain's slower paths take what is left.
+     - metal-only change stage log (bunch flops 118 to 456 um, every cell within 700 um), sign-off slack of ``bahia_roc-metal`` at both corners
+     - release run
+   * - B3
+     - medium
+     - The 18 new registers are on no scan chain, so in a scan capture they hold what the last shift or power-up left, and the configuration load, ``busy`` and the holding register's bits 5:0 capture unknown values: 29 scan cells that a pattern set must mask.
+     - None in the change. Holding them in reset while ``test_mode`` is high would put a test-mode gate on the reset nets, which the reset crossings and the scan constraints of the base do not have. The specification states which capture cells are unknown in the metal-only change's database.
+     - none; listed in the README as a weakness
+     - open

@@ -725,4 +725,11 @@ The first sizing rule was 2% of the placed standard cells, about 43 modules. The
 Use by a change
 ^^^^^^^^^^^^^^^
 
-A change takes, for each new gate, the nearest free spare of the wanted cell within the reach of the middle of the placed cells that the new gate connects to, and never the first one in the database. So a change in the supervisor does not use up the spares that a later change in the register file needs. The late change's log gives the distance of each spare that it takes, and counts the spares left by region and domain. The metal-only change (section Release 1.2 changes in the integration notes) then maps its logic onto spare cells alone.
+A change takes, for each new gate, the nearest free spare of the wanted cell within the reach of the middle of the placed cells that the new gate connects to, and never the first one in the database. So a change in the supervisor does not use up the spares that a later change in the register file needs. The late change takes spares within the sea's reach of 150 um, and adds cells where none matches. Its log gives the distance of each spare that it takes and counts the spares left by region and domain.
+
+The metal-only change may create no cell, so every cell of its logic must find a spare. One module holds two gates of each common kind, and a change with more than a few gates in one place takes spares from further away. Its reach is therefore 800 um, set by timing: the change is configuration logic that loads on SPI writes, and with 800 um the busy mask's worst path keeps 0.4 ns at the slow corner. Cells in the cones of ``clk_core`` registers take their spares first, so that the nearest spares go to the paths with the least time. The integration notes (section Release 1.2) list the spares that the change took and those left.
+
+Cost
+^^^^
+
+The sea's cells add 0.7 points of utilization (55.3% to 56.0% at the final stage). The spare flops and the clock buffers that drive them draw power on every edge: in the sign-off power analysis of the workload, core power rose from 26.0 mW in release 1.1 to 28.0 mW, of which 1.2 mW is the 248 spare flops and 0.8 mW the 145 more clock buffers (about 4.8 uW a flop at 115 MHz, pin and tree together). That is more than the 1 mW first estimated, which counted the flops' pins alone, and it stays under the 30 mW goal. The gates, whose inputs are tied, draw leakage only.
