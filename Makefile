@@ -272,7 +272,10 @@ LATE_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(LATE)/final LAYOUT_GDS=$(LATE)/gds/mer
     CHECKS_DIR=$(BUILD)/checks-eco
 METAL_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(METAL)/final LAYOUT_GDS=$(METAL)/gds/merged.gds CHAINS=$(METAL)/final/$(TOP).chains \
     SYNTH_NETLIST=$(METAL)/synth/$(TOP).v SOURCE_DIR=$(METAL_SOURCES) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-metal \
-    CHECKS_DIR=$(BUILD)/checks-metal "OWN_CHECKS=$(OWN_CHECKS) mask_compare"
+    CHECKS_DIR=$(BUILD)/checks-metal "OWN_CHECKS=$(OWN_CHECKS) mask_compare" CELLS_PLANNED=$(METAL_CELLS_PLANNED)
+# The metal-only change's synthesis is held to the planned size plus the busy mask's 180 cells (plan,
+# section Spare cells)
+METAL_CELLS_PLANNED := 28932
 
 # Two sign-off runs at a time fit in memory, so the metal-only change's starts when the frozen chip's ends.
 # $(call SIGNOFF_RUN,configuration,name)

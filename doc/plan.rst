@@ -727,7 +727,7 @@ Use by a change
 
 A change takes, for each new gate, the nearest free spare of the wanted cell within the reach of the middle of the placed cells that the new gate connects to, and never the first one in the database. So a change in the supervisor does not use up the spares that a later change in the register file needs. The late change takes spares within the sea's reach of 150 um, and adds cells where none matches. Its log gives the distance of each spare that it takes and counts the spares left by region and domain.
 
-The metal-only change may create no cell, so every cell of its logic must find a spare. One module holds two gates of each common kind, and a change with more than a few gates in one place takes spares from further away. Its reach is therefore 800 um, set by timing: the change is configuration logic that loads on SPI writes, and with 800 um the busy mask's worst path keeps 0.4 ns at the slow corner. Cells in the cones of ``clk_core`` registers take their spares first, so that the nearest spares go to the paths with the least time. The integration notes (section Release 1.2) list the spares that the change took and those left.
+The metal-only change may create no cell, so every cell of its logic must find a spare. One module holds two gates of each common kind, and a change with more than a few gates in one place takes spares from further away. Its reach is therefore 800 um, set by timing: the change is configuration logic that loads on SPI writes, and with 800 um the busy mask's worst path keeps 0.4 ns at the slow corner. Cells in the cones of ``clk_core`` registers take their spares first, so that the nearest spares go to the paths with the least time. The busy mask adds 181 logic cells to the late change's synthesis (28,907 against 28,726), so the cell count check holds the metal-only change's synthesis to the planned 28,752 plus 180, within the same 0.5%. The integration notes (section Release 1.2) list the spares that the change took and those left.
 
 Cost
 ^^^^

@@ -30,7 +30,8 @@ COMMAND_clock_tree = python3 scripts/check_clocks.py --def $(LAYOUT_DEF) --spef 
 COMMAND_current_density = python3 scripts/check_current.py --def $(LAYOUT_DEF) --ir $(SIGNOFF_OUT)/ir --pending $(PENDING)
 COMMAND_readout_latency = python3 scripts/check_latency.py --rtl $(SOURCE_DIR)/rtl --bench $(SOURCE_DIR)/tests/unit/readout_tb.sv \
     --simulate '$(SIMULATE_RTL)' --folder $(CHECKS_DIR)/latency --pending $(PENDING)
-COMMAND_cell_count = python3 scripts/check_cells.py --netlist $(SYNTH_NETLIST) --pending $(PENDING)
+COMMAND_cell_count = python3 scripts/check_cells.py --netlist $(SYNTH_NETLIST) $(if $(CELLS_PLANNED),--planned $(CELLS_PLANNED)) \
+    --pending $(PENDING)
 # The floorplan and scan targets again on the routed layout, with the chains as placement stitched them
 COMMAND_floorplan = python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --chains $(CHAINS) \
     --settings flow/settings.tcl --floorplan flow/floorplan.tcl --pending $(PENDING)
