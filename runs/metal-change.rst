@@ -42,7 +42,7 @@ Attempts
    * - metal 5
      - as metal 4
      - 140
-     - 166 and 7 repair buffers
+     - 167 with 8 repair buffers
      - 800 um, core-clock cones first
      - setup +0.405 ns at slow, hold +0.131 ns at fast, EQUIVALENT
 
@@ -67,6 +67,8 @@ With 140 cells the two-gate modules near the register file run out, and the chan
     METRIC metal/final timing slow func setup 0.4053 gating_setup 1.2043 hold 0.3172 gating_hold 0.8598
     METRIC metal/final timing fast func setup 3.9396 gating_setup 5.5679 hold 0.1308 gating_hold 0.3228
     EQUIVALENT: layout netlist, synthesized netlist and RTL
+
+The first partial sign-off run of that database failed the electrical check on three pins at the slow corner (``spare_supervisor_4_6/B1`` at 2.54 ns against 2.507 ns), which the stage's own check had passed on the extracted nominal wires. The stage now checks slew and load on the slow corner's wires, with the capacitance scaled by 1.12 as sign-off does, and took one more spare buffer (8 repairs in all). Sign-off's electrical and slack checks of the result then passed (28 of 28 and 63 of 63), with setup +0.405 ns against the stage's own +0.4053 ns.
 
 The spares were taken at a median of 152 um from their neighbours, 435 um at the 90th percentile and 699 um at most. The partial sign-off run of ``bahia_roc-metal`` (``--only logic,layout,timing``) passed the frozen check (base layers, pins, pin order, outline and the two top metals, 6 of 6) and the crossings with the busy mask's entry (12 of 12).
 
