@@ -246,7 +246,7 @@ The plan's section on the spare-cell sea and the metal-only change was reviewed 
    * - B1
      - high
      - The change had no per-column level flag to gate: synthesis compares the status levels two columns at a time, and merges the new register into the read multiplexer and the compare that starts a transfer. The cones that differ ran back to the registers: 231 cells, 350 spare gates, more two-input NANDs and AOI cells than the chip has free, and 123 of the cells found no spare within 150 um.
-     - The patched RTL keeps the base read path, the held-copy compare and the holding register's next value as nets, so that the new read term and compare join them with one gate a bit. The level compare of ``busy`` is still rebuilt with the mask (55 cells). The change takes 166 spares. Forcing the 13 pins of the merged compare directly would take about 70 gates, but it needs a change list written by hand outside the flow, and was not done.
+     - The patched RTL keeps the base read path, the held-copy compare and the holding register's next value as nets, so that the new read term and compare join them with one gate a bit. The level compare of ``busy`` is still rebuilt with the mask (55 cells). The change takes 159 spares for its logic (141 gates and 18 flops). Forcing the 13 pins of the merged compare directly would take about 70 gates, but it needs a change list written by hand outside the flow, and was not done.
      - metal-only change stage log, ``make metal-equivalence`` (EQUIVALENT), sign-off equiv and rtl checks of ``bahia_roc-metal``
      - passes
    * - B2

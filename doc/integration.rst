@@ -515,6 +515,64 @@ After sign-off the trailer of every event gained the mask of the columns that ti
 
 The late change adds six registers (the mask of the trailer slot, each on the scan chain right behind its neighbour ``slot_tag``), their logic and buffers, and removes five gates, out of 43,061 cells in release 1.1. No SRAM, pad, pin or keep-out moved, the outline and the pin order are the same, and no frozen cell moved. The board, the bonding and the pad timing are therefore the same for both, and software that reads the frames needs to know only which of the two it gets: bits 21:16 are never set by the frozen database. One scan chain is six flip-flops longer in the late change.
 
+Release 1.2
+-----------
+
+Release 1.2 gives the frozen chip a sea of 62 spare modules (plan, section Spare cells) and adds a third database, the first change made with metal layers alone: ``BUSY_MASK`` at ``7'h31`` (interface specification, section Busy mask). The RTL of the frozen chip is that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Sign-off name
+     - Made by
+     - Differs from the one before in
+   * - frozen
+     - ``bahia_roc``
+     - the flow from the frozen RTL (``make handoff``)
+     -
+   * - late change
+     - ``bahia_roc-eco``
+     - the frozen database with the trailer mask's registers and logic copied in (``make late-handoff``)
+     - cells added and removed, every mask
+   * - metal-only change
+     - ``bahia_roc-metal``
+     - the late change's database with the busy mask wired from spare cells (``make metal-handoff``)
+     - Metal2 to Metal5 and Via1 to Via4, with their fill
+
+The metal-only change creates, removes, moves and resizes no cell. Its GDS takes every layer below Metal1, Metal1 itself where unchanged, and both top metals from the late change's GDS, and the project's own check ``mask_compare`` compares the two layer by layer. In the development build the change touched eight masks (Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4 and Metal5, the metal fill of those layers included) and no other. So a wafer lot of the late change can take the busy mask by new metal masks from Metal2 up.
+
+The change took 167 spares: 141 gates and 18 flops for its logic, and 8 buffers to mend the fanout, slew and load of nets that it extended. The stage's log (``build/metal/final/metal_change.log``) lists each spare with the cell that it stands for and its distance. The spares left for a later change are, by region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gates left
+     - Flops left by domain
+   * - channel mouths
+     - 282
+     - ``clk_core`` 52, ``clk_bunch`` 41
+   * - readout
+     - 162
+     - ``clk_core`` 52
+   * - supervisor
+     - 72
+     - ``clk_core`` 33, SPI 2
+   * - north strip
+     - 66
+     - ``clk_bunch`` 19, SPI 4
+   * - west
+     - 36
+     - ``clk_core`` 12, ``clk_bunch`` 3
+   * - east
+     - 36
+     - ``clk_core`` 7, ``clk_bunch`` 4, ``clk_link`` 1
+
+The supervisor and the west region, beside the register file, gave up most. A later change there will reach further than this one did. The 18 new registers are on no scan chain, and in a scan capture they hold what the last shift left, so a pattern set for the metal-only change's database must take the configuration load, ``busy`` and bits 5:0 of the SPI holding register as unknown after a capture (design review B3).
+
+For the board and the bonding the three databases are the same die. Software that reads the frames needs to know which one it gets: only ``bahia_roc-metal`` has the register at ``7'h31``.
+
 Hand-off
 --------
 

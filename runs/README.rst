@@ -321,3 +321,57 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.3% (both)
      - `release-1-1 <release-1-1.rst>`_
+   * - flow timing 1
+     - report of the routed databases of release 1.1
+     - +1.005 (flow's report, matches sign-off)
+     - 0
+     - +0.126
+     -
+     -
+     - 55.3%
+     - `flow-timing <flow-timing.rst>`_
+   * - sea 1, 2
+     - placement, stopped in the sea step on a register over an SRAM, then on one over the keep-out
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare-sea <spare-sea.rst>`_
+   * - sea 3 (development build)
+     - final, partial sign-off of the base, DRC and LVS
+     - +0.816 (sign-off)
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 56.0%
+     - `spare-sea <spare-sea.rst>`_
+   * - late on sea 1
+     - late change, partial sign-off
+     - +0.816 (sign-off)
+     - 0
+     - +0.131
+     -
+     - 0
+     - 56.0%
+     - `spare-sea <spare-sea.rst>`_
+   * - metal 1 to 4
+     - metal-only change: map step, stage, or setup miss
+     - -6.74 (metal 3), -0.32 (metal 4)
+     -
+     -
+     -
+     - 0
+     -
+     - `metal-change <metal-change.rst>`_
+   * - metal 5
+     - metal-only change, partial sign-off, mask compare
+     - +0.405 (sign-off)
+     - 0
+     - +0.131
+     -
+     - 0
+     - 56.0%
+     - `metal-change <metal-change.rst>`_

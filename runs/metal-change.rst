@@ -36,7 +36,7 @@ Attempts
    * - metal 4
      - base read path, held-copy compare and holding register's next value kept as nets
      - 140
-     - 166
+     - 159
      - 400 to 800 um
      - 16 cells without a spare at 400 um, 2 at 600 um, placed at 800 um with setup -0.32 ns at slow
    * - metal 5
