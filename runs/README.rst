@@ -375,3 +375,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 56.0%
      - `metal-change <metal-change.rst>`_
+   * - make signoff 6 (release 1.2)
+     - whole sign-off of the three databases from a fresh clone, PASS, PASS and PASS
+     - +0.816 / +0.816 / +0.405
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 56.0% (all three)
+     - `release-1-2 <release-1-2.rst>`_
