@@ -293,7 +293,7 @@ Each event becomes one frame: a header, its hit words in the order above, and a 
 The CRC uses the polynomial x^16 + x^12 + x^5 + 1 (``16'h1021``), starts at ``16'hFFFF``, takes each word most significant bit first, with no reflection and no final inversion. The CRC of the header ``32'h00000000`` alone is ``16'h84C0``, and of ``32'h12345678`` alone ``16'h30EC``.
 
 Timed-out column mask
-^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~
 
 The front-ends need to know which columns an event was closed without. Bit 16 + c of the trailer is set when the event was closed by its timeout (bit 24 set), column c is enabled in ``COLUMN_ENABLE``, and column c has no counted record for the event. The mask is formed when the arbiter grants the event's trailer, from the entry's reported columns, its timeout flag and the present value of ``COLUMN_ENABLE``. A closed entry takes no more counted records, so only the enable can change between the close and the trailer. The design as frozen before this field was added (the frozen database) sends 0 in bits 21:16 of every trailer.
 
@@ -352,7 +352,7 @@ The status FIFO level counts the records in the SRAM as seen from the bunch cloc
 ``error`` is high while any bit of ``ERROR_FLAGS`` that is set in ``ERROR_MASK`` is set. It follows the register within four bunch cycles.
 
 Busy mask
-^^^^^^^^^
+~~~~~~~~~
 
 ``BUSY_MASK`` lets the trigger system keep running when one column's status FIFO fills, for example behind a front-end that repeats its end-of-event words. When bit c is set, the level of column c's status FIFO no longer raises ``busy``. The other causes of ``busy`` stay as listed above: the trigger FIFO level, the resets and the soft reset, and the level of every column whose bit is clear. The register is part of the configuration, so ``rst_n`` clears it and the soft reset keeps it.
 
