@@ -23,6 +23,17 @@ The metal-only change's frozen check and the mask comparison::
 
 The flow's layout steps gave the same databases as the development build of the run records Spare-cell sea and Metal-only change: the same sea (62 modules, 1,364 cells, 248 flops fixed on the trees), the same three spares for the late change, and the same 167 spares for the metal-only change.
 
+Release runs
+------------
+
+The record of make signoff 6 was committed as 4da5962, the release commit, and the clone was brought to it. ``signoff run --release`` then ran on the three configurations side by side, on the build of make signoff 6 (16:23 to 17:25)::
+
+    SIGNOFF PASS bahia_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bahia_roc-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bahia_roc-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 21 of 21, 22 of 22 and 22 of 22 items. The release mode leaves out the kit's extra DRC rules, which make signoff 6 ran with 0 violations on all three databases.
+
 Figures
 -------
 
