@@ -32,3 +32,14 @@ proc count_wiring_faults {} {
 proc write_corner_timing_model {corner library_name file} {
     write_timing_model -corner $corner -library_name $library_name $file
 }
+
+# Exact extraction of the routed wires into a SPEF file, at the rules' nominal capacitance
+proc extract_routed_spef {file} {
+    extract_parasitics -exact -allow_connection_faults
+    write_spef $file
+}
+
+# Hold repair to the margin, with no padding of endpoints that already meet it
+proc repair_hold {margin_ns args} {
+    repair_timing -hold -hold_margin $margin_ns -hold_missed_only {*}$args
+}
