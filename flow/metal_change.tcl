@@ -515,31 +515,10 @@ proc route_touched {} {
 file mkdir [file dirname [stage_file metal/final odb]]
 route_touched
 
-# Timing sees the routed wires only through a parasitics file
-# The slow corner's wires have 1.12 times the extracted capacitance (maximum RC), as sign-off takes
-# them, so that a slew or load that sign-off finds over its limit is repaired here too
+# Timing sees the routed wires through a parasitics file at each corner, with sign-off's capacitance
+# factor, so that a slew, load or hold that sign-off finds short is repaired here too
 proc load_routed_parasitics {} {
-    extract_routed_parasitics
-    set nominal [stage_file metal/final nominal.spef]
-    set spef [stage_file metal/final check.spef]
-    write_spef $nominal
-    set input [open $nominal]
-    set output [open $spef w]
-    set scaled 0
-    while {[gets $input line] >= 0} {
-        if {$line eq "*C_UNIT 1 PF"} {
-            set line "*C_UNIT 1.12 PF"
-            set scaled 1
-        }
-        puts $output $line
-        if {$line eq "*NAME_MAP" || [string match "*D_NET*" $line]} break
-    }
-    fcopy $input $output
-    close $input
-    close $output
-    file delete $nominal
-    if {!$scaled} { change_error "$nominal has no capacitance unit of 1 PF to scale" }
-    read_spef $spef
+    read_routed_wires [file dirname [stage_file metal/final spef]]
 }
 
 # Slew, load and fanout of the touched nets, as pin, check, limit and net

@@ -160,3 +160,34 @@ proc check_supplies {} {
         check_power_grid -net $net -floorplanning -dont_require_terminals
     }
 }
+
+# Worst setup and hold slack of every scene, in ns, as the session times them
+proc report_scene_slacks {label} {
+    foreach scene [get_scenes *] {
+        set values {}
+        foreach side {max min} {
+            set worst 1e30
+            foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+                set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+            }
+            lappend values [expr {$side eq "max" ? "setup" : "hold"}] [format %.4f $worst]
+        }
+        puts "METRIC $label [get_name $scene] $values"
+    }
+}
+
+# Worst setup and hold slack of every endpoint in every scene, for the hold margin's parts
+proc write_endpoint_slacks {file} {
+    set stream [open $file w]
+    puts $stream "scene\tcheck\tendpoint\tslack_ns"
+    foreach scene [get_scenes *] {
+        foreach side {max min} {
+            foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                puts $stream [format "%s\t%s\t%s\t%.4f" [get_name $scene] [expr {$side eq "max" ? "setup" : "hold"}] \
+                    [get_full_name [get_property $path_end endpoint]] [expr {[$path_end slack] * 1e9}]]
+            }
+        }
+    }
+    close $stream
+}

@@ -17,16 +17,20 @@ foreach master $sram_masters {
 }
 
 # Timing views
+# Standard cells are timed with the flow platform's Liberty, which sign-off reads, at every stage. The
+# kit's later release gives input pins a capacitance range whose upper end slows late paths by 143 to
+# 295 ps, and repairs timed with it added buffers that sign-off never asked for.
 # Setup is repaired at the slow corner and hold at both. The fast and typical I/O views have the
 # same empty analog arc as the slow one, so they are read from run-time copies too. The typical
 # corner serves only the hand-off views.
 # A session can be held to one corner (CORNERS=fast), as the hand-off views need.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_libs [dict create \
-    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $::env(IO_LIBERTY)] \
-    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(IO_LIBERTY_FAST)] \
-    typ [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $::env(IO_LIBERTY_TYP)]]
+    slow [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib $::env(IO_LIBERTY)] \
+    fast [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib $::env(IO_LIBERTY_FAST)] \
+    typ [list $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib $::env(IO_LIBERTY_TYP)]]
 foreach master $sram_masters {
     dict lappend corner_libs slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     dict lappend corner_libs fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
@@ -41,14 +45,64 @@ dict for {corner files} $corner_libs {
 
 # Routing layers and wire estimates
 # Layer values are the PDK's fit for placement estimates; Metal1 capacitance is kept just above zero.
+# Sign-off takes the slow corner's wires at 1.12 times the extracted capacitance and the fast
+# corner's at 0.88, and the estimates of each corner take the same factor.
+set corner_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+set layer_rc {
+    Metal1 8.54576e-03 1e-10
+    Metal2 2.53519e-03 1.69121e-04
+    Metal3 1.54329e-03 1.82832e-04
+    Metal4 6.31424e-04 1.66454e-04
+    Metal5 6.84051e-04 8.57431e-05
+}
+
 proc set_wire_models {} {
-    set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-    set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-    set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-    set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    global layer_rc corner_capacitance_scale
+    foreach scene [get_scenes *] {
+        set scale [dict get $corner_capacitance_scale [scene_corner [get_name $scene]]]
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner [get_name $scene] -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc -corner [get_name $scene] -signal -layers {Metal2 Metal3}
+        set_wire_rc -corner [get_name $scene] -clock -layers {Metal4 Metal5}
+    }
+}
+
+# Corner of a scene: the corner itself in the functional mode, MODE_CORNER in the test modes
+proc scene_corner {scene} {
+    return [lindex [split $scene _] end]
+}
+
+# Routed wires of every scene: one extraction, whose capacitance each corner scales as sign-off does
+proc read_routed_wires {folder} {
+    global corner_capacitance_scale
+    file mkdir $folder
+    set nominal $folder/nominal.spef
+    extract_routed_spef $nominal
+    set corners [lsort -unique [lmap scene [get_scenes *] { scene_corner [get_name $scene] }]]
+    foreach corner $corners {
+        set scale [dict get $corner_capacitance_scale $corner]
+        set input [open $nominal]
+        set output [open $folder/$corner.spef w]
+        set scaled 0
+        while {[gets $input line] >= 0} {
+            if {$line eq "*C_UNIT 1 PF"} {
+                set line "*C_UNIT $scale PF"
+                set scaled 1
+            }
+            puts $output $line
+            if {$line eq "*NAME_MAP" || [string match "*D_NET*" $line]} break
+        }
+        fcopy $input $output
+        close $input
+        close $output
+        if {!$scaled} { flow_error "$nominal has no capacitance unit of 1 PF to scale" }
+    }
+    file delete $nominal
+    foreach scene [get_scenes *] {
+        read_spef -corner [get_name $scene] $folder/[scene_corner [get_name $scene]].spef
+    }
 }
 
 # Cells the tools must never pick
@@ -90,4 +144,5 @@ proc read_test_modes {} {
         }
     }
     set_mode func
+    set_wire_models
 }
