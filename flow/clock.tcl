@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/report.tcl
+source flow/scan.tcl
 
 read_db [stage_file place odb]
 read_constraints constraints/func.sdc
@@ -113,27 +114,90 @@ proc driver_location {net} {
     return {}
 }
 
-# Each SRAM clock pin joins the nearest leaf net of its own tree that has room under the fanout limit
+# Nets of a tree, from its root net down through buffers
+proc tree_nets {root_name} {
+    set block [ord::get_db_block]
+    set pending [list [$block findNet $root_name]]
+    set nets {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# Clock arrival at a net's driver in ns: the latest at the slow corner, the earliest at the fast one
+proc driver_arrival {net corner} {
+    set driver [driver_of $net]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    return [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+}
+
+# Each SRAM clock pin joins a net of its own tree, within reach and with room under the fanout limit,
+# whose clock leads the leaf that it would otherwise take by the port's lead at both corners. On a
+# leaf the SRAM was clocked 0.14 to 0.21 ns after the registers that feed it, against a hold
+# requirement on the write data of 0.37 ns at the fast corner and 0.99 ns at the slow one, so every
+# address and data pin needed hold cells. Of the nets that lead by enough at both corners the one
+# that leads least is taken, since the lead costs setup. The write port has a whole bunch clock
+# period of setup slack, and the read port gets its read data out sooner, on the chip's tightest
+# paths, while its address has some 5 ns to spare.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach entry $sram_clocks {
     lassign $entry iterm root_name
+    set port [[$iterm getMTerm] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best NULL
-    set best_distance 1e30
+    set leaf NULL
+    set leaf_distance 1e30
     foreach net [leaf_nets $root_name] {
         if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
         lassign [driver_location $net] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
+        if {$distance < $leaf_distance} {
+            set leaf $net
+            set leaf_distance $distance
+        }
+    }
+    if {$leaf eq "NULL"} {
+        flow_error "no leaf of $root_name has room for [[$iterm getInst] getName]/$port"
+    }
+    set best NULL
+    set best_cost 1e30
+    foreach net [tree_nets $root_name] {
+        if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
+        lassign [driver_location $net] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $sram_clock_reach_um * 1000} continue
+        set shortfall 0.0
+        set excess 0.0
+        foreach corner {slow fast} {
+            set lead [expr {[driver_arrival $leaf $corner] - [driver_arrival $net $corner]}]
+            set wanted [dict get $sram_clock_lead_ns $port $corner]
+            set shortfall [expr {$shortfall + max(0.0, $wanted - $lead)}]
+            set excess [expr {$excess + max(0.0, $lead - $wanted)}]
+        }
+        set cost [expr {100.0 * $shortfall + $excess + $distance * 1e-7}]
+        if {$cost < $best_cost} {
             set best $net
+            set best_cost $cost
             set best_distance $distance
         }
     }
     if {$best eq "NULL"} {
-        flow_error "no leaf of $root_name has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set best $leaf
+        set best_distance $leaf_distance
     }
+    set leads [lmap corner {slow fast} { format %.3f [expr {[driver_arrival $leaf $corner] - [driver_arrival $best $corner]}] }]
     $iterm connect $best
-    puts [format "CLOCK %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    puts [format "CLOCK %s/%s on %s, %.0f um from its driver, ahead of the leaf by %s ns at the slow and fast corners" \
+        [[$iterm getInst] getName] $port [$best getName] [expr {$best_distance / 1000.0}] [join $leads " and "]]
 }
 
 # SPI tree delay
@@ -160,6 +224,34 @@ for {set index 1} {$index <= $spi_clock_delay_buffers} {incr index} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+
+# Test clock delay of the short trees
+# In the test modes the link tree of 36 registers is clocked 1.2 ns (slow) and 0.47 ns (fast) before
+# the core and bunch trees, and the SPI tree still 0.7 and 0.3 ns before, so every path from them
+# into the core needed hold cells in capture mode. Delay cells on the mux input that carries the test
+# clock bring them level in the test modes alone, and leave the functional clocks as they are.
+set test_clock_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+dict for {mux cells} $test_clock_delay_cells {
+    set mux_inst [$block findInst $mux]
+    set test_input NULL
+    foreach iterm [$mux_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $test_clock_net} { set test_input $iterm }
+    }
+    if {$test_input eq "NULL"} { flow_error "$mux has no input on the test clock" }
+    set prefix [string map {/ _} [lindex [split $mux /] 0]]_test_delay
+    lassign [$mux_inst getLocation] x y
+    set net $test_clock_net
+    for {set index 1} {$index <= $cells} {incr index} {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $test_clock_delay_master] ${prefix}_$index]
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block ${prefix}_net_$index]
+        [$cell findITerm X] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    $test_input disconnect
+    $test_input connect $net
+}
 global_connect
 
 # Port budgets follow the tree, so the constraints are read again once it is built
@@ -169,6 +261,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+# Chains against the leaf clusters
+file mkdir [file dirname [stage_file clock chains]]
+reorder_scan_chains [stage_file place chains] [stage_file clock chains] $scan_reorder_window
+estimate_parasitics -placement
+
 # Timing repair
 # Hold is repaired at both corners and in every mode with a margin, since the SRAMs' hold tables
 # leave little room.
@@ -176,10 +273,11 @@ repair_design
 repair_timing -setup
 read_test_modes
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_hold $hold_margin_ns
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+report_scene_slacks clock
 report_stage clock
 save_stage clock

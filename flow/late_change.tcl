@@ -96,9 +96,22 @@ proc attach {inst pin net} {
 # A pin of the change list onto its net. New loads on a frozen net are noted, so that they can be
 # given a buffer of their own.
 set taps [dict create]
+set tie_count 0
 proc connect_spec {inst pin spec} {
-    global taps
+    global taps added_insts tie_count touched_nets
     set net [change_net $spec]
+    # A constant comes from a tie cell of its own, since the frozen ties are kept full and untouched
+    set driver [driver_of $net]
+    if {![dict exists $spec new] && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        set block [ord::get_db_block]
+        set tie [odb::dbInst_create $block [[$driver getInst] getMaster] late_tie_$tie_count]
+        set net [odb::dbNet_create $block late_tie_net_$tie_count]
+        [$tie findITerm [[$driver getMTerm] getName]] connect $net
+        lappend added_insts $tie
+        lappend touched_nets $net
+        incr tie_count
+        return [attach $inst $pin $net]
+    }
     set old [attach $inst $pin $net]
     if {[dict exists $spec frozen] && [[$inst findITerm $pin] isInputSignal]} {
         dict lappend taps [$net getName] [$inst findITerm $pin]
@@ -332,8 +345,8 @@ foreach register $new_registers {
     puts "SCAN [$inst getName] stitched behind [$behind getName]"
 }
 
-# The chains as placement wrote them, with the new registers in their places
-set stream [open [stage_file place chains]]
+# The chains as the clock stage ordered them, with the new registers in their places
+set stream [open [stage_file clock chains]]
 set chains [split [string trim [read $stream]] "\n"]
 close $stream
 set stream [open [stage_file late/final chains] w]
@@ -402,9 +415,17 @@ if {[llength $unplaced]} { change_error "[llength $unplaced] new cells have no p
 # frozen cells kept to their footprints so that none of them has to move.
 estimate_parasitics -placement
 repair_design -match_cell_footprint
+# The repair may also merge the change's tie cells, so the list of added cells is taken afresh and the
+# nets that it removed leave the list of touched nets
+set added_insts {}
 foreach inst [$block getInsts] {
-    if {![dict exists $frozen_names [$inst getName]] && $inst ni $added_insts} { lappend added_insts $inst }
+    if {![dict exists $frozen_names [$inst getName]]} { lappend added_insts $inst }
 }
+set kept_nets {}
+foreach net $touched_nets {
+    if {![catch {$net getName}]} { lappend kept_nets $net }
+}
+set touched_nets $kept_nets
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -421,31 +442,36 @@ foreach inst [concat $added_insts [lmap name $resized { $block findInst $name }]
 }
 
 # Room for them: the fill cells under and beside each new cell leave, in its row and two rows on each side
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
-set fillers [dict create]
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
-}
-foreach inst $added_insts {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set row [expr {$row_base + round(($y - $row_base) / double($row_height)) * $row_height}]
-    foreach step {-2 -1 0 1 2} {
-        set row_y [expr {$row + $step * $row_height}]
-        if {![dict exists $fillers $row_y]} continue
-        foreach filler [dict get $fillers $row_y] {
-            lassign $filler low high name
-            if {$high <= $x - 3 * $width || $low >= $x + 4 * $width} continue
-            set cell [$block findInst $name]
-            if {$cell eq "NULL"} continue
-            lappend removed_names $name
-            odb::dbInst_destroy $cell
+proc clear_fill_beside {insts} {
+    global removed_names
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
+    set fillers [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+    }
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set row [expr {$row_base + round(($y - $row_base) / double($row_height)) * $row_height}]
+        foreach step {-2 -1 0 1 2} {
+            set row_y [expr {$row + $step * $row_height}]
+            if {![dict exists $fillers $row_y]} continue
+            foreach filler [dict get $fillers $row_y] {
+                lassign $filler low high name
+                if {$high <= $x - 3 * $width || $low >= $x + 4 * $width} continue
+                set cell [$block findInst $name]
+                if {$cell eq "NULL"} continue
+                lappend removed_names $name
+                odb::dbInst_destroy $cell
+            }
         }
     }
 }
+clear_fill_beside $added_insts
 
 # The new cells are legalized alone
 detailed_placement
@@ -468,6 +494,58 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin_pct
 }
 set_dont_use sg13g2_antennanp
+
+# Hold of the frozen endpoints that the change touches
+# Tapped nets are routed again and new registers join the chains, which takes hold from frozen
+# endpoints. They are repaired on the routed wires to the flow's margin, the frozen cells held in
+# place, and the hold cells count into the change.
+read_test_modes
+read_routed_wires [file dirname [stage_file late/final spef]]
+report_scene_slacks late_before_hold
+foreach inst $added_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+set before_hold [dict create]
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+global_route -start_incremental
+repair_hold $routed_hold_margin_ns -match_cell_footprint
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells $inst }
+}
+puts "LATE hold: [llength $hold_cells] cells on frozen endpoints"
+if {[llength $hold_cells]} {
+    clear_fill_beside $hold_cells
+    detailed_placement
+    check_placement -verbose
+    set hold_nets {}
+    foreach inst $hold_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $hold_nets} { lappend hold_nets $net }
+        }
+    }
+    foreach net $hold_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set added_insts [concat $added_insts $hold_cells]
+}
+global_route -end_incremental
+if {[llength $hold_cells]} {
+    unset_dont_use sg13g2_antennanp
+    for {set round 1} {$round <= 3} {incr round} {
+        detailed_route -output_drc [stage_file late/final route_drc.rpt] -verbose 1
+        set antenna_faults [check_antennas]
+        puts "LATE hold route round $round: $antenna_faults antenna violations"
+        if {$antenna_faults == 0} break
+        repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin_pct
+    }
+    set_dont_use sg13g2_antennanp
+}
+foreach inst $added_insts {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # Fill cells into the gaps that are left
 foreach name $held {
@@ -514,8 +592,8 @@ foreach key [lsort [dict keys $left]] {
     puts "LATE spares left: $key [dict get $left $key]"
 }
 
-read_test_modes
-extract_routed_parasitics
+read_routed_wires [file dirname [stage_file late/final spef]]
+report_scene_slacks late/final
 report_stage late/final
 save_stage late/final
 report_corner_timing late/final

@@ -188,3 +188,122 @@ proc stitch_scan_chains {chain_count report} {
     puts "SCAN chains of $lengths flops, $latch_count lockup latches"
     return $lengths
 }
+
+# Chain order against the clock tree
+# Placement stitched each chain by location before the tree existed, so a hop often goes from one leaf
+# cluster to a neighbour that the tree clocks later, and every such hop needs hold cells. Once the tree
+# stands, each run of one domain is regrouped by leaf net, and within a window of neighbouring leaves
+# the later-clocked leaf goes first, so that shift data runs from later to earlier clocks. Only the hop
+# between windows can still go to a later leaf. The run's last flop stays last, since the lockup latch
+# or scan output behind it and the synchronizer rule depend on it.
+proc leaf_arrival {inst} {
+    return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# Hops of a run into a leaf clocked over 10 ps later
+proc later_hops {insts} {
+    set count 0
+    set previous {}
+    foreach inst $insts {
+        set arrival [leaf_arrival $inst]
+        if {$previous ne "" && $arrival > $previous + 0.01} { incr count }
+        set previous $arrival
+    }
+    return $count
+}
+
+proc reorder_scan_chains {chains_in chains_out window} {
+    set block [ord::get_db_block]
+    set stream [open $chains_in]
+    set chains [split [string trim [read $stream]] "\n"]
+    close $stream
+
+    set rewired 0
+    set later_hops_before 0
+    set later_hops_after 0
+    set output [open $chains_out w]
+    foreach chain $chains {
+        set entries [split [string trim $chain] " "]
+        set runs {}
+        set run {}
+        set run_domain {}
+        foreach entry $entries {
+            set words [split $entry :]
+            if {[llength $words] == 3} {
+                set domain [lrange $words 1 2]
+                if {[llength $run] && $domain ne $run_domain} {
+                    lappend runs $run
+                    set run {}
+                }
+                lappend run $entry
+                set run_domain $domain
+            } else {
+                if {[llength $run]} { lappend runs $run }
+                set run {}
+                lappend runs [list $entry]
+            }
+        }
+        if {[llength $run]} { lappend runs $run }
+
+        set reordered {}
+        foreach run $runs {
+            if {[llength $run] < 3 || [llength [split [lindex $run 0] :]] != 3} {
+                set reordered [concat $reordered $run]
+                continue
+            }
+            set insts [lmap entry $run { $block findInst [lindex [split $entry :] 0] }]
+            set last [lindex $insts end]
+            set leaves {}
+            set arrival {}
+            foreach inst [lrange $insts 0 end-1] {
+                set leaf [[pin_net $inst CLK] getName]
+                dict lappend leaves $leaf $inst
+                if {![dict exists $arrival $leaf]} { dict set arrival $leaf [leaf_arrival $inst] }
+            }
+            set leaf_order [dict keys $leaves]
+            set order {}
+            for {set start 0} {$start < [llength $leaf_order]} {incr start $window} {
+                set part [lrange $leaf_order $start [expr {$start + $window - 1}]]
+                set keyed [lmap leaf $part { list [dict get $arrival $leaf] $leaf }]
+                foreach entry [lsort -real -decreasing -index 0 $keyed] {
+                    set order [concat $order [dict get $leaves [lindex $entry 1]]]
+                }
+            }
+            lappend order $last
+
+            set input_net [pin_net [lindex $insts 0] SCD]
+            set previous_net $input_net
+            foreach inst $order {
+                if {[pin_net $inst SCD] ne $previous_net} {
+                    connect_pin $inst SCD $previous_net
+                    incr rewired
+                }
+                set previous_net [pin_net $inst Q]
+            }
+            incr later_hops_before [later_hops $insts]
+            incr later_hops_after [later_hops $order]
+            set domain [lrange [split [lindex $run 0] :] 1 2]
+            set reordered [concat $reordered [lmap inst $order { join [concat [list [$inst getName]] $domain] : }]]
+        }
+        puts $output [join $reordered " "]
+    }
+    close $output
+
+    # Buffers that fed only scan pins are left without loads
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            if {$net ne "NULL" && [llength [$net getBTerms]]} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set found 1
+        }
+    }
+    puts "SCAN reordered by leaf clock: $rewired scan pins rewired, hops to a later leaf $later_hops_before before and $later_hops_after after, $removed buffers without loads removed"
+}

@@ -59,13 +59,25 @@ set spare_link_strip_um 60.0
 # Clock tree
 set max_fanout 8
 set clock_max_skew_ns 0.25
-set hold_margin_ns 0.1
-# The routed repair keeps the same margin. With 0.05 ns the hold slack into the SRAM pins came out
-# anywhere from 0.079 to 0.093 ns at sign-off, depending on the placement.
-set routed_hold_margin_ns 0.1
+# Hold margin of every repair, the sum of four measured parts at the fast corner, where it binds (plan,
+# section Area recovery): 10 ps of flow to sign-off after routing, 11 ps lost between the routed repair
+# and the final routes, 37 ps of the kit's newer Liberty on early paths and 37 ps lost on frozen
+# endpoints by the late and metal-only changes. The repairs pad no endpoint that already meets it.
+set hold_margin_ns 0.10
+set routed_hold_margin_ns 0.10
 set spi_clock_delay_buffers 4
+# Delay cells on the test clock input of the root muxes of the short trees
+set test_clock_delay_master sg13g2_dlygate4sd3_1
+set test_clock_delay_cells {u_clk_link_mux/u_mux 2 u_clk_spi_mux/u_mux 1}
+# Lead of each SRAM clock pin on the leaves at the slow and fast corners, and its reach into the tree
+set sram_clock_lead_ns {A_CLK {slow 0.90 fast 0.40} B_CLK {slow 0.80 fast 0.35}}
+set sram_clock_reach_um 600.0
+# Leaves of a chain's run that are reordered together by clock arrival
+set scan_reorder_window 8
 
 # Global route
+# Setup floor of the paths through a downsized cell
+set downsize_floor_ns 0.5
 set routing_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # Late change: the buffer between a frozen net and the new logic that it feeds

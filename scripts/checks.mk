@@ -17,7 +17,7 @@ LAYOUT_NETLIST := $(LAYOUT_DIR)/$(TOP).v
 LAYOUT_DEF := $(LAYOUT_DIR)/$(TOP).def
 LAYOUT_GDS ?= $(BUILD)/gds/merged.gds
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
-CHAINS ?= $(BUILD)/place/$(TOP).chains
+CHAINS ?= $(BUILD)/clock/$(TOP).chains
 SOURCE_DIR ?= .
 
 # One command per check, each judged on its own
@@ -32,7 +32,7 @@ COMMAND_readout_latency = python3 scripts/check_latency.py --rtl $(SOURCE_DIR)/r
     --simulate '$(SIMULATE_RTL)' --folder $(CHECKS_DIR)/latency --pending $(PENDING)
 COMMAND_cell_count = python3 scripts/check_cells.py --netlist $(SYNTH_NETLIST) $(if $(CELLS_PLANNED),--planned $(CELLS_PLANNED)) \
     --pending $(PENDING)
-# The floorplan and scan targets again on the routed layout, with the chains as placement stitched them
+# The floorplan and scan targets again on the routed layout, with the chains as the clock stage ordered them
 COMMAND_floorplan = python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --chains $(CHAINS) \
     --settings flow/settings.tcl --floorplan flow/floorplan.tcl --pending $(PENDING)
 # Antennas on the merged GDS, since seal ring and fill join no gate
@@ -47,9 +47,25 @@ COMMAND_mask_compare = python3 scripts/check_masks.py --base $(MASK_BASE_GDS) --
 # The spare-cell sea: count by region and domain, reach of every register, a module at each channel mouth
 COMMAND_spare_sea = python3 scripts/check_spares.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --pending $(PENDING)
 
-OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan antenna spare_sea
+# Hold cells by the endpoint that they protect, held to the limit for the frozen chip. The endpoint list
+# feeds scripts/hold_classes.tcl.
+HOLD_CELLS_MAX ?= 1700
+COMMAND_hold_cells = python3 scripts/hold_cells.py --netlist $(LAYOUT_NETLIST) --def $(LAYOUT_DEF) --settings flow/settings.tcl \
+    --max $(HOLD_CELLS_MAX) --endpoints $(CHECKS_DIR)/hold_endpoints.tsv --area-table $(CHECKS_DIR)/cell_area.rst \
+    --pending $(PENDING)
 
-.PHONY: check-spares check-spares-bad
+# Endpoints behind the cells that the global-route stage made smaller, at sign-off's slow corner. The
+# frozen chip alone is held to the floor; a change on it may take slack from them.
+DOWNSIZED ?= $(BUILD)/groute/$(TOP).downsized.tsv
+COMMAND_downsize_floor = SLACK_CORNER=slow SLACK_CELLS=flow SLACK_DEF=$(LAYOUT_DEF) \
+    SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SLACK_OUT=$(CHECKS_DIR)/signoff_slow_slacks.tsv \
+    THREADS=$(THREADS) openroad -exit -no_init scripts/endpoint_slacks.tcl > $(CHECKS_DIR)/signoff_slow_slacks.log 2>&1 && \
+    python3 scripts/check_downsized.py --downsized $(DOWNSIZED) --slacks $(CHECKS_DIR)/signoff_slow_slacks.tsv \
+    --settings flow/settings.tcl --log $(CHECKS_DIR)/downsized.log --pending $(PENDING)
+
+OWN_CHECKS := scan_shift reset_unknown clock_tree current_density readout_latency cell_count floorplan antenna spare_sea hold_cells
+
+.PHONY: check-spares check-spares-bad check-hold check-hold-bad check-downsized check-downsized-bad
 .PHONY: own-checks own-checks-bad check-scan check-unknown check-clocks check-current check-latency check-cells check-layout \
     check-antenna check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad \
     check-antenna-bad check-masks check-masks-bad
@@ -161,7 +177,7 @@ check-power-bad:
 	grep -q 'power_truncated.tsv:6: cannot parse row' $(CASES_DIR)/power_bad.log
 
 own-checks-bad: check-scan-bad check-unknown-bad check-clocks-bad check-current-bad check-latency-bad check-cells-bad \
-    check-antenna-bad check-power-bad check-spares-bad
+    check-antenna-bad check-power-bad check-spares-bad check-hold-bad check-downsized-bad
 
 # Unit benches, each judged by its closing line, because the simulator can exit 0 after a failed check
 UNIT_DIR ?= $(BUILD)/unit
@@ -193,3 +209,31 @@ check-spares-bad:
 	! python3 scripts/check_spares.py --def $(CASES_DIR)/spare_mouth_removed.def --settings flow/settings.tcl \
 	    --pending $(CASES_PENDING) > $(CASES_DIR)/spare_mouth_removed.log
 	grep '^FAIL mouth' $(CASES_DIR)/spare_mouth_removed.log
+
+check-hold:
+	mkdir -p $(CHECKS_DIR)
+	$(COMMAND_hold_cells)
+
+# One hold cell over the limit in a small generated layout, which must fail on the count and not on a
+# run that could not start
+HOLD_CASE_DIR := $(CASES_DIR)/hold_cells_over
+HOLD_CASE_CELLS = $(shell echo $$(($(HOLD_CELLS_MAX) + 1)))
+
+check-hold-bad:
+	python3 tests/cases/hold_cells_over.py $(HOLD_CASE_DIR) --hold-cells $(HOLD_CASE_CELLS)
+	status=0; python3 scripts/hold_cells.py --netlist $(HOLD_CASE_DIR)/hold_cells_over.v --def $(HOLD_CASE_DIR)/hold_cells_over.def \
+	    --settings flow/settings.tcl --max $(HOLD_CELLS_MAX) --pending $(CASES_PENDING) > $(HOLD_CASE_DIR)/check.log || status=$$?; \
+	    cat $(HOLD_CASE_DIR)/check.log; test $$status -ne 0
+	grep -q '^hold_cells: FAIL $(HOLD_CASE_CELLS) hold cells, over the limit of $(HOLD_CELLS_MAX) ' $(HOLD_CASE_DIR)/check.log
+
+check-downsized:
+	mkdir -p $(CHECKS_DIR)
+	$(COMMAND_downsize_floor)
+
+# One endpoint under the floor at sign-off, which must fail on the floor and not on a table it cannot read
+check-downsized-bad:
+	mkdir -p $(CASES_DIR)
+	! python3 scripts/check_downsized.py --downsized tests/cases/downsized_cells.tsv --slacks tests/cases/downsized_under_floor.tsv \
+	    --settings flow/settings.tcl --log $(CASES_DIR)/downsized.log --pending $(CASES_PENDING) > $(CASES_DIR)/downsized.out
+	cat $(CASES_DIR)/downsized.out
+	grep -q '^downsize_floor: FAIL 1 endpoints under' $(CASES_DIR)/downsized.out
