@@ -298,7 +298,7 @@ signoff: handoff late-handoff late-equivalence metal-handoff metal-equivalence
 	$(MAKE) power-report || status=1; \
 	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-eco || status=1; \
 	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-metal || status=1; \
-	$(MAKE) own-checks > $(BUILD)/checks.log 2>&1 & frozen=$$!; \
+	$(MAKE) own-checks "OWN_CHECKS=$(OWN_CHECKS) downsize_floor" > $(BUILD)/checks.log 2>&1 & frozen=$$!; \
 	PENDING_KEY_PREFIX=eco_ $(MAKE) own-checks $(LATE_CHECKS) > $(BUILD)/checks-eco.log 2>&1 & late=$$!; \
 	PENDING_KEY_PREFIX=metal_ $(MAKE) own-checks $(METAL_CHECKS) > $(BUILD)/checks-metal.log 2>&1 & metal=$$!; \
 	wait $$frozen || status=1; \

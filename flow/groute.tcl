@@ -32,12 +32,37 @@ dict for {clock values} [clock_slacks] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
+
+# Downsizing where paths have slack to spare
+# Cells are made smaller where every path through them keeps the floor at this stage, which reads
+# setup some 0.3 ns worse than sign-off. Each resized cell's worst endpoint goes to a log that the
+# sign-off slack is held against.
+set block [ord::get_db_block]
+set sized_masters [dict create]
+foreach inst [$block getInsts] { dict set sized_masters [$inst getName] [[$inst getMaster] getName] }
+repair_timing -recover_power 100 -setup_margin $downsize_floor_ns
+set stream [open [stage_file groute downsized.tsv] w]
+puts $stream "cell\tfrom\tto\tendpoint\tslack_ns"
+set downsized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $sized_masters $name] || [dict get $sized_masters $name] eq [[$inst getMaster] getName]} continue
+    set path [find_timing_paths -path_delay max -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
+        -scenes [functional_scenes] -group_path_count 1]
+    set endpoint [expr {[llength $path] ? [get_full_name [get_property [lindex $path 0] endpoint]] : "none"}]
+    set slack [expr {[llength $path] ? [format %.4f [expr {[[lindex $path 0] slack] * 1e9}]] : "none"}]
+    puts $stream [join [list $name [dict get $sized_masters $name] [[$inst getMaster] getName] $endpoint $slack] "\t"]
+    incr downsized
+}
+close $stream
+puts "DOWNSIZE $downsized cells resized"
 read_test_modes
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_hold $hold_margin_ns
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+report_scene_slacks groute
 report_stage groute $overflow
 save_stage groute

@@ -201,6 +201,93 @@ foreach site $sites {
 puts "SPARES [llength $sites] modules, $spare_count cells"
 global_connect
 
+# Shared tie cells
+# Synthesis leaves one tie cell for each constant, which reaches some 2,400 SRAM pins (test, bit-mask
+# and unused write inputs) and a few registers through buffers. Left to the repair, every pin got a tie
+# cell of its own, some 17,000 um2 in all. Here each tie drives up to the fanout limit of neighbouring
+# pins, along an SRAM's edge or within a 100 um bin elsewhere, and its net is kept from later repairs.
+proc constant_loads {net value buffers_name} {
+    upvar $buffers_name buffers
+    set loads {}
+    if {[llength [$net getBTerms]]} { lappend loads [list port $value] }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            lappend buffers $inst
+            set output [[$inst getFirstOutput] getNet]
+            if {$output eq "NULL"} continue
+            set next [expr {[string match sg13g2_inv_* $master] ? !$value : $value}]
+            set loads [concat $loads [constant_loads $output $next buffers]]
+        } else {
+            lappend loads [list $iterm $value]
+        }
+    }
+    return $loads
+}
+
+set tie_count 0
+set tie_buffers_removed 0
+set constant_ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} && ![string match spare_* [$inst getName]]} {
+        lappend constant_ties $inst
+    }
+}
+set tie_masters [dict create 0 [[ord::get_db] findMaster sg13g2_tielo] 1 [[ord::get_db] findMaster sg13g2_tiehi]]
+foreach inst $constant_ties {
+    set value [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi"}]
+    set buffers {}
+    set loads [constant_loads [[$inst getFirstOutput] getNet] $value buffers]
+    if {[lsearch -index 0 $loads port] >= 0} continue
+    set groups {}
+    foreach load $loads {
+        lassign $load iterm load_value
+        set owner [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        if {[[$owner getMaster] getName] in $sram_masters} {
+            dict lappend groups "$load_value [$owner getName]" [list $x $iterm]
+        } else {
+            dict lappend groups "$load_value bin [expr {$x / 100000}] [expr {$y / 100000}]" [list $x $iterm]
+        }
+    }
+    dict for {group members} $groups {
+        set master [dict get $tie_masters [lindex $group 0]]
+        set pin [expr {[lindex $group 0] ? "L_HI" : "L_LO"}]
+        set members [lsort -integer -index 0 $members]
+        for {set start 0} {$start < [llength $members]} {incr start $max_fanout} {
+            set chunk [lrange $members $start [expr {$start + $max_fanout - 1}]]
+            set tie [odb::dbInst_create $block $master tie_shared_$tie_count]
+            set tie_net [odb::dbNet_create $block tie_shared_net_$tie_count]
+            [$tie findITerm $pin] connect $tie_net
+            set sum_x 0
+            set sum_y 0
+            foreach member $chunk {
+                set iterm [lindex $member 1]
+                lassign [$iterm getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $tie_net
+            }
+            $tie setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+            $tie setPlacementStatus PLACED
+            set_dont_touch [get_nets tie_shared_net_$tie_count]
+            incr tie_count
+        }
+    }
+    set cells [concat [list $inst] [lsort -unique $buffers]]
+    set nets [lmap cell $cells { [$cell getFirstOutput] getNet }]
+    foreach cell $cells { odb::dbInst_destroy $cell }
+    foreach net $nets {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    incr tie_buffers_removed [llength [lsort -unique $buffers]]
+}
+puts "TIES [llength $constant_ties] tie cells and $tie_buffers_removed buffers and inverters behind them become $tie_count shared tie cells"
+global_connect
+
 # Clock gates beside their registers
 # The placer leaves clock nets out, so a gate follows its enable logic alone and can land a few
 # hundred microns from the registers that it clocks. Each gate moves to the middle of its registers,
@@ -230,5 +317,6 @@ check_placement -verbose
 # Checks and figures
 check_constraints $async_inputs
 estimate_parasitics -placement
+report_scene_slacks place
 report_stage place
 save_stage place
