@@ -158,3 +158,8 @@ max = 7003200
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
 max = 30.0
+
+# release 1.3: standard-cell area after area recovery, on every database
+[[goal]]
+figure = "cell_area_um2"
+max = 895000
