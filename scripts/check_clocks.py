@@ -75,6 +75,18 @@ foreach clock $::env(CLOCKS) {
     sta::redirect_string_begin
     report_clock_latency -clock $clock -digits 4
     puts $out "latency\t$clock\t[string map {\n \\n} [sta::redirect_string_end]]"
+    # The SRAM clock pins lead the registers on purpose, so the registers' own spread is given apart
+    set arrivals {}
+    foreach pin $sinks {
+        if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            # A falling-edge register takes the clock's fall, which its pin sees as the rise half a period on
+            lappend arrivals [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        }
+    }
+    if {[llength $arrivals]} {
+        set arrivals [lsort -real $arrivals]
+        puts $out "registers\t$clock\t[llength $arrivals]\t[lindex $arrivals 0]\t[lindex $arrivals end]"
+    }
 }
 
 # Forwarded clock: the pad pin of link_clk_out against the registers that launch the link
@@ -121,6 +133,8 @@ def parse(path):
                 skew = re.search(r"^\s*(-?[\d.]+) skew", block, re.M)
                 if latency and skew:
                     clocks[words[1]][edge] = (float(latency[1]), float(latency[2]), float(skew[1]))
+        elif words[0] == "registers":
+            clocks[words[1]]["registers"] = (int(words[2]), float(words[3]), float(words[4]))
         elif words[0] == "forward":
             forward = (float(words[1]), float(words[2]))
         elif words[0] == "launch":
@@ -166,6 +180,7 @@ def main():
     print(f"{'corner':<17} {'clock':<13} {'sinks':>6} {'widest net':>10} {'insertion rise (ns)':>20} {'skew':>7} "
           f"{'insertion fall (ns)':>20} {'skew':>7}")
     figures = {}
+    registers = {}
     for corner, code, spef, log in results:
         table = os.path.join(options.folder, f"{corner}.tsv")
         if code != 0 or not os.path.isfile(table):
@@ -185,6 +200,10 @@ def main():
             print(f"{corner:<17} {clock:<13} {found['sinks']:>6} {found['widest']:>10} "
                   f"{rise[0]:>9.3f} to {rise[1]:<7.3f} {rise[2]:>7.3f} {fall[0]:>9.3f} to {fall[1]:<7.3f} {fall[2]:>7.3f}")
             figures[corner, clock] = rise
+            if "registers" in found:
+                count, early, late = found["registers"]
+                registers[corner, clock] = late - early
+                print(f"{'':<17} {'':<13} {count:>6} registers alone: {early:.3f} to {late:.3f}, skew {late - early:.3f}")
             if found["widest"] > options.max_fanout:
                 untreed[clock] = f"{clock} ({found['widest']} sinks on net {found['widest_net']})"
         if forward is None or not launch:
@@ -201,6 +220,8 @@ def main():
         if (corner, "clk_core") in figures:
             print(f"FIGURE clock_skew_clk_core_{corner}_ns {figures[corner, 'clk_core'][2]:.3f}")
             print(f"FIGURE clock_insertion_clk_core_{corner}_ns {figures[corner, 'clk_core'][1]:.3f}")
+        if (corner, "clk_core") in registers:
+            print(f"FIGURE clock_skew_registers_clk_core_{corner}_ns {registers[corner, 'clk_core']:.3f}")
     if untreed:
         faults.insert(0, f"no clock tree on {', '.join(untreed.values())}, where a built tree has at most "
                          f"{options.max_fanout} sinks a net")
