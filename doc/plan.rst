@@ -733,3 +733,205 @@ Cost
 ^^^^
 
 The sea's cells add 0.7 points of utilization (55.3% to 56.0% at the final stage). The spare flops and the clock buffers that drive them draw power on every edge: in the sign-off power analysis of the workload, core power rose from 26.0 mW in release 1.1 to 28.0 mW, of which 1.2 mW is the 248 spare flops and 0.8 mW the 145 more clock buffers (about 4.8 uW a flop at 115 MHz, pin and tree together). That is more than the 1 mW first estimated, which counted the flops' pins alone, and it stays under the 30 mW goal. The gates, whose inputs are tied, draw leakage only.
+
+Area recovery
+-------------
+
+Release 1.2's frozen chip held 914,316 um2 of standard cells, and about a tenth of that was buffering that the flow, not the design, asked for. Release 1.3 keeps the RTL, the outline, the floorplan, the SRAM and pad placement and the sea, and takes that area back. The figures below are those of ``scripts/hold_cells.py``, whose total equals sign-off's ``cell_area_um2``.
+
+.. list-table:: Standard-cell area by class (um2, fill left out)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+   * - logic
+     - 194,424
+     - 196,197
+   * - scan flops and lockup latches
+     - 518,835
+     - 518,942
+   * - clock tree
+     - 67,879
+     - 66,601
+   * - clock gates
+     - 11,073
+     - 11,073
+   * - spare sea
+     - 23,061
+     - 23,061
+   * - tie cells
+     - 17,426
+     - 7,468
+   * - hold cells
+     - 36,878 (3,489 cells)
+     - 10,182 (878 cells)
+   * - repair buffers: placement buffering (``rebuffer``)
+     - 36,889
+     - 32,175
+   * - repair buffers: fanout limit (``fanout``)
+     - 3,549
+     - 4,489
+   * - repair buffers: slew (``load_slew``)
+     - 2,065
+     - 2,119
+   * - repair buffers: capacitance (``max_cap``)
+     - 278
+     - 198
+   * - repair buffers: setup, rebuilt logic (``remap``)
+     - 1,858
+     - 1,981
+   * - antenna diodes
+     - 103
+     - 71
+   * - total
+     - 914,316
+     - 874,557
+
+.. list-table:: Goals
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - ``cell_area_um2`` of each database (locked)
+     - at most 895,000 um2
+   * - standard-cell area of the frozen chip
+     - at most 893,000 um2, so that the late change's cells still fit under the locked goal
+   * - hold cells of the frozen chip (own check ``hold_cells``)
+     - at most 1,700
+   * - setup slack of every endpoint behind a downsized cell (own check ``downsize_floor``)
+     - at least +0.50 ns at sign-off
+   * - setup slack of the metal-only change
+     - positive, reported against release 1.2's +0.405 ns; under +0.25 ns the cones that it extends leave the downsizing
+   * - hold slack at sign-off, every mode and corner, three databases
+     - positive, with the 50 ps uncertainty of the constraints
+   * - every other target of release 1.2
+     - unchanged
+
+One timing view
+^^^^^^^^^^^^^^^
+
+Every layout step that times, sizes or buffers now reads what sign-off reads: the flow platform's standard-cell Liberty with the kit's I/O and SRAM views, and wires at the corner's capacitance factor (1.12 at the slow corner, 0.88 at the fast one). Before routing, the estimates take the factor per corner (``set_wire_models``). On routed wires, the routed repair, the late change and the metal-only change extract once, write a copy of the parasitics scaled for each corner and time each corner's scenes on its own copy (``read_routed_wires``). The last report of each routed stage stays in OpenROAD's own timer with OpenRCX extraction (run record Flow timing against sign-off).
+
+Synthesis keeps the kit's Liberty. It only chooses the gates, its netlist sets the planned cell count, and the late change's sign-off configuration names the gates that the change removes by their synthesized names. A new synthesis Liberty would re-derive both for no gain, since no repair times with it any longer.
+
+The kit's newer Liberty stays as a cross-check. The final frozen layout is timed with it on sign-off's parasitics (``scripts/endpoint_slacks.tcl``), and hold must stay positive there too.
+
+Hold at its cause
+^^^^^^^^^^^^^^^^^
+
+The hold cells of release 1.2 were classed by the endpoint that they protect and timed without them at both corners and in every mode (``scripts/hold_cells.py`` and ``scripts/hold_classes.tcl``, on sign-off's parasitics).
+
+.. list-table:: Hold cells of release 1.2 by class
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Worst corner and mode
+     - Slack without them (ns)
+     - What sets it
+   * - SRAM write data (``A_DIN``)
+     - 726
+     - slow, functional
+     - -0.825
+     - hold requirement 0.97 ns at slow and 0.37 ns at fast; the SRAM clocked 0.06 ns after its registers
+   * - SRAM write and read addresses
+     - 564
+     - slow, functional
+     - -0.641
+     - hold requirement 0.80 ns at slow and 0.33 ns at fast
+   * - scan hops
+     - 1,429
+     - fast, every mode
+     - +0.090
+     - hops to a leaf clocked up to 84 ps later, padded to the 0.10 ns margin
+   * - register data
+     - 643
+     - slow, functional and test
+     - -1.312
+     - hit-link inputs captured 2.7 ns after the bunch edge at slow; synchronizer first stages between trees in the test modes
+   * - output link pads
+     - 52
+     - fast, functional
+     - -1.416
+     - the link data delay that the floorplan sizes bit by bit
+   * - other (scan-out muxes, SRAM enables, reset pins, lockup latches)
+     - 75
+     - 
+     - 
+     - 
+
+Each class is then fixed where it starts, sized at the corner where it is worst:
+
+- SRAM pins. The clock stage hangs each SRAM clock pin on the net of its tree whose clock leads the leaf that it would otherwise take by 0.90 ns at slow and 0.40 ns at fast (write port) or 0.80 and 0.35 ns (read port), within 600 um. Slow binds the write data, where the registers' clock to output and wire come to some 0.55 ns against a hold requirement and uncertainty of 1.04 ns. The write port has a bunch clock period of setup slack, and the read port's earlier clock takes its read data out sooner, on the chip's tightest paths.
+- Scan hops. After the tree is built, each run of one domain in a chain is regrouped by leaf net, and in each window of eight neighbouring leaves the later-clocked leaf goes first, so that shift data runs from later to earlier clocks. The last flop of a run stays last, since the lockup latch, the scan output and the synchronizer rule depend on it. Hops to a leaf clocked over 10 ps later fell from 1,102 to 218.
+- Test-mode crossings. In the test modes every tree runs from the ``clk_core`` pad, and the link and SPI trees came out 1.2 and 0.7 ns (slow) ahead of the core and bunch trees. Two delay cells on the link mux's test clock input and one on the SPI mux's level them in the test modes alone.
+- Inputs and the output link. The hit links' inputs are captured well after the bunch edge at slow, and the output link's delay is designed, so these classes stay.
+
+The repair margin is the sum of four parts, measured by ``scripts/hold_margin.py`` on endpoints under 0.25 ns of sign-off hold slack. At the slow corner no endpoint comes that close, so the fast corner sets it.
+
+.. list-table:: Hold margin at the fast corner
+   :header-rows: 1
+
+   * - Part
+     - ns
+     - Measured on
+   * - flow to sign-off after routing (router's extraction against OpenRCX)
+     - 0.010
+     - the release 1.3 frozen chip
+   * - hold lost between the routed repair and the final routes
+     - 0.011
+     - the release 1.3 frozen chip
+   * - the kit's newer Liberty on early paths
+     - 0.037
+     - the release 1.3 frozen chip
+   * - hold lost on frozen endpoints by the late and metal-only changes
+     - 0.037
+     - the release 1.2 rebuilds (a re-stitched scan hop of the late change)
+   * - sum
+     - 0.095
+     - 
+
+Every hold repair keeps 0.10 ns, the sum rounded up, and pads no endpoint that already meets it. The blanket margin of release 1.2 was the same size; what it cost was the padding on top (the routed repair of release 1.2 added 1,624 hold cells for 37 endpoints under the margin) and the classes above. The late change repairs hold on the frozen endpoints that it touches, on its routed wires, within its share of cells.
+
+.. list-table:: Hold cells of the frozen chip by class after the fixes
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+   * - SRAM write data
+     - 726
+     - 207
+   * - SRAM addresses and enables
+     - 574
+     - 148
+   * - scan hops and lockup latches
+     - 1,433
+     - 34
+   * - register data
+     - 643
+     - 420
+   * - output link pads
+     - 52
+     - 62
+   * - other
+     - 61
+     - 7
+   * - all
+     - 3,489
+     - 878
+
+Of the 420 register-data cells, 274 stand in the SRAM channels in front of the synchronizers' first stages, which only the test modes time as same-clock paths between two trees. Without them those endpoints would keep +0.007 ns at fast, under the margin.
+
+Tie cells and repair buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis gives each constant one tie cell. The placement's buffering spread the two constants over 1,565 buffers and inverters, and the design repair then gave every SRAM pin on a constant a tie cell of its own, 2,401 in all. The placement step now hands each constant out from shared tie cells, up to the fanout limit of eight neighbouring pins each, along an SRAM's edge or within a 100 um bin elsewhere, and keeps their nets from later repairs: 1,029 ties and no buffers, 17,000 um2 less.
+
+The other repair buffers are classed by the repair that named them. The placement's buffering (``rebuffer``) and the fanout repair (``fanout``) hold every net to the fanout limit of eight, which is sign-off's bar, and stay. Slew and capacitance buffers (``load_slew``, ``max_cap``) and rebuilt logic for setup (``remap``) are few. The placement's buffering fell by 706 cells (4,700 um2) between the two releases, where both the Liberty and the constant trees changed, and no run separates the two causes.
+
+Downsizing
+^^^^^^^^^^
+
+The global-route stage makes cells smaller where every path through them keeps 0.50 ns of setup at that stage, which reads setup some 0.3 ns worse than sign-off. It writes each resized cell with its worst endpoint (``downsized.tsv``), and the own check ``downsize_floor`` times those endpoints on sign-off's slow-corner parasitics and fails on any under 0.50 ns. The metal-only change's read path runs through none of the resized cells.
