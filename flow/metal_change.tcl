@@ -710,6 +710,7 @@ report_spares "after the change"
 
 # The chains are those of the late change, since spares stay out of them
 file copy -force [stage_file late/final chains] [stage_file metal/final chains]
+report_scene_slacks metal/final
 report_stage metal/final
 save_stage metal/final
 report_corner_timing metal/final

@@ -385,17 +385,49 @@ def area_class(name, master, clock):
     return "logic"
 
 
+BUFFERING = re.compile(r"sg13g2_(buf|inv)_\d+$")
+
+
+def tree_loads(layout, name, memo):
+    """Loads at the end of the buffer and inverter tree that a placement buffer belongs to, from its root driver."""
+    root = name
+    for _ in range(64):
+        master, pins = layout.instances[root]
+        source = layout.driver.get(pins.get("A"))
+        if not source or source[0] is None or not BUFFERING.match(layout.master(source[0])):
+            break
+        root = source[0]
+    if root in memo:
+        return memo[root]
+    count = 0
+    waiting = [root]
+    while waiting:
+        cell = waiting.pop()
+        output = next((net for pin, net in layout.instances[cell][1].items() if pin in ("X", "Y")), None)
+        for load, _pin in layout.loads.get(output, []):
+            if load is not None and BUFFERING.match(layout.master(load)):
+                waiting.append(load)
+            else:
+                count += 1
+    memo[root] = count
+    return count
+
+
 def area_by_class(layout):
-    """Standard-cell area of the layout by class, fill left out."""
+    """Standard-cell area of the layout by class, fill left out. Placement buffers are split by whether
+    their tree serves more loads than the fanout limit of 8, which such a tree must split."""
     clock = clock_cells(layout)
     cells = Counter()
     area = Counter()
+    memo = {}
     for name, (master, place) in layout.design["components"].items():
         if not master.startswith("sg13g2_") or master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner") + CORE_FILL):
             continue
         if master not in layout.sizes:
             raise CannotRun(f"no LEF size for {master} of {name}")
         kind = area_class(name, master, clock)
+        if kind == "repair_rebuffer" and name in layout.instances:
+            kind += "_fanout" if tree_loads(layout, name, memo) > 8 else "_timing"
         cells[kind] += 1
         area[kind] += layout.area(master)
     return cells, area
