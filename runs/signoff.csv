@@ -4,57 +4,57 @@ bahia_roc,bench_peak_occupancy,3
 bahia_roc,bench_sustained_trigger_khz,1000
 bahia_roc,bench_workload_end_ns,127154
 bahia_roc,bench_workload_start_ns,27154
-bahia_roc,cell_area_um2,914316
+bahia_roc,cell_area_um2,874557
 bahia_roc,core_area_um2,3.86358e+06
-bahia_roc,core_power_mw,27.9919
+bahia_roc,core_power_mw,28.1458
 bahia_roc,die_area_um2,7.00259e+06
 bahia_roc,excepted_endpoints,906
 bahia_roc,exceptions,28
-bahia_roc,hold_slack_ns,0.130817
+bahia_roc,hold_slack_ns,0.098235
 bahia_roc,max_delays_ns,54.195
 bahia_roc,period_ns,8.695
-bahia_roc,power_mw,47.8075
-bahia_roc,setup_slack_ns,0.815649
+bahia_roc,power_mw,47.964
+bahia_roc,setup_slack_ns,1.28663
 bahia_roc,synth_cells,29990
 bahia_roc,timed_endpoints,60820
-bahia_roc,wire_length_um,2.80186e+06
+bahia_roc,wire_length_um,2.90873e+06
 bahia_roc-eco,bench_link_load_pct,85
 bahia_roc-eco,bench_peak_occupancy,3
 bahia_roc-eco,bench_sustained_trigger_khz,1000
 bahia_roc-eco,bench_workload_end_ns,127154
 bahia_roc-eco,bench_workload_start_ns,27154
-bahia_roc-eco,cell_area_um2,915947
+bahia_roc-eco,cell_area_um2,876803
 bahia_roc-eco,core_area_um2,3.86358e+06
-bahia_roc-eco,core_power_mw,27.8362
+bahia_roc-eco,core_power_mw,27.9862
 bahia_roc-eco,die_area_um2,7.00259e+06
-bahia_roc-eco,eco_change_pct,0.255291
+bahia_roc-eco,eco_change_pct,0.350076
 bahia_roc-eco,excepted_endpoints,906
 bahia_roc-eco,exceptions,28
-bahia_roc-eco,hold_slack_ns,0.130817
+bahia_roc-eco,hold_slack_ns,0.098235
 bahia_roc-eco,max_delays_ns,54.195
 bahia_roc-eco,period_ns,8.695
-bahia_roc-eco,power_mw,45.4896
-bahia_roc-eco,setup_slack_ns,0.81596
+bahia_roc-eco,power_mw,45.6422
+bahia_roc-eco,setup_slack_ns,1.28682
 bahia_roc-eco,synth_cells,29955
 bahia_roc-eco,timed_endpoints,60856
-bahia_roc-eco,wire_length_um,2.83346e+06
+bahia_roc-eco,wire_length_um,2.94233e+06
 bahia_roc-metal,bench_link_load_pct,85
 bahia_roc-metal,bench_peak_occupancy,3
 bahia_roc-metal,bench_sustained_trigger_khz,1000
 bahia_roc-metal,bench_workload_end_ns,127154
 bahia_roc-metal,bench_workload_start_ns,27154
-bahia_roc-metal,cell_area_um2,915947
+bahia_roc-metal,cell_area_um2,876803
 bahia_roc-metal,core_area_um2,3.86358e+06
-bahia_roc-metal,core_power_mw,27.861
+bahia_roc-metal,core_power_mw,28.0069
 bahia_roc-metal,die_area_um2,7.00259e+06
 bahia_roc-metal,excepted_endpoints,918
 bahia_roc-metal,exceptions,28
-bahia_roc-metal,hold_slack_ns,0.130816
+bahia_roc-metal,hold_slack_ns,0.098235
 bahia_roc-metal,max_delays_ns,54.195
 bahia_roc-metal,metal_cells_changed,0
 bahia_roc-metal,period_ns,8.695
-bahia_roc-metal,power_mw,45.5148
-bahia_roc-metal,setup_slack_ns,0.405253
+bahia_roc-metal,power_mw,45.6631
+bahia_roc-metal,setup_slack_ns,0.312649
 bahia_roc-metal,synth_cells,30140
 bahia_roc-metal,timed_endpoints,60964
-bahia_roc-metal,wire_length_um,2.9222e+06
+bahia_roc-metal,wire_length_um,3.03301e+06
