@@ -237,3 +237,34 @@ check-downsized-bad:
 	    --settings flow/settings.tcl --log $(CASES_DIR)/downsized.log --pending $(CASES_PENDING) > $(CASES_DIR)/downsized.out
 	cat $(CASES_DIR)/downsized.out
 	grep -q '^downsize_floor: FAIL 1 endpoints under' $(CASES_DIR)/downsized.out
+
+# Per-endpoint slack of a layout on a sign-off run's parasitics: $(call ENDPOINT_SLACKS,def,sign-off folder,corner,cells,out)
+ENDPOINT_SLACKS = SLACK_CORNER=$(3) SLACK_CELLS=$(4) SLACK_DEF=$(1) \
+    SLACK_SPEF=$(2)/parasitics/$(if $(filter slow,$(3)),slow_1p08V_125C,fast_1p32V_m40C).spef SLACK_OUT=$(5) \
+    THREADS=$(THREADS) openroad -exit -no_init scripts/endpoint_slacks.tcl > $(5).log 2>&1
+
+MARGIN_DIR ?= $(BUILD)/margin
+SIGNOFF_ROOT ?= $(BUILD)/signoff
+
+.PHONY: kit-timing hold-margin
+
+# The frozen chip timed with the kit's newer standard-cell Liberty on sign-off's parasitics
+kit-timing:
+	mkdir -p $(MARGIN_DIR)
+	for corner in slow fast; do \
+	    $(call ENDPOINT_SLACKS,$(BUILD)/final/$(TOP).def,$(SIGNOFF_ROOT)/$(TOP),$$corner,kit,$(MARGIN_DIR)/frozen_$${corner}_kit.tsv) || exit 1; \
+	    python3 scripts/worst_slacks.py $(MARGIN_DIR)/frozen_$${corner}_kit.tsv --label "kit Liberty $$corner" || exit 1; \
+	done
+
+# The four parts of the hold margin on the three databases of a sign-off run
+hold-margin: kit-timing
+	for corner in slow fast; do \
+	    for name in $(TOP):final $(TOP)-eco:late/final $(TOP)-metal:metal/final; do \
+	        $(call ENDPOINT_SLACKS,$(BUILD)/$${name#*:}/$(TOP).def,$(SIGNOFF_ROOT)/$${name%%:*},$$corner,flow,$(MARGIN_DIR)/$${name%%:*}_$$corner.tsv) || exit 1; \
+	    done; \
+	    python3 scripts/hold_margin.py --corner $$corner --signoff $(MARGIN_DIR)/$(TOP)_$$corner.tsv \
+	        --route $(BUILD)/final/$(TOP).route_slacks.tsv --repair $(BUILD)/eco/$(TOP).repair_slacks.tsv \
+	        --kit $(MARGIN_DIR)/frozen_$${corner}_kit.tsv \
+	        --change $(MARGIN_DIR)/$(TOP)_$$corner.tsv,$(MARGIN_DIR)/$(TOP)-eco_$$corner.tsv \
+	        --change $(MARGIN_DIR)/$(TOP)_$$corner.tsv,$(MARGIN_DIR)/$(TOP)-metal_$$corner.tsv || exit 1; \
+	done
