@@ -281,29 +281,29 @@ The plan's section on area recovery was reviewed by a reviewer who had the requi
      - high
      - The locked area goal binds all three databases, but was sized for the frozen chip. 914,316 less 895,000 leaves 19,316 um2, while the late change adds 1,631 um2, so the late and metal-only databases would land near 896,600 um2 and fail.
      - The frozen chip is held to 893,000 um2; the locked goal stays at 895,000 um2 on every database.
-     - ``cell_area_um2`` of the three databases in the release run
-     - release run
+     - ``cell_area_um2`` of the three databases in make signoff 7 and its release runs (874,557, 876,803 and 876,803 um2)
+     - passes
    * - R2
      - high
      - A setup floor of +0.50 ns on the frozen chip's worst path does not protect the metal-only change, whose worst path (+0.405 ns) is the SPI read path plus the detour to spares up to 699 um away. Downsizing that read cone to +0.50 ns would push the rebuilt change negative, and the metal stage cannot resize.
      - Downsizing leaves every endpoint that it touches at +0.50 ns or more; the rebuilt metal-only change must stay positive and is reported against +0.405 ns; below +0.25 ns the cones that it extends leave the downsizing.
-     - own check ``downsize_floor`` on sign-off's parasitics, sign-off setup of the rebuilt ``bahia_roc-metal``
-     - release run
+     - own check ``downsize_floor`` on sign-off's parasitics (worst +1.287 ns), sign-off setup of the rebuilt ``bahia_roc-metal`` (+0.313 ns)
+     - passes
    * - R3
      - medium
      - Agreement within 50 ps at placement, clock and global route cannot be reached, since sign-off times routed, extracted wires. One path read +0.840 ns at placement, +0.952 at global route and +0.841 at sign-off.
      - The 50 ps bound holds for the routed repair's own timing and the last report of every routed stage. Earlier stages read the same Liberty and corner factor, and their difference is recorded without a bound.
-     - flow-to-sign-off table of the frozen, late and metal-only databases (run record Area recovery)
-     - release run
+     - flow-to-sign-off table of the frozen, late and metal-only databases (run record Release 1.3); the largest difference in a bounded column is 45 ps
+     - passes
    * - R4
      - medium
      - Hold classed at the fast corner alone misses classes that are worst at slow. The data SRAM's ``A_DIN`` hold requirement is 1.03 ns at slow against 0.40 ns at fast, and capture mode once failed hold at slow by 0.800 ns on an SPI request synchronizer.
      - Classes by mode at both corners; each fix sized at the corner where its class is worst.
-     - hold classing table by class, mode and corner, before and after (plan, section Area recovery; run record Area recovery)
+     - hold classing table by class, mode and corner, before and after (run record Release 1.3)
      - passes
    * - R5
      - medium
      - The margin's parts were to be measured on the frozen flow only. The late stage repaired no hold and re-stitches scan hops and reroutes tapped frozen nets, and the metal stage repairs only its own endpoints. Without the blanket 0.10 ns a touched frozen path can go negative. A new synthesis Liberty would also rename the five gates that the late change's sign-off configuration names.
      - A fourth part of the margin, the hold lost on frozen endpoints by the late and metal-only stages, measured on their release 1.2 rebuilds. The late change repairs hold on the frozen endpoints that it touches. Synthesis keeps its Liberty, so the gates keep their names.
-     - hold of the rebuilt ``bahia_roc-eco`` and ``bahia_roc-metal`` at sign-off; the margin in the plan
-     - release run
+     - hold of the rebuilt ``bahia_roc-eco`` and ``bahia_roc-metal`` at sign-off (+0.098 ns each); the margin in the plan, measured again by ``make hold-margin``
+     - passes

@@ -573,6 +573,36 @@ The supervisor and the west region, beside the register file, gave up most. A la
 
 For the board and the bonding the three databases are the same die. Software that reads the frames needs to know which one it gets: only ``bahia_roc-metal`` has the register at ``7'h31``.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new full-mask revision of the three databases, with the RTL, the pads, the pins, the outline, the SRAM placement and the spare sea of release 1.2 (plan, section Area recovery). The standard cells inside changed: 874,557 um2 of them in the frozen chip against 914,316 um2, 878 hold cells against 3,489, and constants from shared tie cells. The SRAM clock pins now hang higher in the clock trees than the registers, and their clock leads the registers that they would otherwise share a leaf with by up to 1.5 ns at the slow corner (clock stage log). The late change and the metal-only change were made again on the new frozen chip by their own stages, with the same patches, and differ from their base as they did in release 1.2: the late change in 136 added and 5 removed cells, the metal-only change in Metal2 to Metal5 and Via1 to Via4 alone. The spares left for a later change, by region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gates left
+     - Flops left by domain
+   * - channel mouths
+     - 290
+     - ``clk_core`` 53, ``clk_bunch`` 40
+   * - readout
+     - 161
+     - ``clk_core`` 51, ``clk_bunch`` 1
+   * - supervisor
+     - 73
+     - ``clk_core`` 34, SPI 1
+   * - north strip
+     - 69
+     - ``clk_bunch`` 22, SPI 4
+   * - west
+     - 38
+     - ``clk_core`` 11, ``clk_bunch`` 5
+   * - east
+     - 23
+     - ``clk_core`` 7, ``clk_bunch`` 1
+
 Hand-off
 --------
 

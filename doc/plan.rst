@@ -766,9 +766,12 @@ Release 1.2's frozen chip held 914,316 um2 of standard cells, and about a tenth 
    * - hold cells
      - 36,878 (3,489 cells)
      - 10,182 (878 cells)
-   * - repair buffers: placement buffering (``rebuffer``)
-     - 36,889
-     - 32,175
+   * - repair buffers: placement buffering of nets over the fanout limit (``rebuffer``)
+     - 28,833 (4,244 cells)
+     - 23,692 (3,466 cells)
+   * - repair buffers: placement buffering of other nets (``rebuffer``)
+     - 8,056 (1,169 cells)
+     - 8,482 (1,241 cells)
    * - repair buffers: fanout limit (``fanout``)
      - 3,549
      - 4,489
@@ -864,33 +867,45 @@ The hold cells of release 1.2 were classed by the endpoint that they protect and
 Each class is then fixed where it starts, sized at the corner where it is worst:
 
 - SRAM pins. The clock stage hangs each SRAM clock pin on the net of its tree whose clock leads the leaf that it would otherwise take by 0.90 ns at slow and 0.40 ns at fast (write port) or 0.80 and 0.35 ns (read port), within 600 um. Slow binds the write data, where the registers' clock to output and wire come to some 0.55 ns against a hold requirement and uncertainty of 1.04 ns. The write port has a bunch clock period of setup slack, and the read port's earlier clock takes its read data out sooner, on the chip's tightest paths.
-- Scan hops. After the tree is built, each run of one domain in a chain is regrouped by leaf net, and in each window of eight neighbouring leaves the later-clocked leaf goes first, so that shift data runs from later to earlier clocks. The last flop of a run stays last, since the lockup latch, the scan output and the synchronizer rule depend on it. Hops to a leaf clocked over 10 ps later fell from 1,102 to 218.
+- Scan hops. After the tree is built, each run of one domain in a chain is regrouped by leaf net, and in each window of eight neighbouring leaves the later-clocked leaf goes first, so that shift data runs from later to earlier clocks. The last flop of a run stays last, since the lockup latch, the scan output and the synchronizer rule depend on it. Hops to a leaf clocked over 10 ps later fell from 1,086 to 214.
 - Test-mode crossings. In the test modes every tree runs from the ``clk_core`` pad, and the link and SPI trees came out 1.2 and 0.7 ns (slow) ahead of the core and bunch trees. Two delay cells on the link mux's test clock input and one on the SPI mux's level them in the test modes alone.
 - Inputs and the output link. The hit links' inputs are captured well after the bunch edge at slow, and the output link's delay is designed, so these classes stay.
 
-The repair margin is the sum of four parts, measured by ``scripts/hold_margin.py`` on endpoints under 0.25 ns of sign-off hold slack. At the slow corner no endpoint comes that close, so the fast corner sets it.
+The repair margin is the sum of four parts, measured by ``scripts/hold_margin.py`` on the endpoints under 0.25 ns of sign-off hold slack, where a repair to the margin leaves them. It was set from a development build of this flow, before downsizing, with the fourth part taken from the release 1.2 rebuilds as planned, and measured again on the released layouts by ``make hold-margin`` (make signoff 7, its late and metal-only changes as the fourth part).
 
-.. list-table:: Hold margin at the fast corner
+.. list-table:: Hold margin (ns)
    :header-rows: 1
 
    * - Part
-     - ns
-     - Measured on
+     - Set from, fast corner
+     - Released, fast corner
+     - Released, slow corner
    * - flow to sign-off after routing (router's extraction against OpenRCX)
      - 0.010
-     - the release 1.3 frozen chip
+     - 0.007
+     - 0.127
    * - hold lost between the routed repair and the final routes
      - 0.011
-     - the release 1.3 frozen chip
+     - 0.015
+     - 0.047
    * - the kit's newer Liberty on early paths
      - 0.037
-     - the release 1.3 frozen chip
-   * - hold lost on frozen endpoints by the late and metal-only changes
      - 0.037
-     - the release 1.2 rebuilds (a re-stitched scan hop of the late change)
+     - 0.042
+   * - hold lost on frozen endpoints by the late and metal-only changes
+     - 0.037 (release 1.2, a re-stitched scan hop)
+     - 0.016
+     - 0.004
    * - sum
      - 0.095
-     - 
+     - 0.074
+     - 0.220
+   * - endpoints under 0.25 ns
+     - 26,498
+     - 26,548
+     - 63
+
+The fast corner sets the margin: there every repair brings endpoints to it, and 26,548 endpoints stand within 0.25 ns of zero. At the slow corner the repairs leave no endpoint near the margin, and the worst sign-off hold is +0.205 ns. Of its 63 endpoints under 0.25 ns, 61 are SRAM write data and address pins and two a synchronizer's first stage in the test modes, and on an SRAM write pin the router's extraction reads up to 127 ps more hold than OpenRCX. That difference was not traced to its nets. The margin of 0.10 ns would not cover a slow-corner endpoint brought to it; this layout has none, and sign-off's slow hold is checked on every database.
 
 Every hold repair keeps 0.10 ns, the sum rounded up, and pads no endpoint that already meets it. The blanket margin of release 1.2 was the same size; what it cost was the padding on top (the routed repair of release 1.2 added 1,624 hold cells for 37 endpoints under the margin) and the classes above. The late change repairs hold on the frozen endpoints that it touches, on its routed wires, within its share of cells.
 
@@ -927,9 +942,9 @@ Of the 420 register-data cells, 274 stand in the SRAM channels in front of the s
 Tie cells and repair buffers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Synthesis gives each constant one tie cell. The placement's buffering spread the two constants over 1,565 buffers and inverters, and the design repair then gave every SRAM pin on a constant a tie cell of its own, 2,401 in all. The placement step now hands each constant out from shared tie cells, up to the fanout limit of eight neighbouring pins each, along an SRAM's edge or within a 100 um bin elsewhere, and keeps their nets from later repairs: 1,029 ties and no buffers, 17,000 um2 less.
+Synthesis gives each constant one tie cell. The placement's buffering spread the two constants over 1,565 buffers and inverters, and the design repair then replaced those by a tie cell for every SRAM pin on a constant, 2,401 in all. The placement step now hands each constant out from shared tie cells, up to the fanout limit of eight neighbouring pins each, along an SRAM's edge or within a 100 um bin elsewhere, and keeps their nets from later repairs: 1,029 ties, 9,958 um2 less.
 
-The other repair buffers are classed by the repair that named them. The placement's buffering (``rebuffer``) and the fanout repair (``fanout``) hold every net to the fanout limit of eight, which is sign-off's bar, and stay. Slew and capacitance buffers (``load_slew``, ``max_cap``) and rebuilt logic for setup (``remap``) are few. The placement's buffering fell by 706 cells (4,700 um2) between the two releases, where both the Liberty and the constant trees changed, and no run separates the two causes.
+The other repair buffers are classed by the repair that named them, and the placement's buffers also by whether their tree serves more than eight loads. Trees over the fanout limit of eight, which is sign-off's bar, and the fanout repair's buffers (``fanout``) stay. The placement's trees of eight loads or fewer (1,241 cells) buffer long or late nets, and slew and capacitance buffers (``load_slew``, ``max_cap``) and rebuilt logic for setup (``remap``) are few. The fanout trees lost 778 cells (5,100 um2) between the two releases, where both the Liberty and the constant trees changed, and no run separates the two causes. The trees of other nets grew by 72 cells, so the change of view did not thin them.
 
 Downsizing
 ^^^^^^^^^^

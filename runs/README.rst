@@ -384,3 +384,48 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 56.0% (all three)
      - `release-1-2 <release-1-2.rst>`_
+   * - area 1 to 7 (clock stage)
+     - clock stage: SRAM clock taps, chain order, test clock delays
+     - +1.08 to +1.24 (flow)
+     - 0
+     - +0.100
+     -
+     -
+     - 54.9 to 55.5%
+     - `area-recovery <area-recovery.rst>`_
+   * - area 8 (development build, no downsizing)
+     - final
+     - +1.051 (last report)
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 55.0%
+     - `area-recovery <area-recovery.rst>`_
+   * - area 9 (development build)
+     - final, whole sign-off of the three databases, PASS but for the record check
+     - +1.287 / +1.287 / +0.313 (sign-off)
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 55.0%
+     - `area-recovery <area-recovery.rst>`_
+   * - area 10, 11 (buffered SRAM taps, tree skew bound 0.10 ns)
+     - final, dropped
+     - +1.026 for the skew bound (last report; the other's not kept)
+     - 0
+     - +0.097, +0.099
+     - 0
+     - 0
+     -
+     - `area-recovery <area-recovery.rst>`_
+   * - make signoff 7 (release 1.3)
+     - whole sign-off of the three databases from a fresh clone, PASS, PASS and PASS
+     - +1.287 / +1.287 / +0.313
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 55.0% (all three)
+     - `release-1-3 <release-1-3.rst>`_

@@ -84,7 +84,7 @@ Each idea was judged at the clock stage, by the hold cells that its repair added
 
 Levels count differently in different parts of a tree, so one SRAM ended two levels below the root and others one level up. A lead at the slow corner alone fell short at the fast one: a status SRAM led by 0.41 ns at slow but 0.13 ns at fast, since its tap's ``sg13g2_buf_4`` is slower against the tree's larger buffers at slow. Leads at both corners fixed that.
 
-Regrouping the chains by leaf clock cut the hops into a later-clocked leaf from 1,102 to 218, and the scan-hop cells from 150 to a handful. In the test modes the link and SPI trees had come out 1.2 and 0.7 ns ahead of the core tree at slow, and three delay cells on the muxes' test clock inputs levelled them (capture mode, median arrival 2.794 ns link, 2.691 ns SPI, 2.804 ns core).
+Regrouping the chains by leaf clock cut the hops into a later-clocked leaf from 1,086 to 214, and the scan-hop cells from 150 to a handful. In the test modes the link and SPI trees had come out 1.2 and 0.7 ns ahead of the core tree at slow, and three delay cells on the muxes' test clock inputs levelled them (capture mode, median arrival 2.794 ns link, 2.691 ns SPI, 2.804 ns core).
 
 Two ideas were dropped. A buffer between each SRAM clock pin and its tap, to keep the pin's load off the tree, cost the lead its own delay and brought the final hold cells to 1,032 against 852, with the same register skew. A tree skew bound of 0.10 ns in place of 0.25 ns brought 1,243 hold cells and the same register skew (0.347 ns at slow).
 
@@ -115,9 +115,9 @@ Whole frozen flow
      - +1.287
      - +0.098
 
-The shared ties took the ties from 2,401 to 1,029 and the constant buffer trees away (17,426 um2 to 7,468 um2). Downsizing resized 1,218 cells for 3,000 um2, and the worst endpoint behind a resized cell kept +1.287 ns at the last report. The last reports agreed with ``signoff run --only slack,electrical,clocks,sdc,constrained`` on the downsized layout to the picosecond (+1.2866 ns setup, +0.0982 ns hold), and those five checks passed.
+The shared ties took the ties from 2,401 to 1,029 (17,426 um2 to 7,468 um2). Downsizing resized 1,218 cells for 3,000 um2, and the worst endpoint behind a resized cell kept +1.287 ns at the last report. The last reports agreed with ``signoff run --only slack,electrical,clocks,sdc,constrained`` on the downsized layout to the picosecond (+1.2866 ns setup, +0.0982 ns hold), and those five checks passed.
 
-The margin's parts came from ``scripts/hold_margin.py`` on the downsized layout's tables, with the late and metal-only changes of release 1.2 for the fourth part:
+The margin's parts came from ``scripts/hold_margin.py`` on the tables of the build before downsizing, with the late and metal-only changes of release 1.2 for the fourth part:
 
 .. code-block:: text
 
@@ -127,6 +127,8 @@ The margin's parts came from ``scripts/hold_margin.py`` on the downsized layout'
    PART fast frozen endpoints lost to the changes: 0.0373 ns over 26427 endpoints
    FIGURE hold_margin_fast_ns 0.0951
    PART slow: no endpoint under 0.25 ns at sign-off, so this corner does not bind
+
+The slow corner's verdict came from the fourth part alone: release 1.2's frozen chip had no endpoint under 0.25 ns at slow, so no part could be measured there. Measured again on the released layouts with their own changes (record Release 1.3), the slow corner has 63 such endpoints and its parts sum to 0.220 ns, while no repair brings a slow endpoint to the margin (plan, section Area recovery).
 
 The kit's newer Liberty, on the same parasitics, gave +0.0766 ns of hold at fast and +1.027 ns of setup at slow.
 
