@@ -15,6 +15,17 @@ The closing run of release 1.3 was made in a fresh clone of commit c9f4fd4, besi
 
 The three routed databases came out with the same DEF as the development build of the run record Area recovery (SHA-256 ``71a2f6e7...``, ``4c462ac1...`` and ``79005cf0...`` for the frozen chip, the late change and the metal-only change), whose whole sign-off had passed every check but the record, which compared it with release 1.2.
 
+Release runs
+------------
+
+The record of make signoff 7 was committed as 722c7d4, the release commit, and the clone was brought to it. ``signoff run --release`` then ran on the three configurations side by side, on the build of make signoff 7 (22:50 to 00:08)::
+
+    SIGNOFF PASS bahia_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bahia_roc-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bahia_roc-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 21 of 21, 22 of 22 and 22 of 22 items. The release mode leaves out the kit's extra DRC rules, which make signoff 7 ran with 0 violations on all three databases.
+
 Figures
 -------
 
