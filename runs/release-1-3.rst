@@ -18,7 +18,7 @@ The three routed databases came out with the same DEF as the development build o
 Release runs
 ------------
 
-The record of make signoff 7 was committed as 722c7d4, the release commit, and the clone was brought to it. ``signoff run --release`` then ran on the three configurations side by side, on the build of make signoff 7 (22:50 to 00:08)::
+The record of make signoff 7 was committed as 722c7d4, the release commit, and the clone was brought to it. ``signoff run --release`` then ran on the three configurations side by side, on the build of make signoff 7 (22:50 to 00:00)::
 
     SIGNOFF PASS bahia_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bahia_roc-eco: 31 passed; not applicable: rebuilt, levels, faults
