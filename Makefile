@@ -32,7 +32,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl flow/timing.tcl
 
 all: groute check equivalence early
 
-ci: function place check check-bad equivalence early
+ci: function place check check-bad equivalence early deep-ci
 
 # Synthesis
 synth: $(NETLIST)
@@ -185,6 +185,8 @@ late-equivalence: $(LATE)/final/$(TOP).odb
 	$(call EQUIVALENCE_COPY,$(LATE)/final/$(TOP).v,$(LATE)/equivalence,$(LATE)/synth,$(LATE_SOURCES)/design.json)
 
 include scripts/metal.mk
+include scripts/deep.mk
+include scripts/digests.mk
 
 # Sources, specification files and the testbench
 bench:
@@ -277,12 +279,18 @@ METAL_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(METAL)/final LAYOUT_GDS=$(METAL)/gds/
 # section Spare cells)
 METAL_CELLS_PLANNED := 28932
 
-# Two sign-off runs at a time fit in memory, so the metal-only change's starts when the frozen chip's ends.
+# The derivative's own checks run in its tree, on its layout and sources, with this repository's
+# pending list and the derivative's sign-off folder.
+DEEP_CHECKS = SIGNOFF_OUT=$(abspath $(BUILD))/signoff/$(TOP)_deep PENDING=$(CURDIR)/signoff/pending \
+    CHECKS_DIR=$(abspath $(BUILD))/checks-deep "OWN_CHECKS=$(OWN_CHECKS) downsize_floor"
+
+# Two sign-off runs at a time fit in memory, so the metal-only change's starts when the frozen chip's ends
+# and the derivative's when the late change's ends.
 # $(call SIGNOFF_RUN,configuration,name)
 SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
     --out $(BUILD)/signoff/$(2) > $(BUILD)/signoff/$(2).log 2>&1
 
-signoff: handoff late-handoff late-equivalence metal-handoff metal-equivalence
+signoff: handoff late-handoff late-equivalence metal-handoff metal-equivalence deep-handoff deep-equivalence
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(call SIGNOFF_RUN,$(TOP),$(TOP)) & frozen=$$!; \
@@ -290,21 +298,29 @@ signoff: handoff late-handoff late-equivalence metal-handoff metal-equivalence
 	wait $$frozen || status=1; \
 	$(call SIGNOFF_RUN,$(TOP)_metal,$(TOP)-metal) & metal=$$!; \
 	wait $$late || status=1; \
+	$(call SIGNOFF_RUN,$(TOP)_deep,$(TOP)_deep) & deep=$$!; \
 	wait $$metal || status=1; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log $(BUILD)/signoff/$(TOP)-metal.log; \
+	wait $$deep || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log $(BUILD)/signoff/$(TOP)-metal.log \
+	    $(BUILD)/signoff/$(TOP)_deep.log; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP),$(HANDOFF)) || status=1; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-eco,$(LATE)/handoff) || status=1; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-metal,$(METAL)/handoff) || status=1; \
+	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)_deep,$(DEEP)/handoff) || status=1; \
 	$(MAKE) power-report || status=1; \
 	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-eco || status=1; \
 	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-metal || status=1; \
+	$(MAKE) power-report SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_deep || status=1; \
 	$(MAKE) own-checks "OWN_CHECKS=$(OWN_CHECKS) downsize_floor" > $(BUILD)/checks.log 2>&1 & frozen=$$!; \
 	PENDING_KEY_PREFIX=eco_ $(MAKE) own-checks $(LATE_CHECKS) > $(BUILD)/checks-eco.log 2>&1 & late=$$!; \
 	PENDING_KEY_PREFIX=metal_ $(MAKE) own-checks $(METAL_CHECKS) > $(BUILD)/checks-metal.log 2>&1 & metal=$$!; \
 	wait $$frozen || status=1; \
+	PENDING_KEY_PREFIX=deep_ $(DEEP_MAKE) own-checks $(DEEP_CHECKS) > $(BUILD)/checks-deep.log 2>&1 & deep=$$!; \
 	wait $$late || status=1; \
 	wait $$metal || status=1; \
-	cat $(BUILD)/checks.log $(BUILD)/checks-eco.log $(BUILD)/checks-metal.log; \
+	wait $$deep || status=1; \
+	$(MAKE) base-digests > $(BUILD)/digests.log 2>&1 || status=1; \
+	cat $(BUILD)/checks.log $(BUILD)/checks-eco.log $(BUILD)/checks-metal.log $(BUILD)/checks-deep.log $(BUILD)/digests.log; \
 	exit $$status
 
 clean:

@@ -1,0 +1,71 @@
+# Deep-buffer derivative bahia_roc_deep, included by the Makefile
+# The derivative is built in a tree of its own, laid out as this repository is. Its RTL, benches and
+# models are copies that take the late change's patches, the busy mask's and then those in deep/. Its
+# flow, checks and tool scripts are copies of the shared ones with the 1024x32 data SRAM named wherever
+# they name the 512x32, and its block files in flow/deep/ take the place of the shared setup, floorplan
+# and clock files. The base's Makefile then runs in that tree, with the derivative's build folder.
+DEEP := $(BUILD)/deep
+DEEP_ROOT := $(DEEP)/root
+DEEP_PATCHES := $(sort $(wildcard deep/*.patch))
+DEEP_BLOCK_FILES := $(sort $(wildcard flow/deep/*))
+DEEP_SHARED := $(wildcard flow/*.tcl flow/*.py scripts/*.py scripts/*.tcl scripts/*.mk tools/*.tcl tools/*.sh tools/*.py tools/*.mk) Makefile
+# Core side in um, empty until the derivative's RTL freeze: the floorplan step then derives it
+DEEP_CORE_SIDE ?=
+
+DEEP_MAKE = $(MAKE) --no-print-directory -C $(DEEP_ROOT) BUILD=$(abspath $(DEEP)) CORE_SIDE=$(DEEP_CORE_SIDE) \
+    THREADS=$(THREADS)
+
+.PHONY: deep-tree deep-synth deep-floorplan deep-place deep-clock deep-groute deep-route deep-final deep-gds \
+    deep-handoff deep-equivalence deep-bench deep-function deep-early deep-check deep-ci deep-signoff
+
+deep-tree: $(DEEP_ROOT)/design.json
+
+# The tree is written to a scratch folder and synchronized by content, so a file whose content is the
+# same keeps its time and make rebuilds only the stages whose inputs changed.
+$(DEEP_ROOT)/design.json: $(ECO_PATCHES) $(METAL_PATCHES) $(DEEP_PATCHES) $(FROZEN_SOURCES) $(DEEP_BLOCK_FILES) \
+        $(DEEP_SHARED) scripts/deep.mk
+	rm -rf $(DEEP)/tree
+	mkdir -p $(DEEP)/tree/tests $(DEEP)/tree/flow
+	cp -r rtl tb model design.json $(DEEP)/tree/
+	cp -r tests/unit $(DEEP)/tree/tests/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(DEEP_PATCHES); do \
+	    patch -d $(DEEP)/tree -p1 --no-backup-if-mismatch < $$patch; done
+	for file in $(DEEP_SHARED); do \
+	    mkdir -p $(DEEP)/tree/$$(dirname $$file); \
+	    sed -e 's/512x32/1024x32/g' $$file > $(DEEP)/tree/$$file; \
+	    chmod --reference=$$file $(DEEP)/tree/$$file; \
+	done
+	cp flow/deep/* $(DEEP)/tree/flow/
+	for link in constraints signoff tests/cases tests/gates tests/scan; do \
+	    ln -s $(CURDIR)/$$link $(DEEP)/tree/$$link; done
+	mkdir -p $(DEEP_ROOT)
+	rsync -rlc --delete $(DEEP)/tree/ $(DEEP_ROOT)/
+	rm -rf $(DEEP)/tree
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["macros"])' $@ | grep -q 1024x32
+	cp $@ $(DEEP)/design.json
+	python3 scripts/eco_sources.py $(DEEP)/design.json $(DEEP_ROOT)
+
+# Stages of the derivative, each the base's target in the derivative's tree
+deep-synth deep-floorplan deep-place deep-clock deep-groute deep-route deep-final deep-gds deep-handoff \
+        deep-equivalence: deep-%: $(DEEP_ROOT)/design.json
+	$(DEEP_MAKE) $*
+
+# Sign-off configuration of the derivative, run from this repository
+DEEP_SIGNOFF = signoff run signoff/$(TOP)_deep.toml -D build=$(BUILD) -j $(THREADS)
+
+# The bench on the derivative's RTL, with coverage and mutants outside CI
+deep-bench: $(DEEP_ROOT)/design.json
+	$(DEEP_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/deep-bench
+
+deep-function: $(DEEP_ROOT)/design.json
+	$(DEEP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/deep-function
+
+deep-early: deep-place
+	$(DEEP_SIGNOFF) --early $(DEEP)/place/$(TOP).def --out $(BUILD)/signoff/deep-early
+
+# Floorplan and scan targets of the derivative's placed design, against its own floorplan and settings.
+# The check's bad case is the base's, which make check-bad runs with the same script.
+deep-check: deep-place
+	$(DEEP_MAKE) check
+
+deep-ci: deep-bench deep-place deep-check deep-equivalence deep-early
