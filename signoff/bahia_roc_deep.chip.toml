@@ -21,12 +21,12 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Feed points: where each core supply pad joins the core ring, and the bond point of each I/O supply pad
-# (the centre of its outer pin), as the derivative's floorplan places them on its 74-step core
+# (the centre of its outer pin), as the derivative's floorplan places them on its 75-step core
 [power]
-sources.VDD = [["TopMetal1", 2589.700, 646.000], ["TopMetal2", 380.000, 2592.460], ["TopMetal2", 380.000, 325.700], ["TopMetal1", 322.940, 380.000]]
-sources.VSS = [["TopMetal2", 2598.000, 2498.490], ["TopMetal2", 1099.000, 2585.260], ["TopMetal2", 1099.000, 332.900], ["TopMetal2", 320.000, 1099.490]]
-sources.IOVDD = [["TopMetal2", 2776.500, 2398.000], ["TopMetal2", 1699.000, 2776.500], ["TopMetal2", 1819.000, 141.500], ["TopMetal2", 141.500, 1819.000]]
-sources.IOVSS = [["TopMetal2", 2776.500, 972.000], ["TopMetal2", 2299.000, 2776.500], ["TopMetal2", 2538.000, 141.500], ["TopMetal2", 141.500, 2538.000]]
+sources.VDD = [["TopMetal1", 2619.940, 656.000], ["TopMetal2", 381.000, 2622.700], ["TopMetal2", 381.000, 325.700], ["TopMetal1", 322.940, 381.000]]
+sources.VSS = [["TopMetal2", 2628.000, 2529.490], ["TopMetal2", 1110.000, 2615.500], ["TopMetal2", 1110.000, 332.900], ["TopMetal2", 320.000, 1110.490]]
+sources.IOVDD = [["TopMetal2", 2806.500, 2429.000], ["TopMetal2", 1717.000, 2806.500], ["TopMetal2", 1839.000, 141.500], ["TopMetal2", 141.500, 1839.000]]
+sources.IOVSS = [["TopMetal2", 2806.500, 992.000], ["TopMetal2", 2325.000, 2806.500], ["TopMetal2", 2568.000, 141.500], ["TopMetal2", 141.500, 2568.000]]
 
 [[mode]]
 name = "func"
