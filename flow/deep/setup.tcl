@@ -44,29 +44,76 @@ dict for {corner files} $corner_libs {
 }
 
 # Routing layers and wire estimates
-# Layer values are the PDK's fit for placement estimates; Metal1 capacitance is kept just above zero.
 # Sign-off takes the slow corner's wires at 1.12 times the extracted capacitance and the fast
-# corner's at 0.88, and the estimates of each corner take the same factor.
+# corner's at 0.88. The routed stages scale their extraction the same way.
 set corner_capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
+# Estimates give every corner the slow corner's wires. With values that differ between corners the
+# router's global-route estimate prices each net from gcell centres instead of its route, which gave
+# release 1.3 twice the extracted capacitance on nets under 20 um and a global route 629 ps short of
+# sign-off. The fast corner then reads its wires 27% heavy, which overstates its hold slack a little.
+set estimate_capacitance_scale 1.12
+
+# Metal2 to Metal5 share one thickness and width, and the sign-off extraction of release 1.3 gives each
+# 0.44 ohm/um, with 20 ohm a via, which the global-route estimate adds itself. Nets under 100 um, mostly
+# on Metal2 and Metal3, extract at 0.151 to 0.163 fF per routed um with their vias, and those layers
+# take 0.155. Nets over 200 um run three quarters on Metal4 and Metal5 and extract at 0.137 to 0.148,
+# and those layers take 0.140. The global-route estimate then reads each length class of release 1.3
+# at 0.97 to 1.01 of its extracted capacitance. Metal1 carries pin access only, and its capacitance is
+# kept just above zero.
 set layer_rc {
     Metal1 8.54576e-03 1e-10
-    Metal2 2.53519e-03 1.69121e-04
-    Metal3 1.54329e-03 1.82832e-04
-    Metal4 6.31424e-04 1.66454e-04
-    Metal5 6.84051e-04 8.57431e-05
+    Metal2 0.44e-03 0.155e-03
+    Metal3 0.44e-03 0.155e-03
+    Metal4 0.44e-03 0.140e-03
+    Metal5 0.44e-03 0.140e-03
 }
 
+# Placement estimates price a signal net by its Steiner length, without vias or detours. The extraction
+# gives 0.164 fF per um of that length on nets under 20 um and 0.138 to 0.151 on nets over 100 um, and
+# 0.155 reads each length class at 0.97 to 1.12 of it. Nets over 400 um are routed mostly on Metal4 and
+# Metal5 with a via every 30 to 50 um, which comes to about 1.0 ohm/um.
+set signal_rc {1.0e-03 0.155e-03}
+
+# Clock wires keep the values that the trees of release 1.3 were built with, the mean of the earlier
+# Metal4 and Metal5 fit. The extracted clock nets come to 0.11 to 0.13 fF/um.
+set clock_rc {0.658e-03 0.126e-03}
+
+# Before the tree the SRAM read clock pins get the lead that the clock stage gives them. Sign-off of
+# release 1.3 left the data SRAMs' read paths 0.63 to 0.92 ns of their 0.8 ns lead, after OCV and
+# pessimism removal, so placement takes 0.6 ns. The lead is set only while the cells are unplaced,
+# that is in the placement session, because a pin latency would override the propagated arrival
+# of the later stages. The write port has a bunch clock period of slack and gets no lead.
+set sram_read_clock_lead_ns 0.60
+
 proc set_wire_models {} {
-    global layer_rc corner_capacitance_scale
+    global layer_rc signal_rc clock_rc estimate_capacitance_scale sram_read_clock_lead_ns
     foreach scene [get_scenes *] {
-        set scale [dict get $corner_capacitance_scale [scene_corner [get_name $scene]]]
         foreach {layer resistance capacitance} $layer_rc {
             set_layer_rc -corner [get_name $scene] -layer $layer -resistance $resistance \
-                -capacitance [expr {$capacitance * $scale}]
+                -capacitance [expr {$capacitance * $estimate_capacitance_scale}]
         }
-        set_wire_rc -corner [get_name $scene] -signal -layers {Metal2 Metal3}
-        set_wire_rc -corner [get_name $scene] -clock -layers {Metal4 Metal5}
+        lassign $signal_rc resistance capacitance
+        set_wire_rc -corner [get_name $scene] -signal -resistance $resistance \
+            -capacitance [expr {$capacitance * $estimate_capacitance_scale}]
+        lassign $clock_rc resistance capacitance
+        set_wire_rc -corner [get_name $scene] -clock -resistance $resistance \
+            -capacitance [expr {$capacitance * $estimate_capacitance_scale}]
     }
+
+    # SRAM read clock lead before placement
+    if {![cells_placed]} {
+        set_clock_latency [expr {-$sram_read_clock_lead_ns}] [get_pins -hierarchical */B_CLK]
+    }
+}
+
+proc cells_placed {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            return [$inst isPlaced]
+        }
+    }
+    return 0
 }
 
 # Corner of a scene: the corner itself in the functional mode, MODE_CORNER in the test modes
