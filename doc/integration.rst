@@ -485,6 +485,35 @@ Reset and start-up
 
 Hold ``rst_n`` low for at least 50 ns with the supplies up. After ``rst_n`` rises, ``busy`` stays high until every datapath clock domain has left reset, which takes about 175 ns when all clocks run. The trigger system must not send triggers while ``busy`` is high. Configuration over SPI can start as soon as ``clk_core`` has taken up the release, two core cycles after ``rst_n`` rises. The register defaults (all six columns enabled, a 10 us timeout, thresholds of 128 records and 16 triggers) are meant for operation, so a module can take data without any write.
 
+Timeout by workload
+-------------------
+
+The reset value of ``TIMEOUT`` suits periodic triggers only. An event closes when all enabled columns have reported, and with random triggers a front-end's hit link is often still sending earlier events when the next one is due, so events close later (plan, section Release 1.4: deep-buffer derivative, Close time and TIMEOUT). Write ``TIMEOUT`` for the workload after reset and before the first trigger, on every database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - ``TIMEOUT`` (core cycles)
+     - At 115 MHz
+     - Reason
+   * - 1 MHz triggers, periodic (one every 40 bunch cycles), 15 hits an event
+     - 1,150, the reset value
+     - 10.0 us
+     - the hit links hardly queue, and late closes stay below 1e-9 of events
+   * - 1 MHz triggers, random, 15 hits an event
+     - 3,910
+     - 34.0 us
+     - the reset value would close 4.5% of events by timeout and discard their late columns' hits
+   * - 140 kHz triggers, random, about 120 hits an event (``bahia_roc_deep`` only)
+     - 12,710
+     - 110.5 us
+     - each hit link is busy 59% of the time, and most events close after 10 us
+
+For random triggers each value is the shortest, in steps of 10 cycles, at which a healthy event is cut by the timeout at most once in 10^9 events, and the reset value meets the same bound for periodic triggers. A longer value costs time only when a column fails. Every event then waits the full ``TIMEOUT``, the event table fills and ``busy`` rises often, so a dead column must be cleared from ``COLUMN_ENABLE`` at once. The ``TIMEOUT`` flag of ``ERROR_FLAGS`` drives ``error`` with the default mask, and with these values it marks such a failure rather than a slow event.
+
+Large events need the derivative, whose data FIFOs hold 1,024 words. On the base's 512 words a column of the 140 kHz workload fills often enough to drop hits (plan, section Why 1,024 words). Apart from ``TIMEOUT``, the derivative takes the same configuration as the base. The defaults of ``STATUS_THRESHOLD`` (128 records) and ``TRIGGER_THRESHOLD`` (16) need no change, since a large event still writes one record for each column. A column stores at most 127 hits of one event, which a mean of 20 hits a column does not reach.
+
 Test mode
 ---------
 

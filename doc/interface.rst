@@ -571,3 +571,36 @@ Test mode
 ---------
 
 With ``test_mode`` high, every clock domain runs from ``clk_core``, reset synchronizers pass ``rst_n`` straight through, SRAM enables are held low, and ``link_data[3:0]`` carry the outputs of the four scan chains. The chains start at ``hit0_data[0]``, ``hit1_data[0]``, ``hit3_data[0]`` and ``hit4_data[0]``, and shift while ``scan_en`` is high. In operation ``test_mode`` and ``scan_en`` must be tied low.
+
+Deep-buffer derivative
+----------------------
+
+The derivative ``bahia_roc_deep`` behaves as this document specifies for the metal-only change's database (``bahia_roc-metal``), with the differences below. Its data FIFOs are twice as deep, so that a column can hold the hits of large events at lower trigger rates, and the late change and the busy mask are part of its RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base databases
+     - Derivative
+   * - data FIFO of each column
+     - 512 words
+     - 1,024 words
+   * - trailer bits 21:16
+     - timed-out column mask, 0 in the frozen database
+     - timed-out column mask
+   * - ``BUSY_MASK`` at ``7'h31``
+     - in ``bahia_roc-metal`` only, on no scan chain
+     - present, on a scan chain like the other registers
+   * - event table (``EVENT_DEPTH``)
+     - 31 entries
+     - 32 entries
+   * - ``OCCUPANCY`` and ``PEAK_OCCUPANCY``
+     - 0 to 31 (bits 4:0)
+     - 0 to 32 (bits 5:0)
+
+A hit is dropped for a full data FIFO only when its column holds 1,024 words (section Receiver). Because one event stores at most 127 hits in a column, filling a column takes at least nine events that are stored and not yet sent, against five in the base. The data FIFO's write-side and read-side levels and the arbiter's skip count are 11 bits wide instead of 10. They are internal and appear in no register.
+
+With 32 entries and the default ``TRIGGER_THRESHOLD`` of 16, ``busy`` rises from occupancy at 48 pending triggers instead of 47. Every other register has the address, width, access and reset value of the table in section Registers. ``TIMEOUT`` and the entry's age are 16 bits wide, which covers every value that the integration notes give. The reset value of 1,150 cycles (10 us) serves periodic triggers at 1 MHz. For random triggers, and above all for large events, ``TIMEOUT`` must be programmed to the value of the integration notes, because with the reset value many events close by timeout and lose their late columns' hits.
+
+The busy mask works as section Busy mask states. Its 18 flip-flops are synthesized with the rest of the chip and stitched into the scan chains, so the unknown values after a scan capture that section Busy mask describes for the metal-only change do not occur in the derivative.

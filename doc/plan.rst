@@ -950,3 +950,278 @@ Downsizing
 ^^^^^^^^^^
 
 The global-route stage makes cells smaller where every path through them keeps 0.50 ns of setup at that stage, which reads setup some 0.3 ns worse than sign-off. It writes each resized cell with its worst endpoint (``downsized.tsv``), and the own check ``downsize_floor`` times those endpoints on sign-off's slow-corner parasitics and fails on any under 0.50 ns. The metal-only change's read path runs through none of the resized cells.
+
+Release 1.4: deep-buffer derivative
+-----------------------------------
+
+The derivative ``bahia_roc_deep`` is the chip of release 1.3 with each data FIFO on one ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` instead of the 512x32. Its RTL is the frozen RTL with the late change's patches, the busy mask's patches and its own patch applied in that order, so its trailer carries the timed-out column mask and ``BUSY_MASK`` is an ordinary register. Its own patch sets ``DATA_ADDR_BITS`` to 10, puts the 1024x32 behind the SRAM wrapper, and sets ``EVENT_DEPTH`` to 32 (section Busy from occupancy below). The status FIFOs, the pads, clocks, modes, constraints and targets are those of release 1.3.
+
+Why 1,024 words
+^^^^^^^^^^^^^^^
+
+Modules of the innermost layer, and heavy-ion running, see events of about 120 hits (20 per column) at up to 140 kHz. Such a frame is 122 words and one idle byte, 6.11 us of the output link, which is then 85.6% busy, about as busy as at 1 MHz with 15 hits. A column's data FIFO holds the words of every event that it has received and the arbiter has not yet read. At 20 hits a column, 512 words are about 25 events.
+
+For this release the occupancy model follows every event through the hit links as well, because each front-end's link is a queue of its own. It draws random (Poisson) triggers and a Poisson hit count for each column of each event, and then:
+
+- A front-end starts an event 4 us after its trigger, or when its link has sent the previous event if that is later, and sends each word in 200 ns, the hits first and then the end-of-event word.
+- The record of a column reaches the supervisor 0.1 us after its end-of-event word, and the event closes when all six records are in.
+- Events leave in trigger order on the output link, at 50 ns a word plus the idle byte. The arbiter reads each column's words in the round-robin order of the interface specification, up to 16 gearbox words ahead of the link less the 78 ns loop, and frees the entry with the trailer slot.
+
+A column's level is the words written less the words read, and the model integrates it over time exactly between the points where either side changes slope. It leaves out the 127-hit limit and the timeout, so an event always waits for its last column. Each workload runs 20 times for 10^6 events, and the 1 MHz workload with random triggers 100 times, each run on its own seed derived from the command's seed. The level is taken from one column in each of the first 20 runs.
+
+.. list-table:: Data FIFO level of one column (``python3 doc/occupancy.py``, seed 1)
+   :header-rows: 1
+
+   * - Workload
+     - Mean (words)
+     - Peak (words)
+     - Share of time above 512 words
+     - Share of time above 1,024 words
+   * - 1 MHz, 15 hits an event, random triggers
+     - 7
+     - 114
+     - 0
+     - 0
+   * - 140 kHz, 120 hits an event, random triggers
+     - 59
+     - 972
+     - 3.4e-4 (1.3e-4 to 7.6e-4 by run)
+     - 1.4e-7 (fitted tail, none simulated)
+
+At 512 words a column of the large-event workload is full for 3.4e-4 of the time and drops hits, so the base chip cannot serve this workload. The runs of 7 s each spread by a factor of six, because the time above 512 words comes in a few long bursts. With 1,024 words no run went above 972 words. Between 384 and 768 words the share falls by a factor of e every 66 words, and that tail puts 1,024 words at 1.4e-7 of the time. Seeds 2 and 3 (``--seed 2``, ``--seed 3``) give 2.6e-4 and 3.4e-4 above 512 words, peaks of 867 and 930 words, and fitted tails of 2.1e-8 and 7.5e-8 at 1,024 words, so the share above 1,024 words is known only to within a factor of seven.
+
+The method of the section Event table depth (the drain as an M/D/1 queue, a Poisson count of events still closing, and Poisson words for each event) gives 9.0e-4 and 4.0e-7 with the simulated mean close of 13.4 us. It lies above every seed at both depths, because it counts the words still queued in the front-ends as if they were in the FIFO.
+
+At 1 MHz with 15 hits a column holds 7 words on average, so the depth matters only for large events.
+
+Close time and TIMEOUT
+^^^^^^^^^^^^^^^^^^^^^^
+
+The section Event table depth took the close time as 4.8 us, which holds only while every hit link is idle when its event is due. At 1 MHz a column's link is busy 70% of the time (3.5 words of 200 ns per trigger), and at 140 kHz with 20 hits 59%, so an event often waits behind the previous ones on some column.
+
+.. list-table:: Close time after the trigger in us (``python3 doc/occupancy.py``, seed 1)
+   :header-rows: 1
+
+   * - Workload
+     - Events
+     - Mean
+     - 99.9th percentile
+     - Maximum (of one run of 10^6 events)
+     - Share past 10 us
+   * - 1 MHz, periodic triggers
+     - 2x10^7
+     - 5.3
+     - 6.9
+     - 9.3 (8 to 9)
+     - 0
+   * - 1 MHz, random triggers
+     - 10^8
+     - 6.7
+     - 15.3
+     - 27.8 (20 to 28)
+     - 4.5e-2
+   * - 140 kHz, 120 hits, random triggers
+     - 2x10^7
+     - 13.4
+     - 42.5
+     - 79.7 (64 to 80)
+     - 0.68
+
+With random triggers at 1 MHz, 4.5% of events close after the 10 us reset value of ``TIMEOUT``. The timeout would close them without their last column, whose hits are then discarded as late and whose bit is set in the trailer's timed-out mask. With a trigger every 1 us the links hardly queue, and no event closed after 9.3 us.
+
+Busy from occupancy
+"""""""""""""""""""
+
+The longer close keeps more events pending. Busy from occupancy is the time with ``EVENT_DEPTH`` live entries and ``TRIGGER_THRESHOLD`` (16) triggers waiting, that is 47 triggers or more that have been issued and not yet freed. The model counts them from the trigger to the trailer slot, with no feedback from ``busy`` to the triggers.
+
+.. list-table:: Triggers pending at ``EVENT_DEPTH`` 31 (``python3 doc/occupancy.py``, seed 1)
+   :header-rows: 1
+
+   * - Workload
+     - Mean
+     - Peak
+     - Share of time with the table full
+     - Share of time with 47 or more (busy)
+   * - 1 MHz, periodic triggers
+     - 5.7
+     - 10
+     - 0
+     - 0
+   * - 1 MHz, random triggers
+     - 8.5
+     - 61
+     - 8.6e-4
+     - 1.1e-5
+   * - 140 kHz, 120 hits, random triggers
+     - 4.7
+     - 49
+     - 1.2e-4
+     - 5.7e-7
+
+.. list-table:: Share of time with busy from occupancy at 1 MHz, random triggers, 10^8 events (``python3 doc/occupancy.py --seed N``)
+   :header-rows: 1
+
+   * - Depth
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - 31
+     - 1.1e-5
+     - 1.2e-5
+     - 1.2e-5
+   * - 32
+     - 8.3e-6
+     - 9.6e-6
+     - 9.0e-6
+   * - 33
+     - 6.2e-6
+     - 7.9e-6
+     - 6.8e-6
+   * - 34
+     - 4.6e-6
+     - 6.5e-6
+     - 5.1e-6
+
+``EVENT_DEPTH`` 31 therefore does not hold the requirement that occupancy alone raises ``busy`` for less than 1e-5 of the time at 1 MHz. With the link queue it misses by 10% to 20% in each seed, and the method of the section Event table depth gives 1.5e-5 at the simulated mean close of 6.7 us. Depth 32 meets the requirement by 4% to 17%, and 33 by at least 20%. Busy comes in rare long bursts, so one run of 10^6 events (1 s of running) sees anything from no busy at all to 1e-4, and a short simulation can miss it entirely. The tail falls by only about a quarter per event, so the model's details matter. Without the gearbox's lead on the link, every count would be about one event higher.
+
+The derivative's patch therefore sets ``EVENT_DEPTH`` to 32, the depth that the requirements plan for, which meets the bound by 4% to 17% in the three seeds. At 32 entries the table's 5-bit index is used in full, where 31 left one slot empty, while 33 entries would need a 6-bit index and 64 slots in every table multiplexer. The 32nd entry added 1,259 cells to the derivative's synthesis (30,474 to 31,733 standard cells), and the outline moved from 74 to 75 steps (section Outline).
+
+The base keeps 31 entries, since its RTL is frozen, so this stays an open item of the base. Its user can program ``TRIGGER_THRESHOLD`` to 18, which moves busy to 49 pending triggers, the same as two more entries, and needs no RTL. It leaves 14 places in the 32-entry trigger FIFO for the triggers that arrive in the 16 bunch cycles before the trigger system stops, so a burst of 15 triggers or more in that time would be lost and sent as lost events. Random triggers at 1 MHz give 0.4 triggers in that time on average.
+
+TIMEOUT
+"""""""
+
+``TIMEOUT`` should close an event only when a column has failed. For one column the hit link is a single-server queue whose service time S is 200 ns times the hits plus one. With random triggers at rate r, Kingman's bound limits the chance that the column finishes more than x after its earliest start to E[exp(g S)] exp(-g x), where g is the positive root of r (E[exp(g S)] - 1) = g. With a trigger every 1 us, the wait stays on the 200 ns word grid, and the model computes its distribution exactly. An event closes late when any of its six columns does, so at most six times that share of events closes later than 4.1 us plus x. The close time from the trigger also bounds the age at close, since the timeout counts from allocation, which comes a few cycles after the trigger or later when the table is full. For random triggers the simulation lies below the bound by a factor of 1.5 to 4 (at 1 MHz 3.2e-5 against 4.9e-5 past 20 us, at 140 kHz 2.5e-5 against 6.8e-5 past 60 us). For periodic triggers the six links queue almost independently, and the simulation lies on it.
+
+We program ``TIMEOUT`` where the bound falls to 1e-9 of events. A timeout that cuts a healthy event loses the late column's hits and sets the ``TIMEOUT`` error flag, which drives ``error`` with the default mask, and 1e-9 of events is at most once in 17 minutes at 1 MHz and once in 2 hours at 140 kHz. A longer ``TIMEOUT`` costs only while a dead column is still enabled. Every event then waits the full time, and at 1 MHz with 34 us about 34 events are still closing, so the table stays full and ``busy`` rises often until the column is disabled in ``COLUMN_ENABLE``.
+
+.. list-table:: ``TIMEOUT`` by workload (``python3 doc/occupancy.py``, seed 1)
+   :header-rows: 1
+
+   * - Workload
+     - Tail falls by e every
+     - Bound at 10 us
+     - ``TIMEOUT``
+     - Margin over the simulated maximum
+   * - 1 MHz, periodic triggers
+     - (exact on the word grid)
+     - 8.6e-10
+     - 1,150 core cycles (10.0 us), the reset value; 1,140 would do
+     - 0.7 us
+   * - 1 MHz, random triggers
+     - 1.29 us
+     - 0.11
+     - 3,910 core cycles (34.0 us)
+     - 6.2 us
+   * - 140 kHz, 120 hits, random triggers
+     - 4.53 us
+     - 1
+     - 12,710 core cycles (110.5 us)
+     - 30.9 us
+
+The ``TIMEOUT`` register is 16 bits wide with a reset value of 1,150. The entry's age is the 16-bit difference between the supervisor's free-running cycle counter and the entry's 16-bit allocation time, and the entry closes once the age is at least ``TIMEOUT``. Both reach 65,535 cycles (569.8 us), so 12,710 cycles, which needs 14 bits, takes no change in the derivative's patch.
+
+The reset value of the base is frozen RTL, and under random triggers at 1 MHz it times out 4.5% of events. This stays an open item of the base. The integration notes give the value to program for each workload, and every run with random triggers programs it.
+
+Read path
+^^^^^^^^^
+
+The 1024x32's read access is the path that tightens. Its Liberty gives B_CLK to B_DOUT as 7.41 ns at slow into the smallest load, 7.47 ns at a 0.15 ns clock slew and 5 fF, and 7.84 ns with the 5% derate. With 0.26 ns of setup uncertainty and the 0.32 ns setup of a scan flop, 0.27 ns of the 8.695 ns period remain before any clock lead. The clock stage gives each read clock pin a lead of 0.80 ns at slow on the leaves of its tree (release 1.3's setting), which leaves the capture registers about 1.0 ns. The same lead comes off the arbiter's address and enable paths into port B, which start at leaves and end at the SRAM, so those paths must stay short. The arbiter sits at the readout's north end, within 1,100 um of every data SRAM's pin edge, and its address paths keep about 6.5 ns for that route.
+
+Floorplan
+^^^^^^^^^
+
+The 1024x32 is 685.49 x 385.37 um, so three data SRAMs at a pitch of 468.72 um (385.56 um plus an 83.16 um channel, both on whole rows) stand 1,406 um high, and the base's stacks no longer fit beside the status SRAMs. Each side keeps its three data SRAMs and takes the status SRAMs of its own three columns above them. The macros take 1.930 mm2 against 1.249 mm2 in the base.
+
+Coordinates are for the 75-step core of 2,268.00 um, from its lower left corner, as ``flow/deep/floorplan.tcl`` places the macros by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - west data stack
+     - 0 to 685
+     - 0 to 1,406
+     - data SRAMs of columns 0 to 2, receivers 0 to 2 at the west mouths
+   * - west status stack
+     - 0 to 420
+     - 1,406 to 2,007
+     - status SRAMs of columns 0 to 2 at a pitch of 200.34 um, channels opening east
+   * - readout
+     - 685 to 1,433
+     - 0 to 1,406
+     - receivers 3 to 5 at the south, capture buses, read multiplexer, arbiter at the north end
+   * - east data stack
+     - 1,433 to 2,118
+     - 0 to 1,406
+     - data SRAMs of columns 3 to 5, 150 um in from the east edge
+   * - east status stack
+     - 1,232 to 1,652
+     - 1,406 to 2,007
+     - status SRAMs of columns 3 to 5, channels opening west and east
+   * - east passage
+     - 1,652 to 1,712
+     - 1,406 to 2,007
+     - framer to gearbox bus, along the keep-out's west edge
+   * - supervisor
+     - 420 to 1,232
+     - 1,406 to 2,007
+     - event table between the status stacks, framer at its east end
+   * - east strip
+     - 1,712 to 2,268
+     - 1,406 to 1,712
+     - gearbox and link output registers under the keep-out
+   * - north strip
+     - 0 to 1,712
+     - 2,007 to 2,268
+     - trigger logic, SPI and registers, resets, clock roots
+   * - keep-out
+     - 1,712 to 2,268
+     - 1,712 to 2,268
+     - monitor, 556 x 556 um, 6.0% of the core
+
+The east data stack stands 150 um from the core edge, not 50 um. The eleven link pads take 1,000 um of the east edge at their 100 um pitch, and with the two supply pads above them at the same pitch the group rises only to 1,049 to 2,029 um of the core, so the lower link pads face the top east data SRAM and their output registers stand beside it. The spare sea keeps 90 um clear of the link pads' strip and 12 um clear of each SRAM, so a 50 um inset left those registers without a spare module in reach, and the placement stage stopped there. At 150 um a module fits between the stack and the strip. The readout passage is 748 um wide instead of 846 um.
+
+Tracks
+""""""
+
+Metal2 and Metal4 run vertically and Metal3 and Metal5 horizontally, on a 0.48 um and a 0.42 um pitch. The global router reserves 30% of Metal2, 25% of Metal3 and 15% of Metal4 and Metal5 for pin access and the supply grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage
+     - Width (um)
+     - Tracks left by the router's reserve
+     - Nets that must cross it
+   * - east passage, vertical
+     - 60
+     - 88 on Metal2 and 106 on Metal4
+     - about 45, the framer's 32-bit word, its valid and kind, and the gearbox's level back
+   * - readout passage, vertical
+     - 748
+     - 1,090 on Metal2 and 1,324 on Metal4
+     - 6 x 32 read data, the six columns' addresses and enables, levels and skips, and the capture buses to the framer, about 420
+   * - status channel, horizontal
+     - 60.48
+     - 108 on Metal3 and 122 on Metal5
+     - one status SRAM's two 8-bit addresses, 32 data and 6 control pins, and the nets that pass under the stack
+   * - data channel, horizontal
+     - 83.16
+     - 148 on Metal3 and 168 on Metal5
+     - one data SRAM's two 10-bit addresses, 64 data and 6 control pins, and the nets that pass under the stack
+
+Every status channel opens at both ends outside the keep-out. The east ones open west into the supervisor and east into the east passage, and the east stack's top channel ends 60 um west of the keep-out, so each keeps its spare module at its mouth. Global route of the derivative's first pass had no overflow.
+
+Outline
+^^^^^^^
+
+The floorplan step derives the side from the derivative's own synthesis, with every flop counted at the area of its scan twin, by the base's rule: the side at 52% utilization of cells and macros, rounded down to the 30.24 um grid (8 rows and 63 Metal2 tracks), so that they fill at least 52% of the core. At the derivative's RTL freeze it printed::
+
+    FLOORPLAN cells 757875 um2, macros 1930127 um2, derived side 2273.6 um (75.19 steps of 30.24 um), core 2268.00 um (75 steps, utilization 52.3%), die 2948.64 um
+
+The core is 2,268.00 um (75 steps), the die 2,948.64 um (8,694,478 um2), and the coordinates above are those of the architecture's plan. With 31 entries the same step printed 744,125 um2 of cells, 74.99 steps and a core of 74 steps (2,237.76 um at 53.4%), so the 32nd entry moved the outline by one step. The Makefile now gives the floorplan this side (``DEEP_CORE_SIDE``) instead of deriving it.
+
