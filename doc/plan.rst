@@ -1126,7 +1126,7 @@ The reset value of the base is frozen RTL, and under random triggers at 1 MHz it
 Read path
 ^^^^^^^^^
 
-The 1024x32's read access is the path that tightens. Its Liberty gives B_CLK to B_DOUT as 7.41 ns at slow into the smallest load, 7.47 ns at a 0.15 ns clock slew and 5 fF, and 7.84 ns with the 5% derate. With 0.26 ns of setup uncertainty and the 0.32 ns setup of a scan flop, 0.27 ns of the 8.695 ns period remain before any clock lead. The clock stage gives each read clock pin a lead of 0.80 ns at slow on the leaves of its tree (release 1.3's setting), which leaves the capture registers about 1.0 ns. The same lead comes off the arbiter's address and enable paths into port B, which start at leaves and end at the SRAM, so those paths must stay short. The arbiter sits at the readout's north end, within 1,100 um of every data SRAM's pin edge, and its address paths keep about 6.5 ns for that route.
+The 1024x32's read access is the path that tightens. Its Liberty gives B_CLK to B_DOUT as 7.41 ns at slow into the smallest load, 7.47 ns at a 0.15 ns clock slew and 5 fF, and 7.84 ns with the 5% derate. With 0.26 ns of setup uncertainty and the 0.32 ns setup of a scan flop, 0.27 ns of the 8.695 ns period remain before any clock lead. The clock stage gives each read clock pin a lead of 0.80 ns at slow on the leaves of its tree (release 1.3's setting), which leaves the capture registers about 1.0 ns. The same lead comes off the arbiter's address and enable paths into port B, which start at leaves and end at the SRAM, so those paths must stay short.
 
 Floorplan
 ^^^^^^^^^
