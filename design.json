@@ -46,7 +46,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=bcid",
+      "+test=bcid,poisson",
       "+test=rst +verilator+rand+reset+2 +verilator+seed+3",
       "+test=soft_reset",
       "+test=clocks",

@@ -1,6 +1,8 @@
 // Runs of the chip-level testbench, included in bahia_roc_tb
 
 localparam int LATE_SWEEP_STEP = 1;
+// Events of 127 hits that overfill a data FIFO: 5 for 512 words
+localparam int FULL_FIFO_EVENTS = DATA_FIFO_WORDS / HIT_LIMIT + 1;
 localparam int SCAN_FLUSH = 2300;
 localparam int SCAN_CHECK = 1500;
 bit verbose_cases = $test$plusargs("cases");
@@ -166,7 +168,7 @@ task automatic run_workload();
   if (!complete || model.errors > 0 || bench_errors > 0)
     rate_khz = 0;
   check_counters("workload");
-  $display("FIGURE sustained_trigger_khz %0.1f", rate_khz);
+  $display("bench: workload: %0d periodic triggers at %0.1f kHz", last_serial_in_window - first_serial + 1, rate_khz);
   $display("FIGURE link_load_pct %0.1f", load_pct);
   $display("FIGURE peak_occupancy %0d", peak);
   $display("FIGURE workload_start_ns %0.0f", window_start);
@@ -993,23 +995,23 @@ task automatic run_link_stall();
   if (model.frames_lost != lost_before)
     fail_now($sformatf("%0d triggers lost with busy obeyed within 16 cycles", model.frames_lost - lost_before));
 
-  // full data FIFO: an open oldest event keeps 635 hits of column 0 in the chip
+  // full data FIFO: an open oldest event keeps more hits of column 0 in the chip than the FIFO holds
   spi_write(REG_TIMEOUT, 16'hFFFF);
   clear_counters();
   link_paused[5] = 1;
   fire_uniform(0, first);
   stored = 0;
-  repeat (5)
-    fire_event('{127, 0, 0, 0, 0, 0}, serial);
+  repeat (FULL_FIFO_EVENTS)
+    fire_event('{HIT_LIMIT, 0, 0, 0, 0, 0}, serial);
   wait_sent(0);
   wait_ns(2000.0);
   link_paused[5] = 0;
-  drain(200000.0, "full data FIFO");
-  for (int index = first + 1; index <= first + 5; index++)
+  drain(200000.0 * FULL_FIFO_EVENTS / 5, "full data FIFO");
+  for (int index = first + 1; index <= first + FULL_FIFO_EVENTS; index++)
     stored += model.triggers[index].words[0];
   $display("bench: the data FIFO of column 0 held %0d words", stored);
-  if (stored != 512 && stored != 511)
-    fail_now($sformatf("full data FIFO: %0d words kept of 635, expected the FIFO depth", stored));
+  if (stored != DATA_FIFO_WORDS && stored != DATA_FIFO_WORDS - 1)
+    fail_now($sformatf("full data FIFO: %0d words kept of %0d, expected the FIFO depth", stored, FULL_FIFO_EVENTS * HIT_LIMIT));
   check_counters("after the full data FIFO");
   spi_write(REG_TIMEOUT, 16'd1150);
 
@@ -1530,6 +1532,296 @@ task automatic run_random();
 endtask
 
 //----------------------------------------------------------------------
+// Random triggers: Poisson triggers, Poisson hits on every column
+//----------------------------------------------------------------------
+
+// A front-end sends an event's words this long after its trigger at the earliest, and only once
+// its link has sent the words of the events before, so at high link load many events start late.
+localparam realtime FRONT_END_LATENCY = 4000.0;
+localparam int RESET_TIMEOUT = 1150;
+
+// 1 MHz of 15 hits per event, TIMEOUT of 34 us as the integration notes give for random triggers
+localparam int POISSON_TRIGGERS = 1000;
+localparam real POISSON_RATE_KHZ = 1000.0;
+localparam real POISSON_COLUMN_HITS = 2.5;
+localparam int POISSON_TIMEOUT = 3910;
+
+// 140 kHz of 120 hits per event, TIMEOUT of 110.5 us. The run needs the deep-buffer derivative's
+// data FIFO, and a bench with a shallower one refuses it unless +force_large_event is given.
+localparam int LARGE_EVENT_TRIGGERS = 1000;
+localparam real LARGE_EVENT_RATE_KHZ = 140.0;
+localparam real LARGE_EVENT_COLUMN_HITS = 20.0;
+localparam int LARGE_EVENT_TIMEOUT = 12710;
+localparam int LARGE_EVENT_FIFO_WORDS = 1024;
+// Table-full flag among trailer bits 31:16
+localparam bit [15:0] TRAILER_TABLE_FULL = 16'h0040;
+
+// Between two runs of a list: traffic drained and the bench's settings back at their defaults.
+// The next run's startup() resets the chip.
+task automatic between_runs();
+  stop_traffic();
+  drain(100000.0, "end of a run");
+  silence_links();
+  gap_max = 2;
+  event_hits_min = 0;
+  event_hits_max = 0;
+  column_hit_mean = 0.0;
+  column_hits_fixed = 0;
+  random_faults = 0;
+  auto_events = 1;
+  skip_plans = 0;
+  obey_busy = 1;
+  busy_reaction = 1;
+  busy_must_stay_low = 0;
+  link_running = 1;
+  for (int column = 0; column < COLUMNS; column++) begin
+    lag_triggers[column] = 0;
+    lag_ns[column] = 0;
+    link_paused[column] = 0;
+  end
+endtask
+
+// Exactly count triggers on bunch crossings drawn at random from a window sized for the rate. Given
+// its count, this is the Poisson process of that rate, and the rate over the window is exact.
+task automatic random_triggers(input int count, input real rate_khz, output realtime window_ns);
+  int cycles = int'(count * 1.0e6 / (rate_khz * BUNCH_PERIOD));
+  int left = count;
+  window_ns = cycles * BUNCH_PERIOD;
+  for (int cycle = 0; cycle < cycles; cycle++) begin
+    @(posedge clk_bunch);
+    if ($urandom_range(cycles - cycle - 1) < left) begin
+      trigger_requests++;
+      left--;
+    end
+  end
+endtask
+
+// Events with Poisson hits on every column behind the front-end latency
+task automatic front_ends_random(input real column_hits);
+  gap_max = 0;
+  column_hit_mean = column_hits;
+  column_hits_fixed = 0;
+  for (int column = 0; column < COLUMNS; column++)
+    lag_ns[column] = FRONT_END_LATENCY;
+endtask
+
+// Every event complete, with no flag and, after the late change, no timed-out column
+task automatic check_all_complete(input int first_serial, input int last_serial, input string context_text);
+  for (int serial = first_serial; serial <= last_serial; serial++)
+    check_complete(serial, context_text);
+endtask
+
+// Close time of an event as seen at the pads: from its trigger to the last end-of-event word of its
+// columns. Returns how many events of the range took longer than the limit.
+function automatic int late_closes(int first_serial, int last_serial, realtime limit, output realtime longest,
+                                   output realtime mean);
+  realtime last_word[int];
+  int epoch = model.triggers[last_serial].epoch;
+  int count = 0;
+  longest = 0;
+  mean = 0;
+  for (int column = 0; column < COLUMNS; column++)
+    for (int position = 0; position < model.lanes[column].record_count(); position++) begin
+      record_info record = model.lanes[column].record_at(position);
+      if (record.epoch != epoch || !(record.kind == RECORD_COUNTED || record.kind == RECORD_LATE))
+        continue;
+      if (!last_word.exists(record.number) || record.t_write > last_word[record.number])
+        last_word[record.number] = record.t_write;
+    end
+  for (int serial = first_serial; serial <= last_serial; serial++) begin
+    trigger_info event_trigger = model.triggers[serial];
+    realtime close = last_word.exists(event_trigger.number) ? last_word[event_trigger.number] - event_trigger.t_trig : NEVER;
+    if (close > limit)
+      count++;
+    if (close > longest)
+      longest = close;
+    mean += close / (last_serial - first_serial + 1);
+  end
+  return count;
+endfunction
+
+function automatic int hits_sent(int first_serial, int last_serial);
+  int total = 0;
+  for (int serial = first_serial; serial <= last_serial; serial++)
+    total += sent_hits[serial];
+  return total;
+endfunction
+
+function automatic int peak_data_words();
+  int peak = 0;
+  for (int column = 0; column < COLUMNS; column++)
+    if (model.lanes[column].words_peak > peak)
+      peak = model.lanes[column].words_peak;
+  return peak;
+endfunction
+
+function automatic void restart_peaks();
+  for (int column = 0; column < COLUMNS; column++)
+    model.lanes[column].words_peak = model.lanes[column].words_stored;
+endfunction
+
+task automatic read_dropped_hits(output int total);
+  bit [15:0] value;
+  total = 0;
+  for (int column = 0; column < COLUMNS; column++) begin
+    spi_read(REG_DROPPED_HITS + column, value);
+    total += value;
+  end
+endtask
+
+// Sustained random workload: 1,000 Poisson triggers at 1 MHz with 2.5 hits per column on average.
+// busy must stay low and every event must come out complete.
+task automatic run_poisson();
+  int first_serial;
+  int last_serial;
+  int timed_out_before;
+  int errors_before;
+  int late_count;
+  realtime window_ns;
+  realtime longest;
+  realtime mean;
+  real rate_khz;
+
+  startup();
+  spi_write(REG_TIMEOUT, 16'(POISSON_TIMEOUT));
+  check_register(REG_TIMEOUT, "poisson");
+  front_ends_random(POISSON_COLUMN_HITS);
+  first_serial = model.triggers.size();
+  timed_out_before = model.frames_timed_out;
+  busy_must_stay_low = 1;
+  random_triggers(POISSON_TRIGGERS, POISSON_RATE_KHZ, window_ns);
+  drain(100000.0, "poisson");
+  busy_must_stay_low = 0;
+  last_serial = model.triggers.size() - 1;
+  column_hit_mean = 0.0;
+
+  // every event complete and in order
+  errors_before = bench_errors;
+  if (last_serial - first_serial + 1 != POISSON_TRIGGERS)
+    fail_now($sformatf("poisson: %0d triggers sampled, expected %0d", last_serial - first_serial + 1, POISSON_TRIGGERS));
+  check_all_complete(first_serial, last_serial, "poisson");
+  check_counters("poisson");
+  rate_khz = 1.0e6 * POISSON_TRIGGERS / window_ns;
+  if (bench_errors > errors_before || model.errors > 0)
+    rate_khz = 0;
+
+  // events that the reset TIMEOUT would have closed without a column
+  late_count = late_closes(first_serial, last_serial, RESET_TIMEOUT * core_period, longest, mean);
+  $display("bench: poisson: %0d triggers in %0.0f us, %0d hits, %0d events timed out at TIMEOUT %0d",
+           POISSON_TRIGGERS, window_ns / 1000.0, hits_sent(first_serial, last_serial),
+           model.frames_timed_out - timed_out_before, POISSON_TIMEOUT);
+  $display("bench: poisson: close time mean %0.2f us, longest %0.2f us, over %0d core cycles (reset TIMEOUT) in %0d of %0d events (%0.2f%%)",
+           mean / 1000.0, longest / 1000.0, RESET_TIMEOUT, late_count, POISSON_TRIGGERS, 100.0 * late_count / POISSON_TRIGGERS);
+  $display("FIGURE sustained_trigger_khz %0.1f", rate_khz);
+endtask
+
+// Large events on the deep-buffer derivative: 1,000 Poisson triggers at 140 kHz with 20 hits per
+// column on average, busy low and no hit dropped. A second phase then fills the chip with the link
+// stopped, to show that busy stops the triggers before any data FIFO is full.
+task automatic run_large_event();
+  int first_serial;
+  int last_serial;
+  int burst_first;
+  int burst_last;
+  int errors_before;
+  int timed_out_before;
+  int dropped;
+  int peak;
+  int burst_peak;
+  int late_count;
+  realtime window_ns;
+  realtime start;
+  realtime longest;
+  realtime mean;
+  real rate_khz;
+
+  if (DATA_FIFO_WORDS < LARGE_EVENT_FIFO_WORDS && !$test$plusargs("force_large_event")) begin
+    fail_now($sformatf("large_event: the run needs a data FIFO of %0d words, and this bench has %0d",
+                       LARGE_EVENT_FIFO_WORDS, DATA_FIFO_WORDS));
+    return;
+  end
+  startup();
+  spi_write(REG_TIMEOUT, 16'(LARGE_EVENT_TIMEOUT));
+  check_register(REG_TIMEOUT, "large_event");
+  front_ends_random(LARGE_EVENT_COLUMN_HITS);
+  restart_peaks();
+  first_serial = model.triggers.size();
+  timed_out_before = model.frames_timed_out;
+  busy_must_stay_low = 1;
+  random_triggers(LARGE_EVENT_TRIGGERS, LARGE_EVENT_RATE_KHZ, window_ns);
+  drain(300000.0, "large_event");
+  busy_must_stay_low = 0;
+  last_serial = model.triggers.size() - 1;
+  peak = peak_data_words();
+
+  errors_before = bench_errors;
+  if (last_serial - first_serial + 1 != LARGE_EVENT_TRIGGERS)
+    fail_now($sformatf("large_event: %0d triggers sampled, expected %0d", last_serial - first_serial + 1,
+                       LARGE_EVENT_TRIGGERS));
+  check_all_complete(first_serial, last_serial, "large_event");
+  late_count = late_closes(first_serial, last_serial, RESET_TIMEOUT * core_period, longest, mean);
+  $display("bench: large_event: %0d triggers in %0.0f us, %0d hits, %0d events timed out at TIMEOUT %0d",
+           LARGE_EVENT_TRIGGERS, window_ns / 1000.0, hits_sent(first_serial, last_serial),
+           model.frames_timed_out - timed_out_before, LARGE_EVENT_TIMEOUT);
+  $display("bench: large_event: close time mean %0.2f us, longest %0.2f us, over %0d core cycles (reset TIMEOUT) in %0d events",
+           mean / 1000.0, longest / 1000.0, RESET_TIMEOUT, late_count);
+
+  // Case busy_before_full_fifo: 1 MHz of events with 20 hits on every column into a stopped link.
+  // The table and then the trigger FIFO fill until busy stops the triggers, and the front-ends send
+  // every word of those events. TIMEOUT is at its maximum, since the front-end links need about
+  // 4.2 us per event and no entry may close before they are through.
+  spi_write(REG_TIMEOUT, 16'hFFFF);
+  column_hit_mean = LARGE_EVENT_COLUMN_HITS;
+  column_hits_fixed = 1;
+  restart_peaks();
+  link_running = 0;
+  burst_first = model.triggers.size();
+  set_traffic(40, 0, 0);
+  start = $realtime;
+  while (busy !== 1'b1 && $realtime - start < 100000.0)
+    @(negedge clk_bunch);
+  stop_traffic();
+  wait_bunch(4);
+  burst_last = model.triggers.size() - 1;
+  start = $realtime;
+  while (queued_words() > 0 && $realtime - start < 400000.0)
+    wait_ns(1000.0);
+  wait_ns(2000.0);
+  expect_busy(1, "busy before a full data FIFO, front-ends through");
+  read_dropped_hits(dropped);
+  burst_peak = peak_data_words();
+  $display("bench: case busy_before_full_fifo: busy stopped the triggers at %0d events, %0d waiting, model level of the data FIFO at most %0d for a depth of %0d words, %0d hits dropped",
+           burst_last - burst_first + 1, burst_last - burst_first + 1 - EVENT_DEPTH, burst_peak, DATA_FIFO_WORDS, dropped);
+  if (dropped > 0 || burst_peak >= DATA_FIFO_WORDS)
+    fail_now($sformatf("busy before a full data FIFO: %0d hits dropped, model level at most %0d for a depth of %0d words", dropped, burst_peak,
+                       DATA_FIFO_WORDS));
+  link_running = 1;
+  drain(400000.0, "busy before a full data FIFO");
+  column_hit_mean = 0.0;
+  column_hits_fixed = 0;
+
+  // every event complete, those that waited in the trigger FIFO with the table-full flag
+  for (int serial = burst_first; serial <= burst_last; serial++) begin
+    trigger_info event_trigger = model.triggers[serial];
+    if (!event_trigger.delivered || event_trigger.lost || (event_trigger.trailer_bits & ~TRAILER_TABLE_FULL) != 0
+        || event_trigger.hit_count != sent_hits[serial] || event_trigger.counted != event_trigger.enable)
+      fail_now($sformatf("busy before a full data FIFO: trigger %0d delivered %0b, trailer bits 31:16 %04h, %0d of %0d hits",
+                         event_trigger.number, event_trigger.delivered, event_trigger.trailer_bits, event_trigger.hit_count,
+                         sent_hits[serial]));
+  end
+
+  // figures of the random phase, and dropped hits of the whole run as the chip counts them
+  read_dropped_hits(dropped);
+  check_counters("large_event");
+  rate_khz = 1.0e6 * LARGE_EVENT_TRIGGERS / window_ns;
+  if (bench_errors > errors_before || model.errors > 0 || dropped > 0)
+    rate_khz = 0;
+  $display("FIGURE large_event_trigger_khz %0.1f", rate_khz);
+  $display("FIGURE large_event_dropped_hits %0d", dropped);
+  $display("FIGURE large_event_peak_data_words %0d", peak);
+endtask
+
+//----------------------------------------------------------------------
 // Phases that runs add at their end
 //----------------------------------------------------------------------
 
@@ -1722,6 +2014,8 @@ task automatic run_selected();
     "soft_reset": run_soft_reset();
     "clocks": run_clocks();
     "link_stall": run_link_stall();
+    "poisson": run_poisson();
+    "large_event": run_large_event();
     "records": run_records();
     "receiver": run_receiver();
     "lagging": run_lagging();

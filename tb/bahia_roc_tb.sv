@@ -8,11 +8,15 @@ module bahia_roc_tb;
   localparam realtime SPI_HALF = 50.0;
 
   // Run selection
+  string test_list;
+  string test_names[$];
   string test_name;
   int seed;
   realtime core_period;
   realtime watchdog_ns;
-  roc_model model;
+  // Made at once, because a four-state simulation sees link_clk_out step from X to 0 before the
+  // first initial block runs. The run replaces it with a model of its own clock period.
+  roc_model model = new(8.695);
 
   //--------------------------------------------------------------------
   // Clocks
@@ -178,6 +182,9 @@ module bahia_roc_tb;
   int sent_hits[int];
   int skip_plans = 0;
   bit random_faults = 0;
+  // Hits per column of each automatic event: a Poisson draw of this mean, or the mean itself
+  real column_hit_mean = 0.0;
+  bit column_hits_fixed = 0;
 
   //--------------------------------------------------------------------
   // Bunch-side monitor: triggers, BCR and hit nibbles as the chip samples them
@@ -437,6 +444,18 @@ module bahia_roc_tb;
   // Automatic events: what the front-ends send for each trigger
   //--------------------------------------------------------------------
 
+  // Poisson draw by products of uniform numbers, which is quick for the small means used here
+  function automatic int poisson(real mean);
+    real limit = $exp(-mean);
+    real product = 1.0;
+    int count = -1;
+    do begin
+      product = product * (real'($urandom) + 0.5) / 4294967296.0;
+      count++;
+    end while (product > limit);
+    return count;
+  endfunction
+
   function automatic void plan_event(int serial);
     int hits[COLUMNS] = '{0, 0, 0, 0, 0, 0};
     int total;
@@ -453,9 +472,14 @@ module bahia_roc_tb;
         enabled.push_back(column);
     if (enabled.size() == 0)
       return;
-    total = $urandom_range(event_hits_max, event_hits_min);
-    for (int index = 0; index < total; index++)
-      hits[enabled[$urandom_range(enabled.size() - 1)]]++;
+    if (column_hit_mean > 0.0) begin
+      foreach (enabled[position])
+        hits[enabled[position]] = column_hits_fixed ? int'(column_hit_mean) : poisson(column_hit_mean);
+    end else begin
+      total = $urandom_range(event_hits_max, event_hits_min);
+      for (int index = 0; index < total; index++)
+        hits[enabled[$urandom_range(enabled.size() - 1)]]++;
+    end
     foreach (enabled[position]) begin
       int column = enabled[position];
       if (random_faults)
@@ -646,11 +670,7 @@ module bahia_roc_tb;
   endtask
 
   task automatic startup();
-    rst_n = 0;
-    model.rst_asserted(0);
-    #(100.0);
-    rst_n = 1;
-    rst_release_time = $realtime;
+    pulse_rst(100.0);
     wait_ready();
     wait_bunch(2);
     bcr_requests = 1;
@@ -676,9 +696,20 @@ module bahia_roc_tb;
   `include "bahia_roc_runs.svh"
   `include "bahia_roc_test_mode.svh"
 
+  // A list of runs separated by commas runs them one after another in one simulation
+  function automatic void split_list(string text);
+    int first = 0;
+    for (int last = 0; last <= text.len(); last++)
+      if (last == text.len() || text[last] == ",") begin
+        test_names.push_back(text.substr(first, last - 1));
+        first = last + 1;
+      end
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    split_list(test_list);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -686,7 +717,9 @@ module bahia_roc_tb;
     void'($urandom(seed));
     model = new(core_period);
     model.verbose = $test$plusargs("verbose");
-    watchdog_ns = 6.0e6;
+    watchdog_ns = 0;
+    foreach (test_names[index])
+      watchdog_ns += test_names[index] == "large_event" ? 12.0e6 : 6.0e6;
     core_phase = 1.0 + $urandom_range(8000) / 1000.0;
     bunch_phase = 1.0 + $urandom_range(24000) / 1000.0;
     link_phase = 1.0 + $urandom_range(12000) / 1000.0;
@@ -696,11 +729,16 @@ module bahia_roc_tb;
     #(0.5);
     rst_n = 0;
     spi_cs_n = 1;
-    $display("bench: run %s, seed %0d, core period %0.3f ns, clock phases %0.3f %0.3f %0.3f ns", test_name, seed, core_period,
+    $display("bench: run %s, seed %0d, core period %0.3f ns, clock phases %0.3f %0.3f %0.3f ns", test_list, seed, core_period,
              core_phase, bunch_phase, link_phase);
     if (crc16_word(16'hFFFF, 32'h00000000) != 16'h84C0 || crc16_word(16'hFFFF, 32'h12345678) != 16'h30EC)
       fail_now("CRC-16 of the bench disagrees with the examples of the specification");
-    run_selected();
+    foreach (test_names[index]) begin
+      if (index > 0)
+        between_runs();
+      test_name = test_names[index];
+      run_selected();
+    end
     model.final_checks($realtime);
     model.summary();
     finish_run();
@@ -710,7 +748,7 @@ module bahia_roc_tb;
   initial begin
     #(1.0);
     #(watchdog_ns);
-    fail_now($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+    fail_now($sformatf("watchdog: run %s did not end within %0.0f ns", test_list, watchdog_ns));
     finish_run();
   end
 
@@ -719,7 +757,7 @@ module bahia_roc_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("run %s: %0d bench errors, %0d model errors", test_name, bench_errors, model.errors);
+      $error("run %s: %0d bench errors, %0d model errors", test_list, bench_errors, model.errors);
     end
     $finish;
   endfunction

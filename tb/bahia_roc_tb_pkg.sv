@@ -7,8 +7,8 @@ package bahia_roc_tb_pkg;
   localparam int COLUMNS = 6;
   localparam int EVENT_DEPTH = 31;
   localparam int TRIGGER_FIFO_DEPTH = 32;
-  // The interface specification gives no data FIFO depth. The SRAM holds 512
-  // words, and the model accepts drops from 511 stored words on.
+  // The interface specification gives no data FIFO depth. The model takes the depth of the
+  // data SRAM, and accepts drops from one word below it on.
   localparam int DATA_FIFO_WORDS = 512;
   localparam int STATUS_FIFO_RECORDS = 256;
   localparam int HIT_LIMIT = 127;
@@ -229,6 +229,7 @@ package bahia_roc_tb_pkg;
     realtime done_time[$];
     hit_info seen[$];
     int words_stored = 0;
+    int words_peak = 0;
     int records_written = 0;
     int records_done = 0;
 
@@ -243,6 +244,13 @@ package bahia_roc_tb_pkg;
 
     function void add_record(record_info record);
       records.push_back(record);
+    endfunction
+
+    // Level as the write side sees it, which counts a word until its frame has left the link
+    function void add_word();
+      words_stored++;
+      if (words_stored > words_peak)
+        words_peak = words_stored;
     endfunction
 
     function void clear_seen();
@@ -896,10 +904,10 @@ package bahia_roc_tb_pkg;
         hit.status = HIT_MAYBE;
         add(dropped_hits[column], 0, 1);
         raise_flag(FLAG_HIT_DROPPED, 0);
-        lanes[column].words_stored++;
+        lanes[column].add_word();
       end else begin
         hit.status = HIT_STORED;
-        lanes[column].words_stored++;
+        lanes[column].add_word();
       end
       if (record.dropped_maybe) begin
         add(dropped_hits[column], 0, 1);
