@@ -11,14 +11,16 @@ DEEP_FLOW_PATCH := deep/flow.patch
 DEEP_PATCHES := $(filter-out $(DEEP_FLOW_PATCH),$(sort $(wildcard deep/*.patch)))
 DEEP_BLOCK_FILES := $(sort $(wildcard flow/deep/*))
 DEEP_SHARED := $(wildcard flow/*.tcl flow/*.py scripts/*.py scripts/*.tcl scripts/*.mk tools/*.tcl tools/*.sh tools/*.py tools/*.mk) Makefile
-# Core side in um, empty until the derivative's RTL freeze: the floorplan step then derives it
-DEEP_CORE_SIDE ?=
+# Core side in um, fixed at the derivative's RTL freeze. The floorplan step derived it from 52% utilization
+# of the frozen RTL's synthesis (cells 757,875 um2 with scan twins, macros 1,930,127 um2, side 2,273.6 um,
+# rounded down to 75 steps of 30.24 um). Set it empty to derive the side again.
+DEEP_CORE_SIDE ?= 2268.00
 
 DEEP_MAKE = $(MAKE) --no-print-directory -C $(DEEP_ROOT) BUILD=$(abspath $(DEEP)) CORE_SIDE=$(DEEP_CORE_SIDE) \
     THREADS=$(THREADS)
 
 .PHONY: deep-tree deep-synth deep-floorplan deep-place deep-clock deep-groute deep-route deep-final deep-gds \
-    deep-handoff deep-equivalence deep-bench deep-function deep-early deep-check deep-ci deep-signoff
+    deep-handoff deep-equivalence deep-bench deep-function deep-early deep-check deep-ci deep-large-event-bad
 
 deep-tree: $(DEEP_ROOT)/design.json
 
@@ -71,4 +73,10 @@ deep-early: deep-place
 deep-check: deep-place
 	$(DEEP_MAKE) check
 
-deep-ci: deep-bench deep-place deep-check deep-equivalence deep-early
+deep-ci: deep-bench deep-large-event-bad deep-place deep-check deep-equivalence deep-early
+
+# The large-event run must fail on the base's 512-word data FIFO: it is forced onto the metal-only
+# change's sources, whose data address has 9 bits, and this target passes only if it drops hits there
+deep-large-event-bad: $(METAL_SOURCES)/design.json
+	python3 tests/cases/large_event_512_words.py --sources $(METAL_SOURCES) \
+	    --folder $(BUILD)/cases/large_event_512_words --simulate '$(SIMULATE_RTL)'
