@@ -307,3 +307,55 @@ The plan's section on area recovery was reviewed by a reviewer who had the requi
      - A fourth part of the margin, the hold lost on frozen endpoints by the late and metal-only stages, measured on their release 1.2 rebuilds. The late change repairs hold on the frozen endpoints that it touches. Synthesis keeps its Liberty, so the gates keep their names.
      - hold of the rebuilt ``bahia_roc-eco`` and ``bahia_roc-metal`` at sign-off (+0.098 ns each); the margin in the plan, measured again by ``make hold-margin``
      - passes
+
+Release 1.4
+-----------
+
+The plan's section on the deep-buffer derivative was read by one reviewer who had the requirements, the plan and the kit's SRAM views, and who looked for faults in ordinary operation, at limits and mode changes, and against the budgets (D1 to D6). Occupancy and close times were checked with the reviewer's own queue simulation of 10^6 events. The reviewer found the 1024x32 read path sound with the clock lead (0.27 ns before it, about 1.0 ns with it), the arbiter's address paths sound, and 1,024 words enough at 140 kHz (simulated peak 745 words).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 15 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - high
+     - Built from the frozen RTL alone, the derivative would send zeros in trailer bits 21:16 and have no ``BUSY_MASK``, though the mask is required in every trailer. At 140 kHz close times reach 42 us at the 99.9th percentile, so with a 50 us ``TIMEOUT`` about 1.5e-4 of events would lose a column's hits with no flag.
+     - The derivative's RTL is the frozen RTL with the late change's, the busy mask's and its own patches applied in that order to a copy (``scripts/deep.mk``). ``BUSY_MASK`` is an ordinary register on a scan chain.
+     - the late change's and busy mask's bench cases in the derivative's twelve runs on its RTL and both netlists, and the large-event run, which checks every trailer's mask (sign-off of ``bahia_roc_deep``, record Deep-buffer derivative)
+     - see record
+   * - D2
+     - high
+     - Making the depth a parameter of the shared RTL edits frozen files that the late and busy-mask patches also edit, so those patches may fail or apply with fuzz, and a changed late or metal-only netlist, floorplan or clock script would pass a check of the frozen netlist alone.
+     - The base's RTL, constraints, flow scripts, settings and patches are unchanged since release 1.3 (commit 722c7d4). The derivative's changes are patches in ``deep/`` on a copy, with its own setup, floorplan and clock files in ``flow/deep/``. The base's three netlists and routed DEFs are held against digests of make signoff 7.
+     - ``make base-digests`` (6 of 6 on make signoff 7's build) and ``make base-digests-bad`` (a moved cell, a missing database); the digests of every rebuild of the base in make signoff
+     - passes on the release build
+   * - D3
+     - medium
+     - The plan's 2,238 um core (74 steps) assumed standard cells of about 0.70 mm2 or less, while the base's freeze area of 0.766 mm2 would give 75 or 76 steps.
+     - The outline comes from the derivative's own synthesis by the 52% rule, and the floorplan step prints its derivation.
+     - the floorplan step at the derivative's RTL freeze: 757,875 um2 of cells, 75.19 steps, core 2,268.00 um (plan, section Outline)
+     - passes
+   * - D4
+     - medium
+     - With the east status stack's east side on the keep-out's west edge, the channels above y = 1,690 open into the keep-out, losing a spare-module mouth and leaving the framer-to-gearbox bus one or two 63 um channels.
+     - The east status stack stands 60 um west of the keep-out, leaving an east passage along its edge down to the east strip. Every status channel opens at both ends outside the keep-out.
+     - own checks ``floorplan`` and ``spare_sea`` on the derivative's layout, and the track budget of the east passage (plan, section Floorplan)
+     - see record
+   * - D5
+     - medium
+     - The large-event ``TIMEOUT`` is near 11,000 core cycles, which needs 14 bits. A 12-bit field or age counter (35.6 us) would time out 3.8e-3 of events.
+     - The ``TIMEOUT`` register and the entry's age are 16 bits wide in the frozen RTL, so the derivative's patch widens nothing. The integration notes give 12,710 cycles for large events.
+     - ``+test=bcid,poisson,large_event`` on the derivative with 12,710 cycles programmed: 1,000 triggers at 140 kHz, no event timed out
+     - see record
+   * - D6
+     - medium
+     - The base's workload run uses periodic triggers, while the occupancy model takes random ones. Under Poisson triggers at 1 MHz a hit link busy 70% of the time starts some events late, so the mean close is 6.6 us and 4% of events pass the 10 us reset value of ``TIMEOUT``, whose late hits are then discarded.
+     - Every database gets a 1 MHz run with Poisson triggers and Poisson hits, which gives ``FIGURE sustained_trigger_khz`` and prints the share that the reset value would time out. The integration notes give ``TIMEOUT`` by workload. The occupancy model now has the link queue, with which 31 entries left ``busy`` from occupancy at 1.1e-5 of the time, so the derivative takes 32. The base's reset value and depth are frozen RTL and stay open items of the base.
+     - ``+test=bcid,poisson`` on every database (1,000 triggers, 3,910 cycles programmed, 3.9% of events past 10 us with Verilator's seed 1); ``python3 doc/occupancy.py``
+     - passes on the derivative; open in the base

@@ -1225,3 +1225,5 @@ The floorplan step derives the side from the derivative's own synthesis, with ev
 
 The core is 2,268.00 um (75 steps), the die 2,948.64 um (8,694,478 um2), and the coordinates above are those of the architecture's plan. With 31 entries the same step printed 744,125 um2 of cells, 74.99 steps and a core of 74 steps (2,237.76 um at 53.4%), so the 32nd entry moved the outline by one step. The Makefile now gives the floorplan this side (``DEEP_CORE_SIDE``) instead of deriving it.
 
+The frozen RTL synthesizes to 30,454 logic cells, against 28,932 for the metal-only change's sources (the base's 28,752, the busy mask's 180). With 31 entries it gave 29,273, so the late change and the 10-bit data addresses cost 341 cells and the 32nd entry 1,181. The own check ``cell_count`` holds the derivative's synthesis to 30,454 within 0.5%.
+
