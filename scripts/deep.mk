@@ -80,3 +80,9 @@ deep-ci: deep-bench deep-large-event-bad deep-place deep-check deep-equivalence 
 deep-large-event-bad: $(METAL_SOURCES)/design.json
 	python3 tests/cases/large_event_512_words.py --sources $(METAL_SOURCES) \
 	    --folder $(BUILD)/cases/large_event_512_words --simulate '$(SIMULATE_RTL)'
+
+# Layout picture of the derivative, generated from its final DEF by flow/image.tcl in its tree
+doc/layout_deep.png: deep-final
+	cd $(DEEP_ROOT) && DEF=$(abspath $(DEEP))/final/$(TOP).def IMAGE=$(abspath $(DEEP))/final/$(TOP).png RESOLUTION=3.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl
+	convert $(DEEP)/final/$(TOP).png -colors 32 $@
