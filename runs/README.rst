@@ -429,3 +429,39 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.0% (all three)
      - `release-1-3 <release-1-3.rst>`_
+   * - wire estimates on release 1.3 (control and corrected)
+     - final routes of the base from its floorplan, twice
+     - +1.287 / +0.830 (last report)
+     - 0
+     - +0.098 / +0.098
+     - 0
+     - 0
+     -
+     - `wire-estimates <wire-estimates.rst>`_
+   * - derivative pass 1 (31 entries, 74 steps)
+     - final routes
+     - +0.525 (flow)
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 56.3%
+     - `deep-first-pass <deep-first-pass.rst>`_
+   * - derivative pass 2 (32 entries, 75 steps, base estimates), sign-off
+     - whole sign-off, FAIL on the 31-entry bench alone
+     - +0.582
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 55.1%
+     - `deep-first-pass <deep-first-pass.rst>`_
+   * - derivative at RTL freeze (corrected estimates), sign-off with record
+     - whole sign-off, PASS (29 checks), own checks 11 of 11
+     - +0.512
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 55.0%
+     - `deep-rtl-freeze <deep-rtl-freeze.rst>`_

@@ -58,3 +58,25 @@ bahia_roc-metal,setup_slack_ns,0.312649
 bahia_roc-metal,synth_cells,30140
 bahia_roc-metal,timed_endpoints,60964
 bahia_roc-metal,wire_length_um,3.03301e+06
+bahia_roc_deep,bench_large_event_dropped_hits,0
+bahia_roc_deep,bench_large_event_peak_data_words,240
+bahia_roc_deep,bench_large_event_trigger_khz,140
+bahia_roc_deep,bench_link_load_pct,85
+bahia_roc_deep,bench_peak_occupancy,3
+bahia_roc_deep,bench_sustained_trigger_khz,1000
+bahia_roc_deep,bench_workload_end_ns,127154
+bahia_roc_deep,bench_workload_start_ns,27154
+bahia_roc_deep,cell_area_um2,898190
+bahia_roc_deep,core_area_um2,5.14382e+06
+bahia_roc_deep,core_power_mw,29.0831
+bahia_roc_deep,die_area_um2,8.69448e+06
+bahia_roc_deep,excepted_endpoints,942
+bahia_roc_deep,exceptions,28
+bahia_roc_deep,hold_slack_ns,0.096495
+bahia_roc_deep,max_delays_ns,54.195
+bahia_roc_deep,period_ns,8.695
+bahia_roc_deep,power_mw,46.707
+bahia_roc_deep,setup_slack_ns,0.512305
+bahia_roc_deep,synth_cells,31789
+bahia_roc_deep,timed_endpoints,62296
+bahia_roc_deep,wire_length_um,3.03803e+06
