@@ -328,7 +328,7 @@ The plan's section on the deep-buffer derivative was read by one reviewer who ha
      - Built from the frozen RTL alone, the derivative would send zeros in trailer bits 21:16 and have no ``BUSY_MASK``, though the mask is required in every trailer. At 140 kHz close times reach 42 us at the 99.9th percentile, so with a 50 us ``TIMEOUT`` about 1.5e-4 of events would lose a column's hits with no flag.
      - The derivative's RTL is the frozen RTL with the late change's, the busy mask's and its own patches applied in that order to a copy (``scripts/deep.mk``). ``BUSY_MASK`` is an ordinary register on a scan chain.
      - the late change's and busy mask's bench cases in the derivative's twelve runs on its RTL and both netlists, and the large-event run, which checks every trailer's mask (sign-off of ``bahia_roc_deep``, record Deep-buffer derivative)
-     - see record
+     - passes, sign-off of the freeze database (SIGNOFF PASS) and own checks 11 of 11
    * - D2
      - high
      - Making the depth a parameter of the shared RTL edits frozen files that the late and busy-mask patches also edit, so those patches may fail or apply with fuzz, and a changed late or metal-only netlist, floorplan or clock script would pass a check of the frozen netlist alone.
@@ -346,13 +346,13 @@ The plan's section on the deep-buffer derivative was read by one reviewer who ha
      - With the east status stack's east side on the keep-out's west edge, the channels above y = 1,690 open into the keep-out, losing a spare-module mouth and leaving the framer-to-gearbox bus one or two 63 um channels.
      - The east status stack stands 60 um west of the keep-out, leaving an east passage along its edge down to the east strip. Every status channel opens at both ends outside the keep-out.
      - own checks ``floorplan`` and ``spare_sea`` on the derivative's layout, and the track budget of the east passage (plan, section Floorplan)
-     - see record
+     - passes, sign-off of the freeze database (SIGNOFF PASS) and own checks 11 of 11
    * - D5
      - medium
      - The large-event ``TIMEOUT`` is near 11,000 core cycles, which needs 14 bits. A 12-bit field or age counter (35.6 us) would time out 3.8e-3 of events.
      - The ``TIMEOUT`` register and the entry's age are 16 bits wide in the frozen RTL, so the derivative's patch widens nothing. The integration notes give 12,710 cycles for large events.
      - ``+test=bcid,poisson,large_event`` on the derivative with 12,710 cycles programmed: 1,000 triggers at 140 kHz, no event timed out
-     - see record
+     - passes, sign-off of the freeze database (SIGNOFF PASS) and own checks 11 of 11
    * - D6
      - medium
      - The base's workload run uses periodic triggers, while the occupancy model takes random ones. Under Poisson triggers at 1 MHz a hit link busy 70% of the time starts some events late, so the mean close is 6.6 us and 4% of events pass the 10 us reset value of ``TIMEOUT``, whose late hits are then discarded.
