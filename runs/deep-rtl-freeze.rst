@@ -109,4 +109,8 @@ Its figures went to ``runs/signoff.csv`` as the derivative's first record. The p
      - 2,086 to 2,088 flops in four chains
      - own check ``scan_shift``
 
-Not run on the freeze database: ``make hold-margin`` and ``make kit-timing``, and the release run, which waits for the outline to join the locked limits.
+The base was rebuilt from the same sources through its three databases (``make metal`` with 8 threads in ``/var/cache/bahia-roc/base14``), and ``make base-digests`` found all six netlists and routed DEFs equal to make signoff 7's::
+
+    base_digests: PASS 6 of 6 files in /var/cache/bahia-roc/base14 match runs/base_digests.txt
+
+Not run on the freeze database: ``make hold-margin`` and ``make kit-timing``, and the release run, which waits for the outline to join the locked limits. ``make signoff`` with all four databases in one clean build was not run: the base's rebuild, the derivative's build and its sign-off ran as separate steps, in separate build folders.
