@@ -1128,6 +1128,8 @@ Read path
 
 The 1024x32's read access is the path that tightens. Its Liberty gives B_CLK to B_DOUT as 7.41 ns at slow into the smallest load, 7.47 ns at a 0.15 ns clock slew and 5 fF, and 7.84 ns with the 5% derate. With 0.26 ns of setup uncertainty and the 0.32 ns setup of a scan flop, 0.27 ns of the 8.695 ns period remain before any clock lead. The clock stage gives each read clock pin a lead of 0.80 ns at slow on the leaves of its tree (release 1.3's setting), which leaves the capture registers about 1.0 ns. The same lead comes off the arbiter's address and enable paths into port B, which start at leaves and end at the SRAM, so those paths must stay short.
 
+At the derivative's freeze sign-off (run record Derivative RTL freeze) the read paths of the six data SRAMs keep +0.584, +0.879, +0.610, +0.836, +0.512 and +0.750 ns at slow (columns 0 to 5), the worst path of the chip being column 4's. The read taps got leads of 0.54 to 0.88 ns. The arbiter's enable and address paths into port B keep at least +5.623 ns (column 3's ``B_MEN``).
+
 Floorplan
 ^^^^^^^^^
 
