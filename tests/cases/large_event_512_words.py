@@ -17,7 +17,9 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
     options = parser.parse_args()
-    os.makedirs(options.folder, exist_ok=True)
+    # The simulator runs inside the copy, so every path handed to it is absolute
+    folder = os.path.abspath(options.folder)
+    os.makedirs(folder, exist_ok=True)
     sources = os.path.abspath(options.sources)
 
     # The copy must have the base's 9-bit data address
@@ -38,12 +40,12 @@ def main():
     for name in design["files"]:
         inside = os.path.join(sources, name)
         lines.append(inside if os.path.exists(inside) else os.path.abspath(name))
-    files = os.path.join(options.folder, "files.f")
+    files = os.path.join(folder, "files.f")
     with open(files, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
     command = options.simulate.format(top="bahia_roc_tb", files=files) + " " + PLUSARGS
-    log = os.path.join(options.folder, "large_event_512_words.log")
+    log = os.path.join(folder, "large_event_512_words.log")
     print(f"running: {command}")
     with open(log, "w") as stream:
         done = subprocess.run(shlex.split(command), stdout=stream, stderr=subprocess.STDOUT, cwd=sources, timeout=1800)
@@ -59,6 +61,8 @@ def main():
     if failed and case and int(case.group(1)) > 0 and dropped and int(dropped.group(1)) > 0:
         print(f"large_event_512_words: FAIL as expected, {dropped.group(1)} hits dropped (log {log})")
         return 0
+    for line in text.splitlines()[-10:]:
+        print(f"  | {line}")
     print(f"large_event_512_words: the run did not fail on dropped hits (exit {done.returncode}, log {log})")
     return 1
 
