@@ -113,4 +113,14 @@ The base was rebuilt from the same sources through its three databases (``make m
 
     base_digests: PASS 6 of 6 files in /var/cache/bahia-roc/base14 match runs/base_digests.txt
 
-Not run on the freeze database: ``make hold-margin`` and ``make kit-timing``, and the release run, which waits for the outline to join the locked limits. ``make signoff`` with all four databases in one clean build was not run: the base's rebuild, the derivative's build and its sign-off ran as separate steps, in separate build folders.
+``make deep-kit-timing`` timed the freeze database with the kit's newer standard-cell Liberty, on the parasitics and constraints of the sign-off run above (``/var/cache/bahia-roc/dev14b``, 4 threads)::
+
+    FIGURE kit Liberty slow func setup +0.4831 ns at u_core.g_column[4].u_data_fifo.rd_data[25]$_DFF_P_/D
+    FIGURE kit Liberty slow func hold +0.1736 ns at u_core.g_column[4].u_data_fifo.g_data.u_sram.u_macro/A_DIN[22]
+    FIGURE kit Liberty slow shift setup +0.9551 ns at spi_miso
+    FIGURE kit Liberty fast func hold +0.0760 ns at u_core.g_column[4].u_data_fifo.g_data.u_sram.u_macro/B_ADDR[7]
+    FIGURE kit Liberty fast capture hold +0.0889 ns at u_core.u_trig.g_entry[21].word[24]$_DFF_P_/SCD
+
+Both stay positive with it: setup 29 ps under sign-off's +0.512 ns on the same column 4 read path, and hold at the fast corner 20 ps under sign-off's +0.096 ns, as in release 1.3 (+0.078 ns against +0.098 ns).
+
+Not run on the freeze database: ``make hold-margin``, whose fourth part is a change on a signed-off database that the derivative does not have, and the release run, which waits for the outline to join the locked limits. ``make signoff`` with all four databases in one clean build was not run: the base's rebuild, the derivative's build and its sign-off ran as separate steps, in separate build folders.

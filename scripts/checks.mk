@@ -245,6 +245,7 @@ ENDPOINT_SLACKS = SLACK_CORNER=$(3) SLACK_CELLS=$(4) SLACK_DEF=$(1) \
 
 MARGIN_DIR ?= $(BUILD)/margin
 SIGNOFF_ROOT ?= $(BUILD)/signoff
+KIT_SIGNOFF ?= $(SIGNOFF_ROOT)/$(TOP)
 
 .PHONY: kit-timing hold-margin
 
@@ -252,7 +253,7 @@ SIGNOFF_ROOT ?= $(BUILD)/signoff
 kit-timing:
 	mkdir -p $(MARGIN_DIR)
 	for corner in slow fast; do \
-	    $(call ENDPOINT_SLACKS,$(BUILD)/final/$(TOP).def,$(SIGNOFF_ROOT)/$(TOP),$$corner,kit,$(MARGIN_DIR)/frozen_$${corner}_kit.tsv) || exit 1; \
+	    $(call ENDPOINT_SLACKS,$(BUILD)/final/$(TOP).def,$(KIT_SIGNOFF),$$corner,kit,$(MARGIN_DIR)/frozen_$${corner}_kit.tsv) || exit 1; \
 	    python3 scripts/worst_slacks.py $(MARGIN_DIR)/frozen_$${corner}_kit.tsv --label "kit Liberty $$corner" || exit 1; \
 	done
 

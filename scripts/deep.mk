@@ -20,7 +20,8 @@ DEEP_MAKE = $(MAKE) --no-print-directory -C $(DEEP_ROOT) BUILD=$(abspath $(DEEP)
     THREADS=$(THREADS)
 
 .PHONY: deep-tree deep-synth deep-floorplan deep-place deep-clock deep-groute deep-route deep-final deep-gds \
-    deep-handoff deep-equivalence deep-bench deep-function deep-early deep-check deep-ci deep-large-event-bad
+    deep-handoff deep-equivalence deep-bench deep-function deep-early deep-check deep-ci deep-large-event-bad \
+    deep-kit-timing
 
 deep-tree: $(DEEP_ROOT)/design.json
 
@@ -80,6 +81,10 @@ deep-ci: deep-bench deep-large-event-bad deep-place deep-check deep-equivalence 
 deep-large-event-bad: $(METAL_SOURCES)/design.json
 	python3 tests/cases/large_event_512_words.py --sources $(METAL_SOURCES) \
 	    --folder $(BUILD)/cases/large_event_512_words --simulate '$(SIMULATE_RTL)'
+
+# The derivative's layout timed with the kit's newer standard-cell Liberty on its sign-off run's parasitics
+deep-kit-timing: $(DEEP_ROOT)/design.json
+	$(DEEP_MAKE) kit-timing KIT_SIGNOFF=$(abspath $(BUILD))/signoff/$(TOP)_deep MARGIN_DIR=$(abspath $(BUILD))/margin-deep
 
 # Layout picture of the derivative, generated from its final DEF by flow/image.tcl in its tree
 doc/layout_deep.png: deep-final
