@@ -27,12 +27,20 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/report.tcl flow/timing.tcl
 
 
 .PHONY: function
-.PHONY: all ci synth floorplan place clock groute route final gds handoff signoff early check check-bad equivalence bench image clean \
+.PHONY: all ci ci-parts synth floorplan place clock groute route final gds handoff signoff early check check-bad equivalence bench image clean \
     late-sources late-synth late late-gds late-handoff late-equivalence
 
 all: groute check equivalence early
 
-ci: function place check check-bad equivalence early deep-ci
+# CI runs its parts three at a time: the two benches, which spend most of their time compiling, beside the
+# flow through placement of both chips
+CI_JOBS ?= 3
+CI_THREADS ?= 5
+
+ci:
+	$(MAKE) -j $(CI_JOBS) THREADS=$(CI_THREADS) ci-parts
+
+ci-parts: function deep-bench place check check-bad equivalence early deep-ci
 
 # Synthesis
 synth: $(NETLIST)

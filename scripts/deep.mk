@@ -76,6 +76,10 @@ deep-check: deep-place
 
 deep-ci: deep-bench deep-large-event-bad deep-place deep-check deep-equivalence deep-early
 
+# The derivative's stages run in a make of their own, so equivalence waits for placement there rather than
+# build it a second time beside it
+deep-equivalence: deep-place
+
 # The large-event run must fail on the base's 512-word data FIFO: it is forced onto the metal-only
 # change's sources, whose data address has 9 bits, and this target passes only if it drops hits there
 deep-large-event-bad: $(METAL_SOURCES)/design.json
