@@ -465,3 +465,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.0%
      - `deep-rtl-freeze <deep-rtl-freeze.rst>`_
+   * - make signoff 8 (four databases)
+     - whole sign-off of the four databases from a fresh clone, PASS on all four, own checks 43 of 43, base digests 6 of 6
+     - +1.287 / +1.287 / +0.313 / +0.512
+     - 0
+     - +0.098 / +0.098 / +0.098 / +0.096
+     - 0
+     - 0
+     - 55.0% (all four)
+     - `make-signoff-8 <make-signoff-8.rst>`_
