@@ -123,4 +123,4 @@ The base was rebuilt from the same sources through its three databases (``make m
 
 Both stay positive with it: setup 29 ps under sign-off's +0.512 ns on the same column 4 read path, and hold at the fast corner 20 ps under sign-off's +0.096 ns, as in release 1.3 (+0.078 ns against +0.098 ns).
 
-Not run on the freeze database: ``make hold-margin``, whose fourth part is a change on a signed-off database that the derivative does not have, and the release run, which waits for the outline to join the locked limits. ``make signoff`` with all four databases in one clean build was not run: the base's rebuild, the derivative's build and its sign-off ran as separate steps, in separate build folders.
+Not run on the freeze database: ``make hold-margin``, whose fourth part is a change on a signed-off database that the derivative does not have, and the release run, which waits for the outline to join the locked limits. ``make signoff`` with all four databases in one clean build was not run: the base's rebuild, the derivative's build and its sign-off ran as separate steps, in separate build folders. It ran later as make signoff 8, which passed on all four databases (record make signoff 8).
