@@ -4,7 +4,8 @@
 // freed to the writer only after its read edge. Levels are registers that already count the side's own access.
 module col_fifo #(
   parameter int DATA_BITS = 32,
-  parameter int ADDR_BITS = 9
+  parameter int ADDR_BITS = 9,
+  parameter bit READ_SKIP = 1'b1
 ) (
   input  logic                 wr_clk,
   input  logic                 wr_rst_n,
@@ -97,18 +98,45 @@ module col_fifo #(
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_ptr           <= '0;
-      rd_gray          <= '0;
       wr_ptr_at_reader <= '0;
       rd_level         <= '0;
       read_issued      <= 1'b0;
       rd_valid         <= 1'b0;
     end else begin
       rd_ptr           <= rd_ptr_next;
-      rd_gray          <= rd_ptr ^ (rd_ptr >> 1);
       wr_ptr_at_reader <= gray_to_binary(wr_gray_synced);
       rd_level         <= wr_ptr_at_reader - rd_ptr_next;
       read_issued      <= rd_en;
       rd_valid         <= read_issued;
+    end
+  end
+
+  // Read pointer shown to the writer
+  // A skip moves rd_ptr by many words at one edge, and a Gray value sampled while several of its
+  // bits change can decode to any number around the jump. The writer is therefore shown a copy
+  // that steps one word a core cycle until it reaches rd_ptr.
+  if (READ_SKIP) begin : g_shown_stepped
+    logic [PTR_BITS-1:0] rd_ptr_shown;
+    logic [PTR_BITS-1:0] rd_ptr_shown_next;
+
+    assign rd_ptr_shown_next = rd_ptr_shown + PTR_BITS'(rd_ptr_shown != rd_ptr);
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        rd_ptr_shown <= '0;
+        rd_gray      <= '0;
+      end else begin
+        rd_ptr_shown <= rd_ptr_shown_next;
+        rd_gray      <= rd_ptr_shown_next ^ (rd_ptr_shown_next >> 1);
+      end
+    end
+  end else begin : g_shown_direct
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        rd_gray <= '0;
+      end else begin
+        rd_gray <= rd_ptr ^ (rd_ptr >> 1);
+      end
     end
   end
 
@@ -152,6 +180,11 @@ module col_fifo #(
   end
 
   // Caller errors
+  skip_without_stepping: assert property (
+    @(posedge rd_clk) disable iff (!rd_rst_n || !reset_seen)
+    READ_SKIP || rd_skip == '0
+  );
+
   read_within_level: assert property (
     @(posedge rd_clk) disable iff (!rd_rst_n || !reset_seen)
     (PTR_BITS + 1)'(rd_skip) + (PTR_BITS + 1)'(rd_en) <= (PTR_BITS + 1)'(rd_level)

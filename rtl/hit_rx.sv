@@ -11,6 +11,7 @@ module hit_rx
   input  logic [3:0]  hit_data,
   input  logic        hit_frame,
   input  logic        column_enable,
+  input  logic        hold_errors,
 
   output logic        data_wr_en,
   output logic [31:0] data_wr_data,
@@ -173,14 +174,15 @@ module hit_rx
   end
 
   // Error toggles
-  // These run on the chip reset, so that a datapath soft reset never looks like an error.
+  // These run on the chip reset and hold while the soft reset clears the receiver, so that
+  // a datapath soft reset never looks like an error.
   always_ff @(posedge clk_bunch or negedge bunch_rst_n) begin
     if (!bunch_rst_n) begin
       framing_toggle       <= 1'b0;
       dropped_hit_toggle   <= 1'b0;
       tag_error_toggle     <= 1'b0;
       event_dropped_toggle <= 1'b0;
-    end else begin
+    end else if (!hold_errors) begin
       framing_toggle       <= framing_toggle ^ (word_end && !is_hit && !is_end_of_event);
       dropped_hit_toggle   <= dropped_hit_toggle ^ drop_hit;
       tag_error_toggle     <= tag_error_toggle ^ tag_error;

@@ -21,7 +21,8 @@ module reset_ctrl
   output logic dp_bunch_rst_n,
   output logic dp_link_rst_n,
   output logic soft_busy,
-  output logic force_busy
+  output logic force_busy,
+  output logic rx_hold
 );
 
   // Chip resets
@@ -60,6 +61,10 @@ module reset_ctrl
   // Soft reset sequence
   localparam int PHASE_BITS = $clog2(SOFT_RESET_LEAD + 1);
 
+  // soft_hold rises this many core cycles before the datapath reset, which is more than its
+  // synchronizer into the bunch domain takes (three bunch cycles)
+  localparam int HOLD_LEAD = 16;
+
   typedef enum logic [1:0] {
     SOFT_IDLE,
     SOFT_LEAD,
@@ -70,6 +75,7 @@ module reset_ctrl
   soft_state_t           soft_state;
   logic [PHASE_BITS-1:0] soft_count;
   logic                  soft_active;
+  logic                  soft_hold;
   logic                  datapath_ready_core;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -78,6 +84,7 @@ module reset_ctrl
       soft_count  <= '0;
       soft_busy   <= 1'b0;
       soft_active <= 1'b0;
+      soft_hold   <= 1'b0;
     end else begin
       case (soft_state)
         SOFT_IDLE: begin
@@ -89,6 +96,9 @@ module reset_ctrl
         end
         SOFT_LEAD: begin
           soft_count <= soft_count - 1'b1;
+          if (soft_count == PHASE_BITS'(HOLD_LEAD)) begin
+            soft_hold <= 1'b1;
+          end
           if (soft_count == '0) begin
             soft_state  <= SOFT_ACTIVE;
             soft_count  <= PHASE_BITS'(SOFT_RESET_LENGTH - 1);
@@ -100,6 +110,7 @@ module reset_ctrl
           if (soft_count == '0) begin
             soft_state  <= SOFT_WAIT;
             soft_active <= 1'b0;
+            soft_hold   <= 1'b0;
           end
         end
         default: begin
@@ -174,6 +185,17 @@ module reset_ctrl
       force_busy     <= ~(dp_core_bunch & dp_link_bunch) | soft_busy_bunch;
     end
   end
+
+  // Receiver error hold
+  // The datapath reset reaches the receivers' registers at a time unrelated to clk_bunch, and a
+  // bunch edge in the middle of it can see a half-cleared word. Their error toggles are held from
+  // before the reset until it has ended, so that the soft reset never counts an error.
+  sync_2ff #(.WIDTH(1)) u_rx_hold_sync (
+    .clk   (clk_bunch),
+    .rst_n (bunch_rst_n),
+    .d     (soft_hold),
+    .q     (rx_hold)
+  );
 
   // Ready report to the core
   sync_2ff #(.WIDTH(1)) u_ready_sync (

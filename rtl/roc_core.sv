@@ -31,6 +31,7 @@ module roc_core
   logic dp_link_rst_n;
   logic soft_reset_req;
   logic force_busy;
+  logic rx_hold;
 
   reset_ctrl u_resets (
     .clk_core       (clk_core),
@@ -48,7 +49,8 @@ module roc_core
     .dp_bunch_rst_n (dp_bunch_rst_n),
     .dp_link_rst_n  (dp_link_rst_n),
     .soft_busy      (),
-    .force_busy     (force_busy)
+    .force_busy     (force_busy),
+    .rx_hold        (rx_hold)
   );
 
   // Bunch-domain configuration
@@ -86,6 +88,7 @@ module roc_core
       .hit_data             (hit_data[4*c +: 4]),
       .hit_frame            (hit_frame[c]),
       .column_enable        (column_enable_bunch[c]),
+      .hold_errors          (rx_hold),
       .data_wr_en           (data_wr_en),
       .data_wr_data         (data_wr_data),
       .data_wr_full         (data_wr_full),
@@ -121,7 +124,8 @@ module roc_core
     // Records are never skipped, only read one at a time
     col_fifo #(
       .DATA_BITS (16),
-      .ADDR_BITS (STATUS_ADDR_BITS)
+      .ADDR_BITS (STATUS_ADDR_BITS),
+      .READ_SKIP (1'b0)
     ) u_status_fifo (
       .wr_clk    (clk_bunch),
       .wr_rst_n  (dp_bunch_rst_n),
@@ -192,6 +196,7 @@ module roc_core
   supervisor u_supervisor (
     .clk             (clk_core),
     .rst_n           (dp_core_rst_n),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .status_rd_en    (status_rd_en),
     .status_rd_data  (status_rd_data),

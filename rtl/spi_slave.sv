@@ -25,6 +25,7 @@ module spi_slave (
   logic [5:0]  bit_count;
   logic [14:0] shift_in;
   logic        read_transfer;
+  logic        cut;
   logic        address_edge;
   logic        last_edge;
 
@@ -48,6 +49,18 @@ module spi_slave (
     end
   end
 
+  // Transfer cut by rst_n
+  // The held registers leave reset two spi_sclk edges after rst_n rises, which can fall inside a transfer
+  // that began before the reset. After rst_n they are in reset at the first two edges of a transfer and
+  // never later, so a transfer that finds them in reset at a later edge is cut and does nothing.
+  always_ff @(posedge clk_spi or negedge shift_rst_n) begin
+    if (!shift_rst_n) begin
+      cut <= 1'b0;
+    end else if (!spi_rst_n && bit_count > 6'd1) begin
+      cut <= 1'b1;
+    end
+  end
+
   // Held address, held write and request toggles
   logic [6:0]  address_held;
   logic [6:0]  wr_addr;
@@ -62,7 +75,7 @@ module spi_slave (
       wr_data      <= '0;
       rd_req       <= 1'b0;
       wr_req       <= 1'b0;
-    end else begin
+    end else if (!cut) begin
       if (address_edge) begin
         address_held <= {shift_in[5:0], spi_mosi};
         if (shift_in[6]) begin
@@ -96,7 +109,7 @@ module spi_slave (
     if (!shift_rst_n) begin
       miso_shift <= '0;
     end else if (bit_count == 6'd16) begin
-      miso_shift <= (read_transfer && (rd_ack_spi == rd_req)) ? read_hold : '0;
+      miso_shift <= (read_transfer && !cut && (rd_ack_spi == rd_req)) ? read_hold : '0;
     end else begin
       miso_shift <= {miso_shift[14:0], 1'b0};
     end

@@ -14,6 +14,7 @@ module supervisor
 ) (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        core_rst_n,
   input  logic                                        scan_en,
 
   // Status FIFOs
@@ -415,29 +416,34 @@ module supervisor
     end
 
     // Last accepted number; future records leave it alone.
-    // A column enabled again starts 128 below the next allocation, so that a column
-    // switched off for a long time does not read its new records against an old number.
+    // It runs on the chip reset: the soft reset keeps the trigger numbers and so does the
+    // front-end, and a lagging column's old records must still extend to their own numbers.
+    // A column is seeded 128 below the first allocation after rst_n. A column enabled again
+    // starts 128 below the next allocation, so that a column switched off for a long time
+    // does not read its new records against an old number.
     assign enable_rise[c] = column_enable[c] & ~enable_last[c];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         enable_last[c] <= 1'b1;
       end else begin
         enable_last[c] <= column_enable[c];
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         fresh[c] <= 1'b1;
         last[c]  <= '0;
-      end else if (enable_rise[c] && started) begin
-        last[c] <= alloc - TAG_WINDOW;
+      end else if (enable_rise[c]) begin
+        fresh[c] <= ~started & ~first_alloc;
+        last[c]  <= started ? alloc - TAG_WINDOW : seed;
       end else if (pop[c] && !(error_future[c] || future)) begin
         fresh[c] <= 1'b0;
         last[c]  <= record_number[c];
       end else if (fresh[c] && !started) begin
-        last[c] <= seed;
+        fresh[c] <= ~first_alloc;
+        last[c]  <= seed;
       end
     end
 
