@@ -72,7 +72,7 @@ reason = "negative-level lockup latches that the scan stitching puts where a cha
 # Clock-domain crossings of the functional mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.g_column[*].u_data_fifo.rd_gray", "u_core.g_column[*].u_data_fifo.wr_gray", "u_core.g_column[*].u_rx.dropped_hit_toggle", "u_core.g_column[*].u_rx.event_dropped_toggle", "u_core.g_column[*].u_rx.framing_toggle", "u_core.g_column[*].u_rx.tag_error_toggle", "u_core.g_column[*].u_status_fifo.rd_gray", "u_core.g_column[*].u_status_fifo.wr_gray", "u_core.u_gearbox.rd_gray", "u_core.u_gearbox.wr_gray", "u_core.u_regs.config_ack", "u_core.u_regs.config_req", "u_core.u_regs.error_level", "u_core.u_resets.soft_busy", "u_core.u_spi.rd_ack", "u_core.u_spi.rd_req", "u_core.u_spi.wr_req", "u_core.u_trig.busy", "u_core.u_trig.rd_gray", "u_core.u_trig.trigger_gray", "u_core.u_trig.wr_gray"]
+from = ["u_core.g_column[*].u_data_fifo.rd_gray", "u_core.g_column[*].u_data_fifo.wr_gray", "u_core.g_column[*].u_rx.dropped_hit_toggle", "u_core.g_column[*].u_rx.event_dropped_toggle", "u_core.g_column[*].u_rx.framing_toggle", "u_core.g_column[*].u_rx.tag_error_toggle", "u_core.g_column[*].u_status_fifo.rd_gray", "u_core.g_column[*].u_status_fifo.wr_gray", "u_core.u_gearbox.rd_gray", "u_core.u_gearbox.wr_gray", "u_core.u_regs.config_ack", "u_core.u_regs.config_req", "u_core.u_regs.error_level", "u_core.u_resets.soft_busy", "u_core.u_resets.soft_hold", "u_core.u_spi.rd_ack", "u_core.u_spi.rd_req", "u_core.u_spi.wr_req", "u_core.u_trig.busy", "u_core.u_trig.rd_gray", "u_core.u_trig.trigger_gray", "u_core.u_trig.wr_gray"]
 reason = "Gray-coded FIFO pointers, event toggles, request and acknowledge toggles and slow levels, each through a two-stage sync_2ff"
 
 [[crossing]]
