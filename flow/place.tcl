@@ -84,8 +84,9 @@ foreach inst [$block getInsts] {
         puts $stream "register [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $domain"
     }
 }
+# The corner zones keep the sea out too, since a fixed module under a zone fails the placement check
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     puts $stream "keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]"
 }

@@ -3,12 +3,10 @@
 # models are copies that take the late change's patches, the busy mask's and then those in deep/. Its
 # flow, checks and tool scripts are copies of the shared ones with the 1024x32 data SRAM named wherever
 # they name the 512x32. Its block files in flow/deep/ take the place of the shared setup, floorplan and
-# clock files, and deep/flow.patch changes the shared flow where the derivative needs it. The base's
-# Makefile then runs in that tree, with the derivative's build folder.
+# clock files. The base's Makefile then runs in that tree, with the derivative's build folder.
 DEEP := $(BUILD)/deep
 DEEP_ROOT := $(DEEP)/root
-DEEP_FLOW_PATCH := deep/flow.patch
-DEEP_PATCHES := $(filter-out $(DEEP_FLOW_PATCH),$(sort $(wildcard deep/*.patch)))
+DEEP_PATCHES := $(sort $(wildcard deep/*.patch))
 DEEP_BLOCK_FILES := $(sort $(wildcard flow/deep/*))
 DEEP_SHARED := $(wildcard flow/*.tcl flow/*.py scripts/*.py scripts/*.tcl scripts/*.mk tools/*.tcl tools/*.sh tools/*.py tools/*.mk) Makefile
 # Core side in um, fixed at the derivative's RTL freeze. The floorplan step derived it from 52% utilization
@@ -28,7 +26,7 @@ deep-tree: $(DEEP_ROOT)/design.json
 # The tree is written to a scratch folder and synchronized by content, so a file whose content is the
 # same keeps its time and make rebuilds only the stages whose inputs changed.
 $(DEEP_ROOT)/design.json: $(ECO_PATCHES) $(METAL_PATCHES) $(DEEP_PATCHES) $(FROZEN_SOURCES) $(DEEP_BLOCK_FILES) \
-        $(DEEP_FLOW_PATCH) $(DEEP_SHARED) scripts/deep.mk
+        $(DEEP_SHARED) scripts/deep.mk
 	rm -rf $(DEEP)/tree
 	mkdir -p $(DEEP)/tree/tests $(DEEP)/tree/flow
 	cp -r rtl tb model design.json $(DEEP)/tree/
@@ -41,7 +39,6 @@ $(DEEP_ROOT)/design.json: $(ECO_PATCHES) $(METAL_PATCHES) $(DEEP_PATCHES) $(FROZ
 	    chmod --reference=$$file $(DEEP)/tree/$$file; \
 	done
 	cp flow/deep/* $(DEEP)/tree/flow/
-	patch -d $(DEEP)/tree -p1 --no-backup-if-mismatch < $(DEEP_FLOW_PATCH)
 	for link in constraints signoff tests/cases tests/gates tests/scan; do \
 	    ln -s $(CURDIR)/$$link $(DEEP)/tree/$$link; done
 	mkdir -p $(DEEP_ROOT)
