@@ -194,7 +194,6 @@ late-equivalence: $(LATE)/final/$(TOP).odb
 
 include scripts/metal.mk
 include scripts/deep.mk
-include scripts/digests.mk
 
 # Sources, specification files and the testbench
 bench:
@@ -329,8 +328,7 @@ signoff: handoff late-handoff late-equivalence metal-handoff metal-equivalence d
 	wait $$late || status=1; \
 	wait $$metal || status=1; \
 	wait $$deep || status=1; \
-	$(MAKE) base-digests > $(BUILD)/digests.log 2>&1 || status=1; \
-	cat $(BUILD)/checks.log $(BUILD)/checks-eco.log $(BUILD)/checks-metal.log $(BUILD)/checks-deep.log $(BUILD)/digests.log; \
+	cat $(BUILD)/checks.log $(BUILD)/checks-eco.log $(BUILD)/checks-metal.log $(BUILD)/checks-deep.log; \
 	exit $$status
 
 clean:

@@ -453,7 +453,7 @@ Clocks
      - up to 10 MHz
      - runs only while ``spi_cs_n`` is low
 
-The four clocks need no phase or frequency relation to each other, and any of them may start first. A clock that is absent holds the datapath in reset with ``busy`` high. The registers stay reachable over SPI as long as ``clk_core`` runs.
+The four clocks need no phase or frequency relation to each other, and any of them may start first. A clock that is absent when a reset ends holds the datapath in reset with ``busy`` high. The registers stay reachable over SPI as long as ``clk_core`` runs.
 
 Board loads
 -----------

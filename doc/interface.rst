@@ -133,7 +133,7 @@ Clocks
      - 100 ns or more
      - SPI shift logic; runs only while ``spi_cs_n`` is low
 
-The four input clocks are asynchronous to each other. The chip tolerates any phase between them and either clock of a pair starting first.
+The four input clocks are asynchronous to each other. The chip tolerates any phase between them and either clock of a pair starting first. ``clk_link`` may stop and start again in operation: the link holds its byte and goes on with the next one.
 
 Hit link
 --------
@@ -164,12 +164,12 @@ Each link carries 32-bit words as eight nibbles on ``hitN_data[3:0]``, most sign
    * - 23:0
      - ignored (sent as zero)
 
-For every trigger, each front-end sends the hit words of that trigger, in any number including none, and then one end-of-event word with the same tag. Events follow in trigger order. A front-end may lag its triggers by any amount.
+For every trigger, each front-end sends the hit words of that trigger, in any number including none, and then one end-of-event word with the same tag. Events follow in trigger order. A front-end may lag its triggers by any amount. A column that is enabled again in ``COLUMN_ENABLE`` must send no record of a trigger 128 or more before the next one that the table allocates.
 
 Receiver
 ~~~~~~~~
 
-Each column has a data FIFO of 512 words for its hit words and a status FIFO of 256 records, both written on ``clk_bunch`` and read on ``clk_core``.
+Each column has a data FIFO of 512 words for its hit words and a status FIFO of 256 records, both written on ``clk_bunch`` and read on ``clk_core``. The receiver sees the room that reads free a few cycles late, and the words that a drain skips are freed one per core cycle.
 
 After a reset, and after a framing error, a receiver is out of step. It finds the next word boundary where the frame bit rises after being low for at least one bunch cycle, and receives every word from that one on. A word whose frame bit on nibbles 1 to 7 is neither all low nor all high is a framing error. The word is dropped, the column's framing error counter is incremented, and the receiver is out of step again. The error is only found when the eighth nibble has arrived, even if the frame bit was already mixed earlier in the word, and the search for the next word boundary starts from there. If the frame bit of the eighth nibble is low, a word can start in the next bunch cycle.
 
@@ -199,9 +199,9 @@ The receiver keeps the state of one open event per column. An event opens with i
 
 A record has 16 bits: tag in bits 15:8, stored hit count in bits 7:1, overflow flag in bit 0. The hit count is that of the words stored in the data FIFO for the event, so the records of a column always account for every word of its data FIFO.
 
-Before the first word of an event, the receiver checks that the status FIFO (256 records) has room for a record. A record that waits at the head of its FIFO has already left the FIFO's memory for the event table's head register, so up to 257 records of a column can be held. If it has none, every word of the event is dropped, its hits are counted as dropped, no record is written, and the ``EVENT_DROPPED`` error flag is set. Since the receiver is the only writer of its status FIFO, the record always finds room at the end of an admitted event.
+Before the first word of an event, the receiver checks that the status FIFO (256 records) has room for a record. A record that waits at the head of its FIFO has already left the FIFO's memory for the event table's head register, so up to 257 records of a column can be held. If it has none, every word of the event is dropped, its hits are counted as dropped (a hit with another tag counts as a tag error), no record is written, and the ``EVENT_DROPPED`` error flag is set. Since the receiver is the only writer of its status FIFO, the record always finds room at the end of an admitted event.
 
-A column whose bit in ``COLUMN_ENABLE`` is 0 ignores its link: it stores nothing and writes no record. If it has an open event when it is disabled, it writes that event's record at once (open tag, stored hits, overflow flag set), so every stored word stays accounted for. Its receiver is out of step when it is enabled again.
+A column whose bit in ``COLUMN_ENABLE`` is 0 ignores its link: it stores nothing and writes no record. If it has an open event when it is disabled, it writes that event's record at once (open tag, stored hits, overflow flag set), so every stored word stays accounted for. The event table stops waiting for the column as soon as the write reaches the core, so that record arrives late. Its receiver is out of step when it is enabled again.
 
 Triggers
 --------
@@ -221,7 +221,7 @@ Event building
 
 The event table holds ``EVENT_DEPTH`` entries (31 in this design). Entries are allocated in trigger order from the trigger FIFO while the table has room. A full table delays allocation and sets the table-full flag of the next event allocated. The timeout counts from allocation.
 
-Each column's records are read one at a time from its status FIFO. A record's 8-bit tag is extended to the 16-bit trigger number by following that column's previous records: its number is the smallest one not below the column's last accepted record with the same low eight bits. After ``rst_n`` and after a soft reset, the last accepted record of every column is taken as 128 below the first trigger that the table will allocate. When a column is enabled again in ``COLUMN_ENABLE``, its last accepted record is taken as 128 below the next trigger that the table will allocate. A record is then handled by the first matching row.
+Each column's records are read one at a time from its status FIFO. A record's 8-bit tag is extended to the 16-bit trigger number by following that column's previous records: its number is the smallest one not below the column's last accepted record with the same low eight bits. After ``rst_n``, the last accepted record of every column is taken as 128 below the first trigger that the table allocates. A soft reset keeps each column's last accepted record, so the records that a lagging front-end still sends for triggers before the reset take their own numbers and are late. When a column is enabled again in ``COLUMN_ENABLE``, its last accepted record is taken as 128 below the next trigger that the table will allocate. A record is then handled by the first matching row.
 
 .. list-table:: Record rules (n is the record's trigger number)
    :header-rows: 1
@@ -243,11 +243,11 @@ Each column's records are read one at a time from its status FIFO. A record's 8-
    * - n is newer than the newest trigger issued
      - future: error, waits as described below
 
-A duplicate or future record keeps that class while it waits at the head of its FIFO, until every entry that holds counted words of its column is freed, and its words are then discarded at once. A future record therefore stays an error even if its trigger is issued while it waits. It sets the ``RECORD_ERROR`` flag and increments ``ERROR_RECORDS``. A late record increments ``LATE_RECORDS`` and sets the ``LATE_RECORD`` flag. Counted, late and error records update the column's last accepted record, with the exception of future records.
+A duplicate or future record keeps that class while it waits at the head of its FIFO, until every entry that holds counted words of its column is freed, and its words are then discarded at once. A future record therefore stays an error even if its trigger is issued while it waits. When its words are discarded, it sets the ``RECORD_ERROR`` flag and increments ``ERROR_RECORDS``. A late record increments ``LATE_RECORDS`` and sets the ``LATE_RECORD`` flag. Counted, late and error records update the column's last accepted record, with the exception of future records.
 
 An entry closes when every column enabled in ``COLUMN_ENABLE`` has reported, or when ``TIMEOUT`` core cycles have passed since allocation. The timeout is compared for every live entry in every cycle, with the register's present value. A closed entry takes no more counted records. An entry of a lost trigger is closed at allocation.
 
-Events are drained strictly in trigger order. The oldest entry drains once it is closed. Its discard counts are skipped first, then its words are sent, and the entry is freed when its trailer is sent. Live entries plus pending triggers stay below 128 as long as ``busy`` is obeyed.
+Events are drained strictly in trigger order. The oldest entry drains once it is closed. Its discard counts are skipped first, then its words are sent, and the entry is freed when its trailer is sent. With ``TRIGGER_THRESHOLD`` at 32 or less, live entries plus pending triggers stay below 128 as long as ``busy`` is obeyed. Above 32 the trigger FIFO never raises ``busy``, and lost triggers can wait in any number.
 
 The words of one event are sent column by column in round-robin order, starting from column 0 at each event: one word from each column that still has words, in column order, until all are sent. For an event with counts (2, 0, 1, 0, 0, 3) the order is c0, c2, c5, c0, c5, c5.
 
@@ -276,15 +276,15 @@ Each event becomes one frame: a header, its hit words in the order above, and a 
    * - Bits
      - Field
    * - 31:26
-     - overflow mask (bit 26 + c for column c): the column's record had its overflow flag set
+     - overflow mask (bit 26 + c for column c): the column's counted record had its overflow flag set
    * - 25
      - lost trigger
    * - 24
      - closed by timeout
    * - 23
-     - a late record of this event was discarded
+     - a late record of this event arrived before its trailer was granted
    * - 22
-     - table was full when this trigger was waiting
+     - set in the first event allocated after the head of the trigger FIFO waited with all ``EVENT_DEPTH`` entries live
    * - 21:16
      - timed-out column mask (bit 16 + c for column c), described below; 0 in the frozen database
    * - 15:0
@@ -341,13 +341,13 @@ Back-pressure and errors
 ``busy`` is high when any of these holds:
 
 - the write-side level of the status FIFO memory of any column that is not set in ``BUSY_MASK`` is at least ``STATUS_THRESHOLD``;
-- the trigger FIFO holds at least ``TRIGGER_THRESHOLD`` triggers;
+- the trigger FIFO, counting a trigger sampled at that edge, holds at least ``TRIGGER_THRESHOLD`` triggers (so at 33 ``busy`` is high for one bunch cycle when a trigger finds the FIFO full);
 - the datapath is in reset, or any side of a datapath FIFO has not yet left reset;
 - a soft reset has been requested and has not yet ended.
 
-The status FIFO level counts the records in the SRAM as seen from the bunch clock. A record that waits in the event table's head register has left the memory and is not counted, so a column can hold one record more than the level shows.
+The status FIFO level counts the records in the SRAM as seen from the bunch clock. A record that waits in the event table's head register has left the memory and is not counted, so a column can hold one record more than the level shows. ``busy`` rises at the third ``clk_bunch`` edge after the one that samples the last nibble of the end-of-event word whose record brings the level to ``STATUS_THRESHOLD``.
 
-``busy`` is high from ``rst_n`` low until the datapath has left reset in all three datapath clock domains. The trigger system must stop sending triggers within 16 bunch cycles of ``busy`` rising. With ``TRIGGER_THRESHOLD`` at its default of 16, a trigger is then never lost.
+``busy`` is high from ``rst_n`` low until the datapath has left reset in all three datapath clock domains. ``busy`` rises at the ``clk_bunch`` edge that samples the trigger that reaches ``TRIGGER_THRESHOLD``. The trigger system may still send a trigger at each of the next 16 ``clk_bunch`` edges, and none after them. With ``TRIGGER_THRESHOLD`` at its default of 16, the FIFO then holds exactly 32 and a trigger is never lost.
 
 ``error`` is high while any bit of ``ERROR_FLAGS`` that is set in ``ERROR_MASK`` is set. It follows the register within four bunch cycles.
 
@@ -379,9 +379,9 @@ The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_s
    * - 23:16
      - turnaround, ignored; ``spi_miso`` is 0
    * - 15:0
-     - write data on ``spi_mosi``, or read data on ``spi_miso``
+     - write data on ``spi_mosi``, or read data on ``spi_miso`` (``spi_mosi`` is ignored in a read)
 
-The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value when the address has arrived (8th rising edge). A write takes effect a few core cycles after the 32nd rising edge, even if ``spi_cs_n`` rises at once. ``busy`` and the receivers act on a new ``COLUMN_ENABLE``, ``STATUS_THRESHOLD``, ``TRIGGER_THRESHOLD`` or ``BUSY_MASK`` from a ``clk_bunch`` edge that comes no sooner than four ``clk_core`` cycles plus three ``clk_bunch`` cycles and no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after the 32nd rising edge (110 ns to 143 ns at the nominal clocks). These four registers reach the bunch domain together in one transfer. A write that arrives while the bunch domain has not yet taken an earlier transfer waits for it, which can only happen while ``clk_bunch`` is absent. The bunch domain then takes the values of the earlier transfer first and, no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after that, the newest values of all four registers. So the newest value of each register always takes effect, and a value that is written over while it waits never does. A transfer that ends before its 32nd rising edge does nothing. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
+The turnaround byte gives the core clock 800 ns to fetch the read data. The value read is the register's value after the third or fourth ``clk_core`` edge that follows the 8th rising edge. A write takes effect at the fourth or fifth ``clk_core`` edge after the 32nd rising edge, even if ``spi_cs_n`` rises at once. ``busy`` acts on a new ``COLUMN_ENABLE``, ``STATUS_THRESHOLD``, ``TRIGGER_THRESHOLD`` or ``BUSY_MASK`` from a ``clk_bunch`` edge that comes no sooner than four ``clk_core`` cycles plus three ``clk_bunch`` cycles and no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after the 32nd rising edge (110 ns to 143 ns at the nominal clocks), and the receivers apply it from the nibble sampled at the ``clk_bunch`` edge before that one. These four registers reach the bunch domain together in one transfer. A write that arrives while the bunch domain has not yet taken an earlier transfer waits for it, which can only happen while ``clk_bunch`` is absent. The bunch domain then takes the values of the earlier transfer first and, no later than five ``clk_core`` cycles plus four ``clk_bunch`` cycles after that, the newest values of all four registers. So the newest value of each register always takes effect, and a value that is written over while it waits never does. A transfer that ends before its 32nd rising edge does nothing, and so does a transfer during which ``rst_n`` is low at or after its first rising edge. Bits after the 32nd are ignored. ``spi_miso`` is 0 outside the data field of a read. ``spi_cs_n`` must be high for at least 100 ns between transfers, and ``spi_sclk`` must be low when ``spi_cs_n`` falls or rises.
 
 When an SPI write and a hardware update reach the same register in one core cycle, the SPI write wins, and a counter that is cleared by a write restarts from 0 in that cycle. ``ERROR_FLAGS`` is resolved bit by bit. A bit written with 1 is cleared even if the hardware sets it in that cycle, and a hardware set of a bit written with 0 is kept.
 
@@ -442,7 +442,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - ``STATUS``
      - R
      - 
-     - bit 0 ``busy``, bit 1 table full, bit 2 a frame is being drained
+     - bit 0 ``busy``, bit 1 table full, bit 2 from the grant of a frame's header to the grant of its trailer (a grant comes at least five core cycles before its word reaches the link)
    * - ``7'h09``
      - ``OCCUPANCY``
      - R
@@ -452,7 +452,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - ``PEAK_OCCUPANCY``
      - R, W clears
      - 0
-     - largest ``OCCUPANCY`` since reset or the last write
+     - largest ``OCCUPANCY`` since ``rst_n`` or the last write
    * - ``7'h0B``
      - ``TRIGGER_COUNT``
      - R
@@ -527,7 +527,7 @@ Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses that
      - a late record is discarded or stored
    * - 5
      - ``RECORD_ERROR``
-     - a duplicate or future record is found
+     - a duplicate or future record is discarded
    * - 6
      - ``EVENT_DROPPED``
      - an event is dropped for a full status FIFO
@@ -559,11 +559,11 @@ Resets
 
 ``rst_n`` acts at once and asynchronously. Its release is taken up by each clock domain two of that domain's clock edges later. The datapath leaves reset only when the core, bunch and link domains have all left reset, and a domain whose clock is absent stays in reset. So a missing clock holds the whole datapath in reset and ``busy`` high, and the registers are still accessible over SPI if ``clk_core`` runs. The SPI held write and its request are cleared by ``rst_n`` but not by ``spi_cs_n``.
 
-The soft reset keeps the trigger number, the bunch counter, the configuration, the error flags and the counters. When it is written, ``busy`` rises at once. 184 core cycles later (1.6 us) the datapath is reset in all three domains for 16 core cycles, and then released as after ``rst_n``. Events still in the table when the datapath is reset are lost. Triggers that arrive while the trigger FIFO is in reset are not written and are not allocated as lost events later, and a lost-trigger marker that is still waiting for room when the datapath is reset is dropped with the FIFO. Both show only as a gap in the tags of the frames and in ``TRIGGER_COUNT``, since the trigger system is expected to have stopped when ``busy`` rose. After the soft reset the table allocates from the first trigger that reaches the trigger FIFO, each receiver is out of step and finds the next word boundary, and records of older triggers are late. A frame in flight is cut short.
+The soft reset keeps the trigger number, the bunch counter, the configuration, the error flags and the counters, and each column's last accepted record (section Event building). When it is written, ``busy`` rises at a ``clk_bunch`` edge within the window that section SPI gives for the configuration registers. 184 core cycles later (1.6 us) the datapath is reset in all three domains for 16 core cycles, and then released in each domain two of its own clock edges later. The domains do not wait for each other here: with ``clk_link`` absent the receivers, the trigger FIFO and the event table take words and triggers, while the link side stays in reset and ``busy`` stays high until ``clk_link`` runs. The receivers count no error from 16 core cycles before the datapath reset until it ends, each bound up to three bunch cycles later, because the reset clears them at a time unrelated to ``clk_bunch``. A word that ends in that window is lost without a count. Events still in the table when the datapath is reset are lost. Triggers that arrive while the trigger FIFO is in reset are not written and are not allocated as lost events later, and a lost-trigger marker that is still waiting for room when the datapath is reset is dropped with the FIFO. Both show only as a gap in the tags of the frames and in ``TRIGGER_COUNT``, since the trigger system is expected to have stopped when ``busy`` rose. After the soft reset the table allocates from the first trigger that reaches the trigger FIFO, each receiver is out of step and finds the next word boundary, and records of older triggers are late. A frame in flight is cut short.
 
 A write of ``CONTROL`` bit 0 while a soft reset is running is ignored. The sequence ends when the core domain sees the datapath out of reset, about four bunch cycles before ``busy`` falls, so a new request is always taken once ``busy`` is low.
 
-No port accepts a transfer while the logic behind it is in reset: triggers arriving while the trigger FIFO is in reset are not written and get no frame, hit words arriving while a receiver is in reset are ignored, an SPI transfer while ``rst_n`` is low does nothing, and the output link sends idle bytes with ``link_frame`` low.
+No port accepts a transfer while the logic behind it is in reset: triggers arriving while the trigger FIFO is in reset are not written and get no frame, hit words arriving while a receiver is in reset are ignored, an SPI transfer during which ``rst_n`` is low does nothing, and the output link sends idle bytes with ``link_frame`` low.
 
 The first access after each reset ends works: a trigger in the first bunch cycle after the datapath leaves reset is allocated, a word that starts in the first cycle after a receiver leaves reset is received if the frame bit was low in the cycle before, and an SPI transfer that starts right after ``rst_n`` rises is carried out once ``clk_core`` has taken up the release (two core cycles).
 

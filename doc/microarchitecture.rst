@@ -75,7 +75,7 @@ Resets
 
 ``reset_ctrl`` takes ``rst_n`` from its pad. One ``reset_sync`` per domain gives the chip resets ``core_rst_n``, ``bunch_rst_n``, ``link_rst_n`` and ``spi_rst_n``. The datapath may start once all three datapath domains are out of reset and no soft reset is active, so ``dp_start`` is the AND of ``core_rst_n``, ``bunch_rst_n``, ``link_rst_n`` and the inverted soft-reset pulse. Three more reset synchronizers take ``dp_start`` into ``dp_core_rst_n``, ``dp_bunch_rst_n`` and ``dp_link_rst_n``. In test mode every reset synchronizer passes ``rst_n`` through.
 
-The soft reset runs in the core domain. A write of ``CONTROL`` bit 0 starts it: ``soft_busy`` rises, 184 core cycles later ``soft_active`` is high for 16 core cycles, and ``soft_busy`` falls when the bunch domain reports that every datapath domain has left reset. In the bunch domain, ``force_busy`` is high while ``dp_bunch_rst_n`` is low, while the synchronized ``dp_core_rst_n`` or ``dp_link_rst_n`` is low, or while the synchronized ``soft_busy`` is high. It resets high.
+The soft reset runs in the core domain. A write of ``CONTROL`` bit 0 starts it: ``soft_busy`` rises, 184 core cycles later ``soft_active`` is high for 16 core cycles, and ``soft_busy`` falls when the bunch domain reports that every datapath domain has left reset. ``soft_hold`` rises 16 core cycles before ``soft_active`` and falls with it, and its synchronized copy ``rx_hold`` holds the receivers' error toggles, because the datapath reset clears the receivers at a time unrelated to ``clk_bunch`` and a bunch edge in the middle of it could see a half-cleared word. In the bunch domain, ``force_busy`` is high while ``dp_bunch_rst_n`` is low, while the synchronized ``dp_core_rst_n`` or ``dp_link_rst_n`` is low, or while the synchronized ``soft_busy`` is high. It resets high.
 
 .. list-table:: Which reset each unit takes
    :header-rows: 1
@@ -83,13 +83,13 @@ The soft reset runs in the core domain. A write of ``CONTROL`` bit 0 starts it: 
    * - Reset
      - Units
    * - ``core_rst_n``
-     - ``reg_file`` core side, ``spi_slave`` core side, soft reset sequence, ``issued`` in ``trig_ctrl``
+     - ``reg_file`` core side, ``spi_slave`` core side, soft reset sequence, ``issued`` in ``trig_ctrl``, ``last[c]`` and its seeding state in ``supervisor``
    * - ``bunch_rst_n``
      - input registers, trigger count and bunch counter in ``trig_ctrl``, ``busy`` register, ``reg_file`` bunch shadows and ``error`` register, error toggles of ``hit_rx``
    * - ``spi_rst_n``
      - held address, held write and request toggles of ``spi_slave``
    * - ``spi_cs_n`` high
-     - bit counter, shift register and ``spi_miso`` register of ``spi_slave``
+     - bit counter, shift register, cut flag and ``spi_miso`` register of ``spi_slave``
    * - ``dp_bunch_rst_n``
      - ``hit_rx`` word and event state, FIFO write sides, trigger FIFO write side, ``force_busy``
    * - ``dp_core_rst_n``
@@ -100,7 +100,7 @@ The soft reset runs in the core domain. A write of ``CONTROL`` bit 0 starts it: 
 Column FIFO
 -----------
 
-``col_fifo`` has parameters ``DATA_BITS`` (32 or 16) and ``ADDR_BITS`` (9 or 8), and picks the matching SRAM wrapper. Pointers have ``ADDR_BITS + 1`` bits and cross in Gray code.
+``col_fifo`` has parameters ``DATA_BITS`` (32 or 16), ``ADDR_BITS`` (9 or 8) and ``READ_SKIP`` (1 or 0), and picks the matching SRAM wrapper. Pointers have ``ADDR_BITS + 1`` bits and cross in Gray code.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +156,12 @@ Column FIFO
 
 The write pointer is published in Gray code after the write edge, so the read side never reads a word that is still being written. A read or skip beyond ``rd_level`` is a caller's error and is caught by an assertion.
 
+A skip moves the read pointer by up to 254 words at one edge. Its Gray code would then change several bits at once, and the writer's synchronizer could take a mix of old and new bits, which decodes to neither value. With ``READ_SKIP`` set (the data FIFOs), the writer is therefore shown a copy of the read pointer, ``rd_ptr_shown``, that steps one word per core cycle until it reaches the read pointer, so the words of a skip are freed to the writer one per core cycle. The status FIFOs never skip (``READ_SKIP`` 0, which an assertion holds) and publish the read pointer itself.
+
 Trigger control and back-pressure
 ---------------------------------
 
-``trig_ctrl`` registers ``trigger`` and ``bcr``. Each trigger increments the 16-bit trigger count and is written as ``{0, count, bcid}`` (29 bits) into a 32-entry FIFO of flip-flops when it has room, from the second bunch edge after ``dp_bunch_rst_n`` rises. A trigger that finds the FIFO full sets ``lost_pending``. At the first edge with room and no trigger, the FIFO takes the marker ``{1, count - 1, bcid}`` instead, whose number is the newest lost one because every trigger since it was lost too, and ``lost_pending`` clears. A written trigger clears it as well, since its number already shows the gap. The trigger count also crosses to the core in Gray code as ``issued``. ``busy`` is a register in the bunch domain, set while ``force_busy`` is high, any status FIFO's ``wr_level`` is at least the status threshold, or the trigger FIFO holds at least the trigger threshold.
+``trig_ctrl`` registers ``trigger`` and ``bcr``. Each trigger increments the 16-bit trigger count and is written as ``{0, count, bcid}`` (29 bits) into a 32-entry FIFO of flip-flops when it has room, from the second bunch edge after ``dp_bunch_rst_n`` rises. A trigger that finds the FIFO full sets ``lost_pending``. At the first edge with room and no trigger, the FIFO takes the marker ``{1, count - 1, bcid}`` instead, whose number is the newest lost one because every trigger since it was lost too, and ``lost_pending`` clears. A written trigger clears it as well, since its number already shows the gap. The trigger count also crosses to the core in Gray code as ``issued``. ``busy`` is a register in the bunch domain, set while ``force_busy`` is high, any status FIFO's ``wr_level`` is at least the status threshold, or the trigger FIFO, counting a trigger sampled at that edge, holds at least the trigger threshold.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +200,7 @@ Trigger control and back-pressure
 Receiver
 --------
 
-``hit_rx`` registers its link inputs on ``clk_bunch``, assembles words, and applies the receiver rules of the interface specification. It writes the data FIFO and, at the end of an event, the status FIFO. It reports each framing error, dropped hit, tag error and dropped event as a toggle of a register, which ``reg_file`` synchronizes and counts. Words arrive at most once every eight bunch cycles, so a toggle never changes faster than the synchronizer can follow.
+``hit_rx`` registers its link inputs on ``clk_bunch``, assembles words, and applies the receiver rules of the interface specification. It writes the data FIFO and, at the end of an event, the status FIFO. It reports each framing error, dropped hit, tag error and dropped event as a toggle of a register, which ``reg_file`` synchronizes and counts. The toggles hold while ``rx_hold`` is high. Words arrive at most once every eight bunch cycles, so a toggle never changes faster than the synchronizer can follow.
 
 Supervisor
 ----------
@@ -225,7 +227,7 @@ Each column's record takes this path:
 
 All six columns run this path side by side, and each updates only its own fields of an entry, so no two updates meet on one field. A record that waits stays in its head register. An ahead record is classed again every cycle, while a duplicate or future record keeps its class (``error_held``) until its column holds no counted words. The class in R1 is computed from the lookup register and the entry's registered flags. Where an edge changes what the lookup register holds (an entry freed at that edge), R1 corrects for it, and a ``drain_take`` in the same cycle counts as draining, so a record is never classed against a stale entry.
 
-Allocation pops the trigger FIFO when the table has room. A trigger whose number is ahead of ``alloc`` makes the skipped numbers lost entries first, one per cycle, and is allocated after them. A lost marker (the entry's top bit) makes lost entries up to and including its own number, and is popped with the last of them. The first trigger after a reset is allocated at its own number, and ``head`` and ``alloc`` start there. Until then, ``head`` and ``alloc`` follow ``issued`` in every cycle, and ``last[c]`` is 128 below it.
+Allocation pops the trigger FIFO when the table has room. A trigger whose number is ahead of ``alloc`` makes the skipped numbers lost entries first, one per cycle, and is allocated after them. A lost marker (the entry's top bit) makes lost entries up to and including its own number, and is popped with the last of them. The first trigger after a reset is allocated at its own number, and ``head`` and ``alloc`` start there. Until then, ``head`` and ``alloc`` follow ``issued`` in every cycle. ``last[c]`` runs on ``core_rst_n``, so the soft reset keeps it. After ``rst_n`` it is 128 below ``issued`` until the first allocation, which seeds it 128 below that trigger. A column enabled again takes ``alloc`` less 128, or is seeded at the next first allocation when the table has not started.
 
 Each cycle every live entry compares the cycle counter minus its allocation time with ``TIMEOUT``, and checks whether every enabled column has reported. Either closes it at the next edge.
 
@@ -355,7 +357,7 @@ The gearbox FIFO has 16 entries of 33 bits in flip-flops behind clock gates. Its
 SPI and registers
 -----------------
 
-``spi_slave`` shifts on ``clk_spi``. Its bit counter and shift register reset while ``spi_cs_n`` is high. After the eighth rising edge of a read it holds the address and toggles ``rd_req``. The core side synchronizes the toggle, reads the register with ``reg_rd_en`` and ``reg_rd_addr``, keeps ``reg_rd_data`` in a holding register and toggles ``rd_ack``. The SPI side synchronizes ``rd_ack`` on the turnaround edges and loads the shift register from the holding register on the falling edge after the 16th rising edge. If the acknowledge has not arrived by then, it loads zeros. After the 32nd rising edge of a write it stores address and data in held registers, which only ``spi_rst_n`` clears, and toggles ``wr_req``. The core side synchronizes it and writes with ``reg_wr_en``, ``reg_wr_addr`` and ``reg_wr_data``.
+``spi_slave`` shifts on ``clk_spi``. Its bit counter and shift register reset while ``spi_cs_n`` is high. After the eighth rising edge of a read it holds the address and toggles ``rd_req``. The core side synchronizes the toggle, reads the register with ``reg_rd_en`` and ``reg_rd_addr``, keeps ``reg_rd_data`` in a holding register and toggles ``rd_ack``. The SPI side synchronizes ``rd_ack`` on the turnaround edges and loads the shift register from the holding register on the falling edge after the 16th rising edge. If the acknowledge has not arrived by then, it loads zeros. After the 32nd rising edge of a write it stores address and data in held registers, which only ``spi_rst_n`` clears, and toggles ``wr_req``. ``spi_rst_n`` leaves reset two ``spi_sclk`` edges after ``rst_n`` rises, so after ``rst_n`` it is low only at the first two edges of the first transfer. A transfer that finds it low at its third rising edge or later began before a reset, and sets the cut flag, which stops the held registers, the request toggles and the read data for the rest of the transfer. The core side synchronizes it and writes with ``reg_wr_en``, ``reg_wr_addr`` and ``reg_wr_data``.
 
 ``reg_file`` holds the registers of the interface specification. Hardware events reach it as pulses in the core domain (supervisor, arbiter) or as toggles from the bunch domain (receivers), which it synchronizes. It drives ``column_enable``, ``timeout`` and ``soft_reset_req`` in the core domain, and keeps shadows of ``column_enable`` and the two thresholds in the bunch domain. A shadow is reloaded from a held copy of the core registers when a toggle from the core arrives, two bunch edges after the copy last changed. The held copy changes only once the previous toggle has been acknowledged.
 

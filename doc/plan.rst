@@ -286,9 +286,9 @@ The minimum lengths in the interface specification follow from this structure:
 - ``rst_n`` low for 50 ns. Assertion is asynchronous, so the pulse only has to pass the input pad and the reset tree, which the constraints bound to 8 ns. 50 ns is six times that.
 - ``bcr`` for one bunch cycle, because it is sampled like any other front-end input.
 - ``spi_cs_n`` high for 100 ns, one ``spi_sclk`` period, which is ample for the asynchronous clear of the bit counter and shift register.
-- The soft reset is timed by the chip. Writing ``CONTROL`` bit 0 raises ``busy`` at once. 184 core cycles (1.6 us) later the datapath is reset in all three domains for 16 core cycles (139 ns), then released as after ``rst_n``. The 1.6 us wait covers the 16 bunch cycles (0.4 us) that the trigger system may take to stop after ``busy`` rises, plus the crossing of ``busy`` into the bunch domain, more than three times over, so no trigger normally arrives while the trigger FIFO is in reset. The 16 cycles of reset are far longer than the asynchronous assertion needs in any domain. The whole sequence keeps ``busy`` high for about 1.9 us.
+- The soft reset is timed by the chip. Writing ``CONTROL`` bit 0 raises ``busy`` 110 to 143 ns after the 32nd SPI clock edge, as a configuration write takes effect. 184 core cycles (1.6 us) later the datapath is reset in all three domains for 16 core cycles (139 ns), then released in each domain two of its own clock edges later. The 1.6 us wait covers the 16 bunch cycles (0.4 us) that the trigger system may take to stop after ``busy`` rises, plus the crossing of ``busy`` into the bunch domain, more than three times over, so no trigger normally arrives while the trigger FIFO is in reset. The 16 cycles of reset are far longer than the asynchronous assertion needs in any domain. The whole sequence keeps ``busy`` high for about 1.9 us.
 
-After a soft reset the table allocates from the first trigger that reaches the trigger FIFO, records of older triggers are late, a frame in flight is cut short with ``link_frame`` low, and each receiver starts again at the first word boundary where the frame bit rises after being low. ``busy`` resets high and stays high until every side of every datapath FIFO has left reset, so no trigger is accepted while the logic behind the trigger port is in reset.
+After a soft reset the table allocates from the first trigger that reaches the trigger FIFO, records of older triggers are late (each column keeps its last accepted record, so they take their own numbers), a frame in flight is cut short with ``link_frame`` low, and each receiver starts again at the first word boundary where the frame bit rises after being low. ``busy`` resets high and stays high until every side of every datapath FIFO has left reset, so no trigger is accepted while the logic behind the trigger port is in reset.
 
 Test mode
 ---------

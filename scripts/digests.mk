@@ -1,5 +1,6 @@
-# Base databases against the digests of their release build. Included by the Makefile, or run alone
-# with make -f scripts/digests.mk base-digests BASE_BUILD=folder.
+# Release 1.3's base databases against the digests of make signoff 7, run alone with
+# make -f scripts/digests.mk base-digests BASE_BUILD=folder. The mended RTL of release 1.5 changed every
+# base database, so make signoff no longer runs it; it holds for builds of commit 37361b3 and earlier.
 
 BUILD ?= build
 TOP ?= bahia_roc
