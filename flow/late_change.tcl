@@ -413,8 +413,21 @@ if {[llength $unplaced]} { change_error "[llength $unplaced] new cells have no p
 # The cones reuse frozen nets, which can take a frozen driver past its fanout limit, and a new cell can
 # sit far from its loads. The repair buffers or resizes in place only where a limit is broken, with the
 # frozen cells kept to their footprints so that none of them has to move.
+# The frozen nets that the change leaves alone are held out of it: they are routed and met every limit
+# at sign-off, and a placement estimate of them is no measure.
+set touched_names [dict create]
+foreach net $touched_nets { dict set touched_names [$net getName] 1 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $touched_names [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
 estimate_parasitics -placement
 repair_design -match_cell_footprint
+foreach net $held_nets {
+    if {![catch {$net getName}]} { $net setDoNotTouch 0 }
+}
 # The repair may also merge the change's tie cells, so the list of added cells is taken afresh and the
 # nets that it removed leave the list of touched nets
 set added_insts {}
