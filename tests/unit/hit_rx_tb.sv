@@ -22,6 +22,7 @@ module hit_rx_tb;
   logic [3:0]  hit_data = '0;
   logic        hit_frame = 1'b0;
   logic        column_enable = 1'b1;
+  logic        hold_errors = 1'b0;
   logic        data_wr_en;
   logic [31:0] data_wr_data;
   logic        data_wr_full = 1'b0;
@@ -40,6 +41,7 @@ module hit_rx_tb;
     .hit_data             (hit_data),
     .hit_frame            (hit_frame),
     .column_enable        (column_enable),
+    .hold_errors          (hold_errors),
     .data_wr_en           (data_wr_en),
     .data_wr_data         (data_wr_data),
     .data_wr_full         (data_wr_full),
@@ -104,6 +106,8 @@ module hit_rx_tb;
   bit          model_collecting = 1'b0;
   int          model_index = 0;
   logic [31:0] model_word;
+  bit          model_hold = 1'b0;
+  int          held_errors = 0;
   logic [7:0]  model_frames;
   bit          model_prev_frame = 1'b0;
   bit          model_open = 1'b0;
@@ -111,6 +115,12 @@ module hit_rx_tb;
   logic [7:0]  model_tag;
   int          model_stored = 0;
   bit          model_overflow = 1'b0;
+
+  // An error while hold_errors is high changes no toggle
+  function automatic int counted();
+    held_errors += int'(model_hold);
+    return int'(!model_hold);
+  endfunction
 
   function automatic void model_word_done(input bit data_full, input bit status_full);
     logic [7:0] tag;
@@ -122,35 +132,35 @@ module hit_rx_tb;
         model_admitted = !status_full;
         model_stored = 0;
         model_overflow = 1'b0;
-        if (status_full) expected_events_dropped++;
+        if (status_full) expected_events_dropped += counted();
       end
       if (tag != model_tag) begin
-        expected_tag_errors++;
+        expected_tag_errors += counted();
         model_overflow = 1'b1;
       end else if (model_admitted && model_stored < 127 && !data_full) begin
         expected_data.push_back(model_word);
         model_stored++;
       end else begin
         if (model_admitted && model_stored == 127) limit_drops++;
-        expected_dropped++;
+        expected_dropped += counted();
         model_overflow = 1'b1;
       end
     end else if (model_frames[6:0] == 7'h7F) begin
       if (!model_open) begin
         if (status_full) begin
-          expected_events_dropped++;
+          expected_events_dropped += counted();
         end else begin
           expected_records.push_back({tag, 7'd0, 1'b0});
         end
       end else begin
-        if (tag != model_tag) expected_tag_errors++;
+        if (tag != model_tag) expected_tag_errors += counted();
         if (model_admitted) begin
           expected_records.push_back({model_tag, 7'(model_stored), model_overflow || tag != model_tag});
         end
         model_open = 1'b0;
       end
     end else begin
-      expected_framing++;
+      expected_framing += counted();
       model_synced = 1'b0;
     end
   endfunction
@@ -204,6 +214,8 @@ module hit_rx_tb;
   bit          reset_delay = 1'b0;
   bit          enable_next = 1'b1;
   bit          reset_next = 1'b0;
+  bit          hold_delay = 1'b0;
+  bit          hold_next = 1'b0;
   logic [3:0]  toggles_before = '0;
   int          actual_framing = 0;
   int          actual_dropped = 0;
@@ -234,6 +246,7 @@ module hit_rx_tb;
     toggles_before = toggles;
 
     // Model, with the full flags of the cycle that ends here
+    model_hold = hold_delay;
     model_cycle(symbol_delay[1], enable_delay, reset_delay, data_wr_full, status_wr_full);
 
     // Readers of the stand-in FIFOs and the full flags of the next cycle
@@ -250,6 +263,8 @@ module hit_rx_tb;
     column_enable <= enable_next;
     reset_delay = reset_next;
     dp_bunch_rst_n <= reset_next;
+    hold_delay = hold_next;
+    hold_errors <= hold_next;
   end
 
   // Compare in order as words arrive
@@ -402,6 +417,31 @@ module hit_rx_tb;
     tag++;
     check_settled("column enable");
     check(disable_records == 1, "no record for the event open at the disable");
+
+    // Errors while held: words and records still go through, and the toggles hold
+    hold_next = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      case ($urandom_range(3))
+        0: send_bad(tag);
+        1: begin
+          send_hit(tag);
+          send_hit(tag + 8'd1);
+          send_end(tag);
+          tag++;
+        end
+        default: begin
+          send_event(tag, $urandom_range(4), 1);
+          tag++;
+        end
+      endcase
+    end
+    send_idle(2);
+    check_settled("held errors");
+    check(held_errors > 20, $sformatf("%0d errors while held", held_errors));
+    hold_next = 1'b0;
+    send_bad(tag);
+    send_idle(2);
+    check_settled("after the hold");
 
     // Datapath reset in mid-traffic, with a word in the first cycle after it
     for (int i = 0; i < 6; i++) begin

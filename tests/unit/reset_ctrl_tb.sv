@@ -1,5 +1,5 @@
-// Unit bench of reset_ctrl: chip reset release per domain, datapath start, soft reset sequence,
-// a missing clock and the test-mode bypass.
+// Unit bench of reset_ctrl: chip reset release per domain, datapath start, soft reset sequence with the
+// receivers' error hold, a missing clock and the test-mode bypass.
 `timescale 1ns / 1ps
 module reset_ctrl_tb;
 
@@ -21,6 +21,7 @@ module reset_ctrl_tb;
   logic dp_link_rst_n;
   logic soft_busy;
   logic force_busy;
+  logic rx_hold;
 
   reset_ctrl dut (.*);
 
@@ -60,6 +61,21 @@ module reset_ctrl_tb;
   always @(posedge clk_bunch) bunch_edges++;
   always @(posedge clk_link) link_edges++;
 
+  // rx_hold around the receivers' soft reset
+  realtime hold_rise = 0;
+  realtime hold_lead = 0;
+  int      hold_gaps = 0;
+
+  always @(posedge rx_hold) hold_rise = $realtime;
+
+  always @(negedge dp_bunch_rst_n) begin
+    if (soft_busy) hold_lead = rx_hold ? $realtime - hold_rise : 0;
+  end
+
+  always @(negedge clk_bunch) begin
+    if (soft_busy && bunch_rst_n && !dp_bunch_rst_n && !rx_hold) hold_gaps++;
+  end
+
   task automatic pulse_soft_reset();
     @(negedge clk_core);
     soft_reset_req = 1'b1;
@@ -84,6 +100,7 @@ module reset_ctrl_tb;
     check(all_low, "every reset low while rst_n is low");
     check(force_busy == 1'b1, "force_busy high in reset");
     check(soft_busy == 1'b0, "soft_busy low in reset");
+    check(rx_hold == 1'b0, "rx_hold low in reset");
 
     // Release: each domain two of its own edges later
     @(negedge clk_bunch);
@@ -129,6 +146,10 @@ module reset_ctrl_tb;
     check(force_busy == 1'b1, "force_busy held during the soft reset");
     wait (!soft_busy);
     check(dp_core_rst_n && dp_bunch_rst_n && dp_link_rst_n, "soft_busy falls with every domain out of reset");
+    check(!rx_hold, "rx_hold low once the soft reset has ended");
+    check(hold_lead >= 50.0, $sformatf("rx_hold high %.1f ns before the receivers' reset, two bunch cycles needed",
+                                       hold_lead));
+    check(hold_gaps == 0, "rx_hold high while the receivers are in soft reset");
     wait (!force_busy);
     repeat (300) @(posedge clk_core);
     check(dp_core_rst_n && !soft_busy, "a request during the sequence starts no second one");
@@ -142,6 +163,7 @@ module reset_ctrl_tb;
     check(core_rst_n && bunch_rst_n && !link_rst_n, "link domain stays in reset without its clock");
     check(!dp_core_rst_n && !dp_bunch_rst_n, "datapath waits for the missing clock");
     check(force_busy == 1'b1, "busy forced while a clock is missing");
+    check(!rx_hold, "rx_hold low while a missing clock holds the datapath");
     link_running = 1'b1;
     wait (!force_busy);
     check(dp_core_rst_n && dp_bunch_rst_n && dp_link_rst_n, "datapath starts once the clock returns");

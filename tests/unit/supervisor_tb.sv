@@ -11,6 +11,7 @@ module supervisor_tb
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
   logic scan_en = 1'b0;
   int   errors = 0;
   int   now = 0;
@@ -281,8 +282,10 @@ module supervisor_tb
     repeat (count) @(negedge clk);
   endtask
 
+  // Each phase starts from a chip reset, since it sets the trigger numbers anew
   task automatic reset_all(input logic [15:0] base);
     rst_n = 1'b0;
+    core_rst_n = 1'b0;
     issued = base;
     hold_take = 0;
     hold_done = 0;
@@ -294,6 +297,7 @@ module supervisor_tb
     end
     cycles(3);
     rst_n = 1'b1;
+    core_rst_n = 1'b1;
     cycles(3);
     late_pulses = 0;
     error_pulses = 0;
