@@ -148,7 +148,7 @@ index d396684..33a778c 100644
        end
        for (int t = 0; t < 300; t++) begin
 diff --git a/tests/unit/supervisor_tb.sv b/tests/unit/supervisor_tb.sv
-index 507aa2f..54d714d 100644
+index 07ae887..e4e8d08 100644
 --- a/tests/unit/supervisor_tb.sv
 +++ b/tests/unit/supervisor_tb.sv
 @@ -1,4 +1,4 @@
@@ -157,7 +157,7 @@ index 507aa2f..54d714d 100644
  `timescale 1ns/1ps
  
  module supervisor_tb
-@@ -47,6 +47,7 @@ module supervisor_tb
+@@ -48,6 +48,7 @@ module supervisor_tb
    logic [NC-1:0]                    head_overflow;
    logic [3:0]                       head_flags;
    logic [NC-1:0]                    head_reported;
@@ -165,7 +165,7 @@ index 507aa2f..54d714d 100644
    logic                             drain_take = 1'b0;
    logic                             drain_done = 1'b0;
    logic [NC-1:0]                    skip_valid;
-@@ -169,6 +170,8 @@ module supervisor_tb
+@@ -170,6 +171,8 @@ module supervisor_tb
      logic [NC-1:0][7:0] discards;
      logic [11:0]     bcid;
      logic            bcid_care;
@@ -174,7 +174,7 @@ index 507aa2f..54d714d 100644
    } expect_t;
  
    expect_t expected [int];
-@@ -188,6 +191,10 @@ module supervisor_tb
+@@ -189,6 +192,10 @@ module supervisor_tb
    int   frames_timeout = 0;
    int   frames_late = 0;
    int   frames_full = 0;
@@ -185,7 +185,7 @@ index 507aa2f..54d714d 100644
  
    // Pulse counts
    int   late_pulses = 0;
-@@ -225,6 +232,11 @@ module supervisor_tb
+@@ -226,6 +233,11 @@ module supervisor_tb
            for (int c = 0; c < NC; c++) begin
              consume(c, int'(drain_counts[c]), drain_tag, "drain");
            end
@@ -197,7 +197,7 @@ index 507aa2f..54d714d 100644
          end
        end else if (head_ready && !hold_take) begin
          drain_take = 1'b1;
-@@ -245,19 +257,36 @@ module supervisor_tb
+@@ -246,19 +258,36 @@ module supervisor_tb
          if (head_flags[FLAG_TIMEOUT]) frames_timeout++;
          if (head_flags[FLAG_LATE]) frames_late++;
          if (head_flags[FLAG_TABLE_FULL]) frames_full++;
@@ -234,7 +234,7 @@ index 507aa2f..54d714d 100644
      if (entry.bcid_care) begin
        check(head_bcid == entry.bcid, $sformatf("tag %02h BCID %03h, expected %03h", head_tag, head_bcid, entry.bcid));
      end
-@@ -305,6 +334,8 @@ module supervisor_tb
+@@ -309,6 +338,8 @@ module supervisor_tb
      frames_timeout = 0;
      frames_late = 0;
      frames_full = 0;
@@ -243,7 +243,7 @@ index 507aa2f..54d714d 100644
    endtask
  
    task automatic trigger(input logic [11:0] bcid);
-@@ -346,6 +377,14 @@ module supervisor_tb
+@@ -350,6 +381,14 @@ module supervisor_tb
      expected[int'(number)] = entry;
    endtask
  
@@ -258,7 +258,7 @@ index 507aa2f..54d714d 100644
    task automatic expect_bcid(input logic [15:0] number, input logic [11:0] bcid);
      expect_t entry;
      entry = expected.exists(int'(number)) ? expected[int'(number)] : '0;
-@@ -398,6 +437,7 @@ module supervisor_tb
+@@ -402,6 +441,7 @@ module supervisor_tb
        end
        expect_event(first + 16'(t), counts, 4'b0000, 4'b1111);
        expect_bcid(first + 16'(t), 12'(16'h100 + t));
@@ -266,7 +266,7 @@ index 507aa2f..54d714d 100644
      end
      wait_idle(2000, "basic");
      check(taken_events == 4, $sformatf("basic: %0d events taken", taken_events));
-@@ -421,6 +461,7 @@ module supervisor_tb
+@@ -425,6 +465,7 @@ module supervisor_tb
      counts[NC-1] = 0;
      expect_event(first, counts, 4'b0110, 4'b1111);
      expect_discard(first, NC - 1, 3);
@@ -274,7 +274,7 @@ index 507aa2f..54d714d 100644
      cycles(80);
      check(occupancy == 1 && head_ready, "late: entry not closed by timeout");
      record(NC - 1, first, 3, 0);
-@@ -437,6 +478,7 @@ module supervisor_tb
+@@ -441,6 +482,7 @@ module supervisor_tb
        counts[c] = (c == 4) ? 0 : 1;
      end
      expect_event(first + 1'b1, counts, 4'b0100, 4'b1111);
@@ -282,7 +282,7 @@ index 507aa2f..54d714d 100644
      hold_done = 1;
      cycles(80);
      check(draining, "late: second entry not draining");
-@@ -454,6 +496,7 @@ module supervisor_tb
+@@ -458,6 +500,7 @@ module supervisor_tb
        counts[c] = (c == 3) ? 0 : 1;
      end
      expect_event(first + 2'd2, counts, 4'b0100, 4'b1111);
@@ -290,7 +290,7 @@ index 507aa2f..54d714d 100644
      cycles(100);
      check(occupancy == 0, "late: third entry not freed");
      record(3, first + 2'd2, 4, 0);
-@@ -569,6 +612,7 @@ module supervisor_tb
+@@ -573,6 +616,7 @@ module supervisor_tb
          // Records of a lost trigger are late, so the late flag depends on the drain time
          expect_event(first + 16'(t), counts, 4'b1000, 4'b1101);
          expect_bcid(first + 16'(t), 12'h000);
@@ -298,7 +298,7 @@ index 507aa2f..54d714d 100644
        end else begin
          expect_event(first + 16'(t), counts, 4'b0000, 4'b1111);
          expect_bcid(first + 16'(t), 12'(16'h020 + t));
-@@ -623,6 +667,7 @@ module supervisor_tb
+@@ -627,6 +671,7 @@ module supervisor_tb
      end
      counts[NC-1] = 0;
      expect_event(first, counts, 4'b0000, 4'b1111);
@@ -306,7 +306,7 @@ index 507aa2f..54d714d 100644
      wait_idle(500, "enable");
      column_enable = '1;
  
-@@ -635,6 +680,7 @@ module supervisor_tb
+@@ -639,6 +684,7 @@ module supervisor_tb
        end
        counts[0] = 0;
        expect_event(first + 16'(t), counts, 4'b0100, 4'b1101);
@@ -314,7 +314,7 @@ index 507aa2f..54d714d 100644
      end
      cycles(100);
      check(occupancy == 5 && !head_ready, "timeout: entries closed before the timeout");
-@@ -646,6 +692,7 @@ module supervisor_tb
+@@ -650,6 +696,7 @@ module supervisor_tb
      end
      wait_idle(1000, "timeout");
      check(frames_timeout == 5, $sformatf("timeout: %0d frames closed by timeout", frames_timeout));
@@ -322,7 +322,7 @@ index 507aa2f..54d714d 100644
      check(late_pulses == 5, $sformatf("timeout: %0d late records", late_pulses));
      timeout = 16'd1000;
    endtask
-@@ -753,14 +800,17 @@ module supervisor_tb
+@@ -757,14 +804,17 @@ module supervisor_tb
      check(error_pulses <= errors_sent && error_pulses >= futures_sent,
            $sformatf("random: %0d error pulses for %0d repeated and %0d future records", error_pulses, errors_sent - futures_sent, futures_sent));
      check(frames_full != 0 || !fill, "random: the table never filled");
@@ -342,7 +342,7 @@ index 507aa2f..54d714d 100644
      for (int offset = 0; offset < 10; offset++) begin
        reset_all(16'h0700 + 16'(offset));
        timeout = 16'd40;
-@@ -789,6 +839,9 @@ module supervisor_tb
+@@ -793,6 +843,9 @@ module supervisor_tb
        cycles(30 + offset);
        record(0, number, 3, 0);
        wait_idle(1000, $sformatf("close offset %0d", offset));
@@ -352,7 +352,7 @@ index 507aa2f..54d714d 100644
  
        reset_all(16'h0900 + 16'(offset));
        timeout = 16'd40;
-@@ -804,6 +857,76 @@ module supervisor_tb
+@@ -808,6 +861,76 @@ module supervisor_tb
        wait_idle(1000, $sformatf("free offset %0d", offset));
        check(late_pulses == 1, $sformatf("free offset %0d: %0d late pulses", offset, late_pulses));
      end
@@ -429,7 +429,7 @@ index 507aa2f..54d714d 100644
      timeout = 16'd1000;
    endtask
  
-@@ -817,6 +940,7 @@ module supervisor_tb
+@@ -821,6 +944,7 @@ module supervisor_tb
      phase_first();
      phase_config();
      phase_same_cycle();
