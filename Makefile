@@ -40,7 +40,7 @@ CI_THREADS ?= 5
 ci:
 	$(MAKE) -j $(CI_JOBS) THREADS=$(CI_THREADS) ci-parts
 
-ci-parts: function deep-bench place check check-bad equivalence early deep-ci
+ci-parts: function deep-bench unit place check check-bad equivalence early deep-ci
 
 # Synthesis
 synth: $(NETLIST)
