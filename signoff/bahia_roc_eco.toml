@@ -17,8 +17,8 @@ gds = "$build/late/final/bahia_roc.gds"
 [frozen]
 start = "$build/final/bahia_roc.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_32720_", "_32721_", "_32722_", "_32724_", "_32725_"]
-reason = "five of the six AND gates that gave trailer bits 21:16 the header's BCID bits alone; the change replaces each with a multiplexer of the mask, so they are removed (the sixth stays as an input of its bit's new gate)"
+except = ["_34756_", "_34757_", "_34758_", "_34759_", "_34760_", "_34761_"]
+reason = "the six AND gates that gave trailer bits 21:16 the header's BCID bits alone (slot_bcid 9:4); the change replaces each with a multiplexer of the mask, so they are removed"
 
 # The change may add or remove at most 2% of the frozen database's cells
 [[goal]]
