@@ -284,14 +284,14 @@ METAL_CHECKS = BUILD=$(BUILD) LAYOUT_DIR=$(METAL)/final LAYOUT_GDS=$(METAL)/gds/
     CHECKS_DIR=$(BUILD)/checks-metal "OWN_CHECKS=$(OWN_CHECKS) mask_compare" CELLS_PLANNED=$(METAL_CELLS_PLANNED)
 # The metal-only change's synthesis is held to the planned size plus the busy mask's 180 cells (plan,
 # section Spare cells)
-METAL_CELLS_PLANNED := 28932
+METAL_CELLS_PLANNED := 29422
 
 # The derivative's own checks run in its tree, on its layout and sources, with this repository's
 # pending list and the derivative's sign-off folder.
 DEEP_CHECKS = SIGNOFF_OUT=$(abspath $(BUILD))/signoff/$(TOP)_deep PENDING=$(CURDIR)/signoff/pending \
     CHECKS_DIR=$(abspath $(BUILD))/checks-deep "OWN_CHECKS=$(OWN_CHECKS) downsize_floor" CELLS_PLANNED=$(DEEP_CELLS_PLANNED)
-# The derivative's synthesis is held to its size at its RTL freeze (plan, section Outline)
-DEEP_CELLS_PLANNED := 30454
+# The derivative's synthesis is held to its planned size (plan, section Outline)
+DEEP_CELLS_PLANNED := 29767
 
 # Two sign-off runs at a time fit in memory, so the metal-only change's starts when the frozen chip's ends
 # and the derivative's when the late change's ends.

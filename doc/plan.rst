@@ -141,9 +141,9 @@ Planned cell count
 
 The statement of work's 31,000 cells is an estimate, made before the occupancy bound fixed the smallest depth. The planned size is therefore corrected to the synthesis of the RTL at its depth of 31. At RTL freeze that synthesis had 33,185 logic cells, and no allowed depth (31 to 48, at about 540 cells per entry) came nearer 31,000 than the bound itself.
 
-The clock gates of release 1.1 moved the count again. A gated register loads on its gate's clock and needs no load multiplexer, and an event table entry has 70 such registers (BCID, allocation time and six word counts), as does most of the register file. The same RTL at depth 31 now synthesizes to 28,752 logic cells (1,180 buffers and 2 ties aside), and depths 30 and 32 give 28,213 and 28,978, which is 226 to 539 cells per entry. The planned size is 28,752 at depth 31. The depth stays at 31, with the outline that was fixed with it. A deeper table would come nearer 31,000 (about depth 37), but the extra entries would serve only to reach the estimate, since the occupancy bound asks for 31.
+The clock gates of release 1.1 moved the count again. A gated register loads on its gate's clock and needs no load multiplexer, and an event table entry has 70 such registers (BCID, allocation time and six word counts), as does most of the register file. That RTL at depth 31 synthesized to 28,752 logic cells, and depths 30 and 32 to 28,213 and 28,978, which is 226 to 539 cells per entry. The present RTL, with the stepped read pointer of each data FIFO, the receivers' error hold, the SPI cut flag and the last accepted records on the chip reset, synthesizes to 29,242 logic cells at depth 31 (1,148 buffers and 2 ties aside). The planned size is 29,242 at depth 31. The depth stays at 31, with the outline that was fixed with it. A deeper table would come nearer 31,000 (about depth 37), but the extra entries would serve only to reach the estimate, since the occupancy bound asks for 31.
 
-The project's cell count check holds the synthesized netlist to 28,752 logic cells within 0.5% (28,608 to 28,896). The band is narrower than one entry's worth of cells, so the syntheses at depths 30 and 32 both fail the check, and it is wide enough for the few cells that a resynthesis or the late change moves.
+The project's cell count check holds the synthesized netlist to 29,242 logic cells within 0.5% (29,096 to 29,388). The band is narrower than one entry's worth of cells, so the syntheses at depths 30 and 32 both fail the check, and it is wide enough for the few cells that a resynthesis or the late change moves.
 
 The model is slightly pessimistic in one respect. An entry is freed when its trailer slot is issued, not when the trailer leaves the link, so the gearbox FIFO holds up to 16 words (about one event) of the queue outside the table. The spread of the hit count works the other way and lengthens the queue by about 5% in the mean. The workload run of the testbench prints the peak occupancy that it saw, which can be held against the first table.
 
@@ -313,7 +313,7 @@ The core is square and its side follows from 52% utilization, counting standard 
      - 6 x 419.95 x 136.97 um
      - 0.345 mm2
    * - standard cells
-     - about 31,000 cells (the first estimate; 33,185 logic cells at the frozen depth, 28,752 since the clock gates of release 1.1, see Planned cell count)
+     - about 31,000 cells (the first estimate; 33,185 logic cells at the frozen depth, 28,752 since the clock gates of release 1.1, 29,242 with the mends of release 1.5, see Planned cell count)
      - 0.60 mm2
    * - core side
      - sqrt(1.849 mm2 / 0.52)
@@ -727,7 +727,7 @@ Use by a change
 
 A change takes, for each new gate, the nearest free spare of the wanted cell within the reach of the middle of the placed cells that the new gate connects to, and never the first one in the database. So a change in the supervisor does not use up the spares that a later change in the register file needs. The late change takes spares within the sea's reach of 150 um, and adds cells where none matches. Its log gives the distance of each spare that it takes and counts the spares left by region and domain.
 
-The metal-only change may create no cell, so every cell of its logic must find a spare. One module holds two gates of each common kind, and a change with more than a few gates in one place takes spares from further away. Its reach is therefore 800 um, set by timing: the change is configuration logic that loads on SPI writes, and with 800 um the busy mask's worst path keeps 0.4 ns at the slow corner. Cells in the cones of ``clk_core`` registers take their spares first, so that the nearest spares go to the paths with the least time. The busy mask adds 181 logic cells to the late change's synthesis (28,907 against 28,726), so the cell count check holds the metal-only change's synthesis to the planned 28,752 plus 180, within the same 0.5%. The integration notes (section Release 1.2) list the spares that the change took and those left.
+The metal-only change may create no cell, so every cell of its logic must find a spare. One module holds two gates of each common kind, and a change with more than a few gates in one place takes spares from further away. Its reach is therefore 800 um, set by timing: the change is configuration logic that loads on SPI writes, and with 800 um the busy mask's worst path keeps 0.4 ns at the slow corner. Cells in the cones of ``clk_core`` registers take their spares first, so that the nearest spares go to the paths with the least time. The busy mask adds 181 logic cells to the late change's synthesis (28,907 against 28,726), so the cell count check holds the metal-only change's synthesis to the planned size plus 180, within the same 0.5%. The integration notes (section Release 1.2) list the spares that the change took and those left.
 
 Cost
 ^^^^
@@ -1227,5 +1227,5 @@ The floorplan step derives the side from the derivative's own synthesis, with ev
 
 The core is 2,268.00 um (75 steps), the die 2,948.64 um (8,694,478 um2), and the coordinates above are those of the architecture's plan. With 31 entries the same step printed 744,125 um2 of cells, 74.99 steps and a core of 74 steps (2,237.76 um at 53.4%), so the 32nd entry moved the outline by one step. The Makefile now gives the floorplan this side (``DEEP_CORE_SIDE``) instead of deriving it.
 
-The frozen RTL synthesizes to 30,454 logic cells, against 28,932 for the metal-only change's sources (the base's 28,752, the busy mask's 180). With 31 entries it gave 29,273, so the late change and the 10-bit data addresses cost 341 cells and the 32nd entry 1,181. The own check ``cell_count`` holds the derivative's synthesis to 30,454 within 0.5%.
+At freeze the RTL synthesized to 30,454 logic cells, against 28,932 for the metal-only change's sources (the base's 28,752, the busy mask's 180). With 31 entries it gave 29,273, so the late change and the 10-bit data addresses cost 341 cells and the 32nd entry 1,181. With the mends of release 1.5 it synthesizes to 29,767 logic cells: the mends add about 500 cells as in the base, and the mapping of the new netlist takes 1,100 fewer inverters for almost the same area (3,603,981 against 3,603,477 um2 with the SRAMs). The own check ``cell_count`` holds the derivative's synthesis to 29,767 within 0.5%.
 

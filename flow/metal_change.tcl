@@ -500,6 +500,7 @@ foreach item $items {
     $net rename $name
 }
 
+# Antennas are cured with metal bridges alone, since the change may add no diode
 proc route_touched {} {
     global to_route block
     foreach name [lsort -unique $to_route] {
@@ -510,7 +511,7 @@ proc route_touched {} {
     }
     set to_route {}
     global_route -end_incremental
-    detailed_route -output_drc [stage_file metal/final route_drc.rpt] -verbose 1
+    detailed_route -output_drc [stage_file metal/final route_drc.rpt] -verbose 1 -bridge_antennas
 }
 file mkdir [file dirname [stage_file metal/final odb]]
 route_touched

@@ -12,7 +12,7 @@ from check_pending import record  # noqa: E402
 KEY = "cell_count"
 # Planned size at the frozen event table depth, and the band around it. The band is narrower than one
 # table entry's worth of cells, so that a change of depth fails the check.
-PLANNED = 28752
+PLANNED = 29242
 TOLERANCE_PCT = 0.5
 COUNTER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cell_count.py")
 
