@@ -593,6 +593,7 @@ task automatic run_rst();
   link_running = 1;
   drain(60000.0, "table after rst_n");
   check_counters("table after rst_n");
+  spi_write_cut_by_rst();
 endtask
 
 //----------------------------------------------------------------------
@@ -650,6 +651,7 @@ task automatic run_soft_reset();
     check_complete(first_serials[index], "first event after a soft reset");
   check_register(REG_TRIGGER_COUNT, "end of soft reset");
   check_register(REG_STATUS_THRESHOLD, "end of soft reset");
+  old_records_after_soft_reset();
 endtask
 
 //----------------------------------------------------------------------
@@ -1917,6 +1919,156 @@ task automatic reset_with_clock_stopped();
   first_access_event(1, serial);
   drain(20000.0, "after the resets in test mode");
   check_complete(serial, "first event after the resets in test mode");
+endtask
+
+// Case old_records_after_soft_reset: after rst_n, the front-end of column 0 sends nothing for 200
+// triggers, one every 40 bunch cycles, while columns 1 to 5 end each event about 80 bunch cycles after
+// its trigger. A soft reset follows and the triggers go on. Column 0 then sends its backlog in trigger
+// order, two hits and the end-of-event word of trigger m a few bunch cycles after trigger m + 256, and
+// its own empty events after that. The soft reset keeps column 0's last accepted record, so every old
+// record extends to its own number and is late, and no frame carries a word of column 0.
+localparam int BACKLOG_TRIGGERS = 200;
+localparam int BACKLOG_SPACING = 40;
+localparam int BACKLOG_ANSWER = 80;
+localparam int TAG_SPAN = 256;
+// Timeout flag among trailer bits 31:16
+localparam bit [15:0] TRAILER_TIMEOUT = 16'h0100;
+
+// Triggers at the backlog spacing, each answered by columns 1 to 5 with Poisson hits of mean 1. The
+// draw is cut at four hits, so that every event fits into the trigger spacing and none is late.
+task automatic answer_on_columns_1_to_5(input int count);
+  int serial = model.triggers.size();
+  int last = serial + count;
+  auto_events = 0;
+  set_traffic(BACKLOG_SPACING, 0, 0);
+  while (serial < last) begin
+    @(posedge clk_bunch);
+    #(1.0);
+    // the end-of-event word ends BACKLOG_ANSWER bunch cycles after the trigger, at eight cycles a word
+    while (serial < model.triggers.size() && serial < last) begin
+      for (int column = 1; column < COLUMNS; column++) begin
+        int hits = poisson(1.0);
+        if (hits > 4)
+          hits = 4;
+        push_event(column, serial, hits, serial,
+                   model.triggers[serial].t_trig + (BACKLOG_ANSWER - 8 * (hits + 1)) * BUNCH_PERIOD);
+      end
+      serial++;
+    end
+  end
+  stop_traffic();
+  auto_events = 1;
+endtask
+
+task automatic old_records_after_soft_reset();
+  int first;
+  int resumed;
+  int serial;
+  int misses = 0;
+  int late_expected;
+  bit [15:0] late_count;
+  bit [15:0] error_count;
+  bit [15:0] flags;
+  int final_serials[$];
+
+  startup();
+  spi_write(REG_TIMEOUT, 16'd300);
+  gap_max = 0;
+  first = model.triggers.size();
+  answer_on_columns_1_to_5(BACKLOG_TRIGGERS);
+  if (model.triggers[first].number != 0)
+    fail_now($sformatf("old records after a soft reset: the first trigger after rst_n has number %0d", model.triggers[first].number));
+  drain(60000.0, "column 0 lagging before a soft reset");
+
+  soft_reset();
+  wait_ready();
+  spi_write(REG_LATE_RECORDS, 0);
+  spi_write(REG_ERROR_RECORDS, 0);
+  spi_write(REG_ERROR_FLAGS, 16'h00FF);
+
+  // column 0's backlog, each old event released by the trigger 256 numbers on
+  for (int old = 0; old < BACKLOG_TRIGGERS; old++) begin
+    bit [7:0] tag = tag_of(first + old);
+    push_word(0, model.make_hit(0, tag, first + old), 8'h01, first + old + TAG_SPAN);
+    push_word(0, model.make_hit(0, tag, first + old), 8'h01, first + old + TAG_SPAN);
+    push_word(0, {tag, 24'h0}, 8'hFF, first + old + TAG_SPAN);
+  end
+  resumed = model.triggers.size();
+  answer_on_columns_1_to_5(TAG_SPAN);
+
+  // then column 0's own events since the soft reset, empty and long late
+  for (serial = resumed; serial < model.triggers.size(); serial++)
+    push_event(0, serial, 0);
+  late_expected = BACKLOG_TRIGGERS + model.triggers.size() - resumed;
+  wait_sent(0);
+  drain(100000.0, "old records after a soft reset");
+
+  // every frame closed by timeout with the hits of columns 1 to 5 alone
+  for (serial = first; serial < resumed + TAG_SPAN; serial++) begin
+    trigger_info event_trigger = model.triggers[serial];
+    if (!event_trigger.delivered || event_trigger.words[0] != 0 || event_trigger.counted[0]
+        || event_trigger.hit_count != sent_hits[serial] || event_trigger.trailer_bits[15:6] != TRAILER_TIMEOUT[15:6]) begin
+      if (misses < 5)
+        fail_now($sformatf("old records after a soft reset: trigger %0d delivered %0b with %0d words of column 0, %0d of %0d hits, trailer flags %03h",
+                           event_trigger.number, event_trigger.delivered, event_trigger.words[0], event_trigger.hit_count,
+                           sent_hits[serial], event_trigger.trailer_bits[15:6]));
+      misses++;
+    end
+  end
+  spi_read(REG_LATE_RECORDS, late_count);
+  spi_read(REG_ERROR_RECORDS, error_count);
+  spi_read(REG_ERROR_FLAGS, flags);
+  if (late_count != late_expected || error_count != 0 || !flags[FLAG_LATE_RECORD] || flags[FLAG_RECORD_ERROR])
+    fail_now($sformatf("old records after a soft reset: LATE_RECORDS %0d of %0d old records, ERROR_RECORDS %0d, ERROR_FLAGS %04h",
+                       late_count, late_expected, error_count, flags));
+  check_counters("old records after a soft reset");
+
+  // column 0 back in step
+  for (int index = 0; index < 4; index++) begin
+    fire_uniform(1, serial);
+    final_serials.push_back(serial);
+    wait_bunch(BACKLOG_SPACING);
+  end
+  drain(20000.0, "column 0 back in step");
+  foreach (final_serials[index])
+    check_complete(final_serials[index], "column 0 back in step after its old records");
+  $display("bench: case old_records_after_soft_reset: %0d old records of column 0 after the soft reset, LATE_RECORDS %0d, ERROR_RECORDS %0d, %0d of %0d frames with column 0's words or a wrong close",
+           late_expected, late_count, error_count, misses, resumed + TAG_SPAN - first);
+endtask
+
+// Case spi_write_cut_by_rst: a write of SCRATCH at 5 MHz in which rst_n is low for 60 ns while
+// spi_sclk is low after rising edge k, for k from 1 to 31. The master goes on to the 32nd edge. rst_n
+// clears SCRATCH, and the rest of the transfer must not write it. A read of SCRATCH, then a write of
+// another value and its read, follow once busy has fallen.
+localparam realtime SLOW_SPI_HALF = 100.0;
+
+task automatic spi_write_cut_by_rst();
+  bit [15:0] value;
+  bit [15:0] cut_value;
+  bit [15:0] next_value;
+  int cleared = 0;
+  int written = 0;
+  int next_right = 0;
+
+  for (int cut_edge = 1; cut_edge < 32; cut_edge++) begin
+    cut_value = 16'hC500 | 16'(cut_edge);
+    next_value = 16'h3A00 | 16'(cut_edge);
+    spi_transfer(0, REG_SCRATCH, cut_value, value, 32, SLOW_SPI_HALF, SLOW_SPI_HALF, cut_edge);
+    wait_ready();
+    spi_read(REG_SCRATCH, value);
+    cleared += value == 0;
+    written += value == cut_value;
+    if (value != 0)
+      fail_now($sformatf("write cut by rst_n after edge %0d: SCRATCH reads %04h, expected 0", cut_edge, value));
+    spi_write(REG_SCRATCH, next_value);
+    spi_read(REG_SCRATCH, value);
+    next_right += value == next_value;
+    if (value != next_value)
+      fail_now($sformatf("write cut by rst_n after edge %0d: the next write of %04h reads back %04h", cut_edge, next_value, value));
+  end
+  check_register(REG_SCRATCH, "after the writes cut by rst_n");
+  $display("bench: case spi_write_cut_by_rst: rst_n after edges 1 to 31, SCRATCH 0 after %0d, the cut write's value after %0d, next write and read right after %0d",
+           cleared, written, next_right);
 endtask
 
 // Case config_at_bound: thresholds written between 0 and their defaults while the chip is idle. The

@@ -6,6 +6,7 @@ module bahia_roc_tb;
 
   localparam realtime INPUT_DELAY = 5.0;
   localparam realtime SPI_HALF = 50.0;
+  localparam realtime SPI_RST_LENGTH = 60.0;
 
   // Run selection
   string test_list;
@@ -498,9 +499,11 @@ module bahia_roc_tb;
   realtime last_edge_32 = 0;
   int spi_writes_done = 0;
 
-  // A transfer of 32 bits, or one cut after stop_after rising edges
+  // A transfer of 32 bits, or one cut after stop_after rising edges. With rst_after set, rst_n is low
+  // in the middle of the low phase after that rising edge.
   task automatic spi_transfer(input bit read, input int address, input bit [15:0] data, output bit [15:0] result,
-                              input int stop_after = 32, input realtime cs_delay = SPI_HALF);
+                              input int stop_after = 32, input realtime cs_delay = SPI_HALF, input realtime half = SPI_HALF,
+                              input int rst_after = 0);
     bit [31:0] command = {read, 7'(address), 8'h00, data};
     bit [15:0] received = 0;
     realtime edge_32 = 0;
@@ -512,7 +515,7 @@ module bahia_roc_tb;
     spi_sclk = 0;
     spi_cs_n = 0;
     spi_mosi = command[31];
-    #(SPI_HALF);
+    #(half);
     for (int index = 0; index < stop_after; index++) begin
       spi_sclk = 1;
       if (index >= 16 && read)
@@ -524,12 +527,17 @@ module bahia_roc_tb;
         last_edge_32 = edge_32;
         spi_writes_done++;
       end
-      #(SPI_HALF);
+      #(half);
       spi_sclk = 0;
       if (index < 31)
         spi_mosi = command[30 - index];
-      if (index < stop_after - 1)
-        #(SPI_HALF);
+      if (index + 1 == rst_after && index < stop_after - 1) begin
+        #((half - SPI_RST_LENGTH) / 2);
+        pulse_rst(SPI_RST_LENGTH);
+        #((half - SPI_RST_LENGTH) / 2);
+      end else if (index < stop_after - 1) begin
+        #(half);
+      end
     end
     #(cs_delay);
     spi_cs_n = 1;

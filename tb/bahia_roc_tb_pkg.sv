@@ -228,6 +228,7 @@ package bahia_roc_tb_pkg;
     int read_words[$];
     realtime done_time[$];
     hit_info seen[$];
+    int last_options[$];
     int words_stored = 0;
     int words_peak = 0;
     int records_written = 0;
@@ -276,6 +277,22 @@ package bahia_roc_tb_pkg;
 
     function void add_seen(hit_info hit);
       seen.push_back(hit);
+    endfunction
+
+    function void add_option(int number);
+      last_options.push_back(number);
+    endfunction
+
+    function void clear_options();
+      last_options.delete();
+    endfunction
+
+    function int option_count();
+      return last_options.size();
+    endfunction
+
+    function int option_at(int index);
+      return last_options[index];
     endfunction
 
     function void schedule_read(realtime moment, int words);
@@ -374,7 +391,9 @@ package bahia_roc_tb_pkg;
     column_queues lanes[COLUMNS];
     int classify_next[COLUMNS];
     int last_accepted[COLUMNS];
-    bit last_valid[COLUMNS];
+    bit seed_pending = 0;
+    int rst_epoch = 0;
+    realtime epoch_end[int];
 
     int records_total = 0;
 
@@ -413,7 +432,6 @@ package bahia_roc_tb_pkg;
         classify_next[column] = 0;
         pending_reference[column] = -1000000;
         last_accepted[column] = 0;
-        last_valid[column] = 0;
       end
       numbering = 0;
       epoch = 0;
@@ -512,6 +530,13 @@ package bahia_roc_tb_pkg;
       counting_from_edge = -1;
       activate_at = NEVER;
       clear_datapath(now);
+      // every column is seeded again at the first allocation after rst_n
+      seed_pending = 1;
+      rst_epoch = epoch;
+      for (int column = 0; column < COLUMNS; column++) begin
+        lanes[column].clear_options();
+        pending_reference[column] = -1000000;
+      end
     endfunction
 
     // The trigger counter leaves reset two bunch edges after rst_n rises, so
@@ -541,6 +566,7 @@ package bahia_roc_tb_pkg;
     function void soft_reset_tick(realtime now);
       if (soft_pending && windows.size() > 0 && now >= windows[$].start_min) begin
         soft_pending = 0;
+        epoch_end[epoch] = windows[$].start_max;
         epoch++;
         epoch_start_header = windows[$].start_max;
         activate_at = windows[$].start_min + SOFT_RESET_LENGTH * core_period;
@@ -1083,17 +1109,16 @@ package bahia_roc_tb_pkg;
         end
         if (record.epoch < limit_epoch) begin
           uncertain_record(record);
+          add_last_option(column, record);
           classify_next[column]++;
           continue;
         end
         if (record.epoch > limit_epoch || !epoch_first.exists(record.epoch))
           return;
-        if (!last_valid[column]) begin
-          last_accepted[column] = epoch_first[record.epoch] - 128;
-          last_valid[column] = 1;
-        end
-        if (record.reference > -1000000)
+        if (record.reference > -1000000) begin
           last_accepted[column] = record.reference - 128;
+          lanes[column].clear_options();
+        end
         if (!epoch_ready.exists(record.epoch) || record.t_start < epoch_ready[record.epoch] + BUNCH_PERIOD) begin
           // the receiver may have left reset during or after this event's first word
           record.dropped_maybe = 1;
@@ -1110,6 +1135,7 @@ package bahia_roc_tb_pkg;
             head_max = previous.p_max + core_period;
         end
         number = extend(last_accepted[column], record.tag);
+        check_last_options(column, record, number);
         record.number = number;
         target = entry(number, record.epoch);
         if (number < epoch_first[record.epoch]) begin
@@ -1186,6 +1212,7 @@ package bahia_roc_tb_pkg;
           end
         end
         last_accepted[column] = number;
+        lanes[column].clear_options();
         if (verbose)
           $display("%0t classify: column %0d tag %0d as entry %0d epoch %0d, class %0d, at %0.1f..%0.1f", now, column,
                    record.tag, number, record.epoch, record.kind, record.p_min, record.p_max);
@@ -1193,6 +1220,37 @@ package bahia_roc_tb_pkg;
           schedule_record_done(column, record.p_max + POINTER_SYNC);
         classify_next[column]++;
       end
+    endfunction
+
+    // A record left from before a soft reset may or may not have been accepted by the chip, and the
+    // soft reset keeps each column's last accepted number. Every number that the chip may hold is kept
+    // as an option until the column's next record is classified.
+    function void add_last_option(int column, record_info record);
+      int base;
+      int number;
+      if (record.epoch < rst_epoch || !epoch_end.exists(record.epoch) || !epoch_first.exists(record.epoch))
+        return;
+      if (record.reference > -1000000) begin
+        last_accepted[column] = record.reference - 128;
+        lanes[column].clear_options();
+      end
+      base = lanes[column].option_count() > 0 ? lanes[column].option_at(lanes[column].option_count() - 1)
+                                              : last_accepted[column];
+      number = extend(base, record.tag);
+      // a future record leaves the last accepted number alone
+      if (number <= newest_issued_by(epoch_end[record.epoch]))
+        lanes[column].add_option(number);
+    endfunction
+
+    // The column's next record must extend to the same number from every option
+    function void check_last_options(int column, record_info record, int number);
+      for (int index = 0; index < lanes[column].option_count(); index++)
+        if (extend(lanes[column].option_at(index), record.tag) != number) begin
+          fail($sformatf("column %0d record tag %0d after a soft reset extends to %0d or %0d, depending on the records that the chip accepted before it",
+                         column, record.tag, number, extend(lanes[column].option_at(index), record.tag)));
+          lanes[column].clear_options();
+          return;
+        end
     endfunction
 
     function bit column_reported(int column, int number, record_info current);
@@ -1350,11 +1408,16 @@ package bahia_roc_tb_pkg;
       where = $sformatf("frame of trigger %0d (tag %0d)", trigger.number, tag);
       frames_complete++;
 
-      // epoch and entry bookkeeping
+      // Epoch and entry bookkeeping. The first entry after rst_n seeds every column's last accepted
+      // record 128 below its number, and a soft reset keeps the last accepted records.
       if (frame_start_time >= epoch_start_header && !epoch_first.exists(epoch)) begin
         epoch_first[epoch] = trigger.number;
-        for (int column = 0; column < COLUMNS; column++)
-          last_valid[column] = 0;
+        if (seed_pending)
+          for (int column = 0; column < COLUMNS; column++) begin
+            last_accepted[column] = trigger.number - 128;
+            lanes[column].clear_options();
+          end
+        seed_pending = 0;
       end
       trigger.epoch = (epoch_first.exists(epoch) && frame_start_time >= epoch_start_header) ? epoch : epoch - 1;
       trigger.lost = lost;
@@ -1409,6 +1472,8 @@ package bahia_roc_tb_pkg;
           break;
         end
       hits_delivered += count;
+      foreach (seen_count[column])
+        trigger.words[column] = seen_count[column];
 
       // classify the records up to this entry
       for (int column = 0; column < COLUMNS; column++)
