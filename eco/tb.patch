@@ -1,10 +1,10 @@
 Testbench change for the timed-out column mask in trailer bits 21:16 (git diff of tb/ against the frozen bench).
 
 diff --git a/tb/bahia_roc_runs.svh b/tb/bahia_roc_runs.svh
-index 2980a42..a5c8226 100644
+index 767e885..62b8c87 100644
 --- a/tb/bahia_roc_runs.svh
 +++ b/tb/bahia_roc_runs.svh
-@@ -61,16 +61,46 @@ task automatic first_access_event(input int hits, output int serial);
+@@ -63,16 +63,46 @@ task automatic first_access_event(input int hits, output int serial);
      fail_now("bench: the first trigger after a reset did not get the expected tag");
  endtask
  
@@ -55,7 +55,7 @@ index 2980a42..a5c8226 100644
  task automatic expect_busy(input bit value, input string context_text);
    @(negedge clk_bunch);
    if (busy !== value)
-@@ -129,6 +159,11 @@ task automatic run_workload();
+@@ -131,6 +161,11 @@ task automatic run_workload();
    real rate_khz;
    real load_pct;
    bit complete = 1;
@@ -67,7 +67,7 @@ index 2980a42..a5c8226 100644
  
    startup();
    check_register(REG_CHIP_ID, "workload");
-@@ -155,7 +190,7 @@ task automatic run_workload();
+@@ -157,7 +192,7 @@ task automatic run_workload();
    // every event of the window complete and in order
    for (int serial = first_serial; serial <= last_serial_in_window; serial++) begin
      trigger_info event_trigger = model.triggers[serial];
@@ -76,7 +76,7 @@ index 2980a42..a5c8226 100644
          || event_trigger.hit_count != sent_hits[serial]) begin
        complete = 0;
        check_complete(serial, "workload");
-@@ -171,6 +206,35 @@ task automatic run_workload();
+@@ -173,6 +208,35 @@ task automatic run_workload();
    $display("FIGURE peak_occupancy %0d", peak);
    $display("FIGURE workload_start_ns %0.0f", window_start);
    $display("FIGURE workload_end_ns %0.0f", window_end);
@@ -112,7 +112,7 @@ index 2980a42..a5c8226 100644
  endtask
  
  //----------------------------------------------------------------------
-@@ -568,6 +632,20 @@ task automatic run_rst();
+@@ -570,6 +634,20 @@ task automatic run_rst();
      check_complete(first_serials[index], "first event after rst_n");
    check_counters("end of rst");
  
@@ -133,7 +133,7 @@ index 2980a42..a5c8226 100644
    // an SPI write while rst_n is low does nothing
    fork
      pulse_rst(4000.0);
-@@ -632,6 +710,22 @@ task automatic run_soft_reset();
+@@ -635,6 +713,22 @@ task automatic run_soft_reset();
      check_register(REG_ERROR_MASK, "configuration kept by the soft reset");
    end
  
@@ -156,7 +156,7 @@ index 2980a42..a5c8226 100644
    // triggers that ignore busy through the soft reset are lost without a frame
    set_traffic(60, 2, 4);
    obey_busy = 0;
-@@ -885,6 +979,7 @@ task automatic run_link_stall();
+@@ -890,6 +984,7 @@ task automatic run_link_stall();
    longint busy_edge;
    int waiting;
    int after_busy;
@@ -164,7 +164,7 @@ index 2980a42..a5c8226 100644
  
    startup();
    gap_max = 0;
-@@ -922,6 +1017,34 @@ task automatic run_link_stall();
+@@ -927,6 +1022,34 @@ task automatic run_link_stall();
    check_counters("after the burst of 70 triggers");
    clear_counters();
  
@@ -199,7 +199,7 @@ index 2980a42..a5c8226 100644
    // the first event outlasts the gearbox, so no entry is freed while the link stands
    link_running = 0;
    wait_ns(200.0);
-@@ -1072,6 +1195,12 @@ task automatic run_records();
+@@ -1077,6 +1200,12 @@ task automatic run_records();
    bit [15:0] value;
    bit [7:0] tag;
    realtime deadline;
@@ -212,7 +212,7 @@ index 2980a42..a5c8226 100644
    int offsets[10] = '{-2500, -1200, -500, -200, 0, 200, 500, 1200, 2500, 6000};
  
    startup();
-@@ -1206,6 +1335,8 @@ task automatic run_records();
+@@ -1211,6 +1340,8 @@ task automatic run_records();
      if (model.triggers[holder].words[column] != 3 || model.triggers[late_entry].trailer_bits[7] !== 1'b1)
        fail_now($sformatf("stored discard on column %0d: %0d words in the older entry, late flag %b", column,
                           model.triggers[holder].words[column], model.triggers[late_entry].trailer_bits[7]));
@@ -221,7 +221,7 @@ index 2980a42..a5c8226 100644
    end
    spi_write(REG_TIMEOUT, 16'd400);
  
-@@ -1239,6 +1370,78 @@ task automatic run_records();
+@@ -1244,6 +1375,78 @@ task automatic run_records();
    lag_ns[5] = 0;
    drain(80000.0, "timeout changes");
  
@@ -300,7 +300,7 @@ index 2980a42..a5c8226 100644
    // column 2 disabled with an open event writes its record at once. In the first
    // pass column 5 holds the entry open, so the record is counted
    for (int variant = 0; variant < 2; variant++) begin
-@@ -1388,6 +1591,7 @@ task automatic run_lagging();
+@@ -1394,6 +1597,7 @@ task automatic run_lagging();
    int event_b;
    bit [7:0] tag;
    int outcomes[3] = '{0, 0, 0};
@@ -308,7 +308,7 @@ index 2980a42..a5c8226 100644
    bit [15:0] value;
    realtime start;
  
-@@ -1425,6 +1629,16 @@ task automatic run_lagging();
+@@ -1431,6 +1635,16 @@ task automatic run_lagging();
      else
        fail_now($sformatf("late record at TIMEOUT %0d: frame A has %0d words of column 0 and late flag %b", limit,
                           model.triggers[event_a].words[0], model.triggers[event_a].trailer_bits[7]));
@@ -325,7 +325,7 @@ index 2980a42..a5c8226 100644
      if (!model.triggers[event_b].delivered || model.triggers[event_b].hit_count != 3 || model.triggers[event_b].words[0] != 2
          || model.triggers[event_b].words[1] != 1)
        fail_now($sformatf("late record at TIMEOUT %0d: frame B delivered %b with %0d words, %0d of column 0", limit,
-@@ -1441,6 +1655,7 @@ task automatic run_lagging();
+@@ -1447,6 +1661,7 @@ task automatic run_lagging();
      fail_now("late record sweep: A was not seen both counted and late");
    $display("bench: case late_record_at_take: TIMEOUT 60 to 160 in steps of %0d, A counted %0d, late and flagged %0d, late after its free %0d",
             LATE_SWEEP_STEP, outcomes[0], outcomes[1], outcomes[2]);
@@ -334,7 +334,7 @@ index 2980a42..a5c8226 100644
    spi_write(REG_COLUMN_ENABLE, 16'h003F);
    for (int column = 2; column < COLUMNS; column++)
 diff --git a/tb/bahia_roc_tb_pkg.sv b/tb/bahia_roc_tb_pkg.sv
-index 9287934..13c603b 100644
+index ba9ee25..dabf653 100644
 --- a/tb/bahia_roc_tb_pkg.sv
 +++ b/tb/bahia_roc_tb_pkg.sv
 @@ -62,6 +62,7 @@ package bahia_roc_tb_pkg;
@@ -345,7 +345,7 @@ index 9287934..13c603b 100644
    localparam realtime NEVER = 1.0e15;
  
    // Hit word status
-@@ -387,6 +388,7 @@ package bahia_roc_tb_pkg;
+@@ -414,6 +415,7 @@ package bahia_roc_tb_pkg;
      int frames_lost = 0;
      int frames_table_full = 0;
      int frames_overflow = 0;
@@ -353,7 +353,7 @@ index 9287934..13c603b 100644
      int hits_delivered = 0;
  
      function new(realtime core_period);
-@@ -591,6 +593,23 @@ package bahia_roc_tb_pkg;
+@@ -625,6 +627,23 @@ package bahia_roc_tb_pkg;
        end
      endfunction
  
@@ -377,7 +377,7 @@ index 9287934..13c603b 100644
      function int timeout_now();
        return timeouts[$].value;
      endfunction
-@@ -1366,8 +1385,6 @@ package bahia_roc_tb_pkg;
+@@ -1437,8 +1456,6 @@ package bahia_roc_tb_pkg;
        // header, trailer and CRC fields
        if (header[1:0] != 0)
          fail($sformatf("%s: header reserved bits %b", where, header[1:0]));
@@ -386,7 +386,7 @@ index 9287934..13c603b 100644
        if (crc != trailer[15:0])
          fail($sformatf("%s: CRC %04h, expected %04h", where, trailer[15:0], crc));
        if (!lost)
-@@ -1565,22 +1582,39 @@ package bahia_roc_tb_pkg;
+@@ -1638,22 +1655,39 @@ package bahia_roc_tb_pkg;
        return 1;
      endfunction
  
@@ -427,7 +427,7 @@ index 9287934..13c603b 100644
        if (trigger.lost && trigger.alloc_min > drain_low)
          drain_low = trigger.alloc_min;
        if (!trigger.lost && trigger.timeout_min > drain_low)
-@@ -1595,6 +1629,9 @@ package bahia_roc_tb_pkg;
+@@ -1668,6 +1702,9 @@ package bahia_roc_tb_pkg;
          bit late_may = 0;
          bit timeout_must;
          bit timeout_may;
@@ -437,7 +437,7 @@ index 9287934..13c603b 100644
          realtime last_report = 0;
          foreach (choices[position])
            counted[choices[position]] = combination[position];
-@@ -1626,17 +1663,40 @@ package bahia_roc_tb_pkg;
+@@ -1699,17 +1736,40 @@ package bahia_roc_tb_pkg;
            continue;
          if (late_bit && !(late_must || late_may) || !late_bit && late_must)
            continue;
@@ -479,7 +479,7 @@ index 9287934..13c603b 100644
        end
  
        // settle the records by the first fitting choice
-@@ -1692,6 +1752,8 @@ package bahia_roc_tb_pkg;
+@@ -1765,6 +1825,8 @@ package bahia_roc_tb_pkg;
          frames_table_full++;
        if (overflow_bits != 0)
          frames_overflow++;
@@ -488,7 +488,7 @@ index 9287934..13c603b 100644
      endfunction
  
      // 0: must be clear, 1: must be set, 2: either
-@@ -1753,8 +1815,8 @@ package bahia_roc_tb_pkg;
+@@ -1826,8 +1888,8 @@ package bahia_roc_tb_pkg;
      endfunction
  
      function void summary();

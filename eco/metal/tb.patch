@@ -1,10 +1,10 @@
 Testbench change for BUSY_MASK (git diff of tb/ against the copy with the late change's patches).
 
 diff --git a/tb/bahia_roc_runs.svh b/tb/bahia_roc_runs.svh
-index a5c8226..1908b44 100644
+index 62b8c87..c6d6a4c 100644
 --- a/tb/bahia_roc_runs.svh
 +++ b/tb/bahia_roc_runs.svh
-@@ -133,7 +133,8 @@ endtask
+@@ -135,7 +135,8 @@ endtask
  function automatic bit listed(int address);
    return address <= REG_ERROR_RECORDS || (address >= REG_FRAMING_ERRORS && address < REG_FRAMING_ERRORS + COLUMNS)
           || (address >= REG_DROPPED_HITS && address < REG_DROPPED_HITS + COLUMNS)
@@ -14,7 +14,7 @@ index a5c8226..1908b44 100644
  endfunction
  
  task automatic restore_defaults();
-@@ -1926,10 +1927,294 @@ task automatic lost_count_past_bit_13();
+@@ -2372,10 +2373,294 @@ task automatic lost_count_past_bit_13();
    check_counters("after the lost count");
  endtask
  
@@ -310,7 +310,7 @@ index a5c8226..1908b44 100644
      "bcid": run_bcid();
      "rst": run_rst();
      "soft_reset": run_soft_reset();
-@@ -1939,6 +2224,12 @@ task automatic run_selected();
+@@ -2387,6 +2672,12 @@ task automatic run_selected();
      "receiver": run_receiver();
      "lagging": run_lagging();
      "random": run_random();
@@ -324,10 +324,10 @@ index a5c8226..1908b44 100644
    endcase
  endtask
 diff --git a/tb/bahia_roc_tb.sv b/tb/bahia_roc_tb.sv
-index eecebc4..4727a13 100644
+index 55b4bff..4558334 100644
 --- a/tb/bahia_roc_tb.sv
 +++ b/tb/bahia_roc_tb.sv
-@@ -262,8 +262,9 @@ module bahia_roc_tb;
+@@ -270,8 +270,9 @@ module bahia_roc_tb;
        fail_now($sformatf("link_clk_out period %0.3f ns", $realtime - link_out_last));
      link_out_last = $realtime;
      link_out_mode = test_mode;
@@ -340,7 +340,7 @@ index eecebc4..4727a13 100644
    end
  
 diff --git a/tb/bahia_roc_tb_pkg.sv b/tb/bahia_roc_tb_pkg.sv
-index 13c603b..21a6070 100644
+index dabf653..0419f4a 100644
 --- a/tb/bahia_roc_tb_pkg.sv
 +++ b/tb/bahia_roc_tb_pkg.sv
 @@ -38,6 +38,7 @@ package bahia_roc_tb_pkg;
@@ -351,7 +351,7 @@ index 13c603b..21a6070 100644
  
    // Error flag bits
    localparam int FLAG_FRAMING = 0;
-@@ -312,6 +313,7 @@ package bahia_roc_tb_pkg;
+@@ -337,6 +338,7 @@ package bahia_roc_tb_pkg;
      int trigger_threshold;
      bit [15:0] error_mask;
      bit [15:0] scratch;
@@ -359,7 +359,7 @@ index 13c603b..21a6070 100644
      timeout_change timeouts[$];
      realtime enable_times[$];
      bit [5:0] enable_masks[$];
-@@ -434,6 +436,7 @@ package bahia_roc_tb_pkg;
+@@ -460,6 +462,7 @@ package bahia_roc_tb_pkg;
        trigger_threshold = 16;
        error_mask = 16'h00FF;
        scratch = 0;
@@ -367,7 +367,7 @@ index 13c603b..21a6070 100644
        change.effect_min = 0;
        change.effect_max = 0;
        change.value = 1150;
-@@ -659,6 +662,8 @@ package bahia_roc_tb_pkg;
+@@ -693,6 +696,8 @@ package bahia_roc_tb_pkg;
            error_records.clear();
          REG_SCRATCH:
            scratch = data;
@@ -376,7 +376,7 @@ index 13c603b..21a6070 100644
          default: begin
            if (address >= REG_FRAMING_ERRORS && address < REG_FRAMING_ERRORS + COLUMNS)
              framing_errors[address - REG_FRAMING_ERRORS].clear();
-@@ -696,6 +701,7 @@ package bahia_roc_tb_pkg;
+@@ -730,6 +735,7 @@ package bahia_roc_tb_pkg;
          REG_LATE_RECORDS: value = late_records.value();
          REG_ERROR_RECORDS: value = error_records.value();
          REG_SCRATCH: value = '{scratch, scratch};
