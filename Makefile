@@ -312,6 +312,13 @@ signoff: handoff late-handoff late-equivalence metal-handoff metal-equivalence d
 	wait $$deep || status=1; \
 	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log $(BUILD)/signoff/$(TOP)-metal.log \
 	    $(BUILD)/signoff/$(TOP)_deep.log; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+# The reports and own checks of make signoff, on its four sign-off folders, also run alone
+.PHONY: signoff-checks
+signoff-checks:
+	status=0; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP),$(HANDOFF)) || status=1; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-eco,$(LATE)/handoff) || status=1; \
 	$(call HANDOFF_REPORTS,$(BUILD)/signoff/$(TOP)-metal,$(METAL)/handoff) || status=1; \
