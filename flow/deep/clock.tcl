@@ -200,6 +200,20 @@ foreach entry $sram_clocks {
         [[$iterm getInst] getName] $port [$best getName] [expr {$best_distance / 1000.0}] [join $leads " and "]]
 }
 
+# Drivers of the nets that took SRAM clock pins
+# The tree builder sized each buffer for its own sinks, and the SRAM clock pins join afterwards, up
+# to 600 um away and with the largest pin loads on the trees. Three 1024x32 read clock pins on one
+# buf_4 net came out at 0.63 ns at the slow corner, over the macro's 0.595 ns limit, so every such
+# net gets the largest buffer as its driver.
+set sram_clock_nets [lsort -unique [lmap entry $sram_clocks { [[lindex $entry 0] getNet] getName }]]
+foreach name $sram_clock_nets {
+    set inst [[driver_of [$block findNet $name]] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"} continue
+    replace_cell [$inst getName] sg13g2_buf_16
+    puts "CLOCK [$inst getName] from $master to sg13g2_buf_16 for the SRAM clock pins on $name"
+}
+
 # SPI tree delay
 # In the test modes the clk_core pad drives every tree, and the SPI tree of some 60 registers comes
 # out over 1 ns earlier than the rest, beyond the port skew allowed at a 40 ns period. A short chain
