@@ -332,9 +332,9 @@ The plan's section on the deep-buffer derivative was read by one reviewer who ha
    * - D2
      - high
      - Making the depth a parameter of the shared RTL edits frozen files that the late and busy-mask patches also edit, so those patches may fail or apply with fuzz, and a changed late or metal-only netlist, floorplan or clock script would pass a check of the frozen netlist alone.
-     - The base's RTL, constraints, flow scripts, settings and patches are unchanged since release 1.3 (commit 722c7d4). The derivative's changes are patches in ``deep/`` on a copy, with its own setup, floorplan and clock files in ``flow/deep/``. The base's three netlists and routed DEFs are held against digests of make signoff 7.
-     - ``make base-digests`` (6 of 6 on make signoff 7's build) and ``make base-digests-bad`` (a moved cell, a missing database); the digests of every rebuild of the base in make signoff
-     - passes: 6 of 6 on the release build and on a rebuild of the base at the derivative's freeze
+     - The derivative's changes are patches in ``deep/`` on a copy, with its own setup, floorplan and clock files in ``flow/deep/``. The base's files change only in a revision of the base, and release 1.5 is one: its four RTL mends change every database, which is laid out and signed off again.
+     - ``make -f scripts/digests.mk base-digests`` against make signoff 7's digests, and ``base-digests-bad`` (a moved cell, a missing database), for builds of commit 37361b3 and earlier
+     - passed 6 of 6 on the release 1.3 build and on a rebuild of the base at the derivative's freeze; not run on release 1.5, whose base databases differ by intent
    * - D3
      - medium
      - The plan's 2,238 um core (74 steps) assumed standard cells of about 0.70 mm2 or less, while the base's freeze area of 0.766 mm2 would give 75 or 76 steps.

@@ -676,7 +676,7 @@ Where modules go
 The sea is laid after the timing-driven placement, from the registers' places and clock domains:
 
 #. Every SRAM channel gets a module at each mouth, centered in the channel height and 25 um in from the channel's end. That is 24 modules for 12 channels.
-#. Further modules are picked one at a time from candidate sites on a 15 um grid, each at the site that brings the most registers outside the channels within the reach, until every such register has one. Sites inside the channels, within 12 um of an SRAM, within 30 um of the keep-out and in the output-link strip (60 um along the east edge over the span of the link pads) are left out, and no two modules stand closer than 60 um. A module made redundant by later ones is dropped.
+#. Further modules are picked one at a time from candidate sites on a 15 um grid, each at the site that brings the most registers outside the channels within the reach, until every such register has one. Sites inside the channels, within 12 um of an SRAM, within 30 um of the keep-out, in the output-link strip (60 um along the east edge over the span of the link pads) and in the placement's lower-density zones beside the stack corners are left out, and no two modules stand closer than 60 um. A module made redundant by later ones is dropped.
 
 The count of modules in each region then follows the count of registers there, since the choice is driven by the registers alone. Module names give their region (``mouth``, ``readout``, ``supervisor``, ``west``, ``east``, ``north``).
 

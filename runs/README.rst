@@ -474,3 +474,12 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 0
      - 55.0% (all four)
      - `make-signoff-8 <make-signoff-8.rst>`_
+   * - release 1.5 (four RTL mends, four databases)
+     - whole sign-off: PASS for the frozen chip and the late change; the metal-only change 29 passed, mutants timed out; the derivative failed electrical on two SRAM read clock pins, mended, whole run unfinished
+     - +1.245 / +1.248 / +1.237 / +0.670 (partial run)
+     - 0
+     - +0.097 / +0.097 / +0.097 / +0.098
+     - 0
+     - 0
+     - 55.3% / 55.3% / 55.3% / 54.9%
+     - `rtl-mends <rtl-mends.rst>`_

@@ -4,60 +4,60 @@ bahia_roc,bench_peak_occupancy,3
 bahia_roc,bench_sustained_trigger_khz,1000
 bahia_roc,bench_workload_end_ns,127154
 bahia_roc,bench_workload_start_ns,27154
-bahia_roc,cell_area_um2,874557
+bahia_roc,cell_area_um2,887218
 bahia_roc,core_area_um2,3.86358e+06
-bahia_roc,core_power_mw,28.1458
+bahia_roc,core_power_mw,29.2652
 bahia_roc,die_area_um2,7.00259e+06
-bahia_roc,excepted_endpoints,906
+bahia_roc,excepted_endpoints,908
 bahia_roc,exceptions,28
-bahia_roc,hold_slack_ns,0.098235
+bahia_roc,hold_slack_ns,0.097445
 bahia_roc,max_delays_ns,54.195
 bahia_roc,period_ns,8.695
-bahia_roc,power_mw,47.964
-bahia_roc,setup_slack_ns,1.28663
-bahia_roc,synth_cells,29990
-bahia_roc,timed_endpoints,60820
-bahia_roc,wire_length_um,2.90873e+06
+bahia_roc,power_mw,49.078
+bahia_roc,setup_slack_ns,1.2453
+bahia_roc,synth_cells,30448
+bahia_roc,timed_endpoints,61396
+bahia_roc,wire_length_um,2.98833e+06
 bahia_roc-eco,bench_link_load_pct,85
 bahia_roc-eco,bench_peak_occupancy,3
 bahia_roc-eco,bench_sustained_trigger_khz,1000
 bahia_roc-eco,bench_workload_end_ns,127154
 bahia_roc-eco,bench_workload_start_ns,27154
-bahia_roc-eco,cell_area_um2,876803
+bahia_roc-eco,cell_area_um2,888274
 bahia_roc-eco,core_area_um2,3.86358e+06
-bahia_roc-eco,core_power_mw,27.9862
+bahia_roc-eco,core_power_mw,29.1059
 bahia_roc-eco,die_area_um2,7.00259e+06
-bahia_roc-eco,eco_change_pct,0.350076
-bahia_roc-eco,excepted_endpoints,906
+bahia_roc-eco,eco_change_pct,0.214154
+bahia_roc-eco,excepted_endpoints,908
 bahia_roc-eco,exceptions,28
-bahia_roc-eco,hold_slack_ns,0.098235
+bahia_roc-eco,hold_slack_ns,0.097443
 bahia_roc-eco,max_delays_ns,54.195
 bahia_roc-eco,period_ns,8.695
-bahia_roc-eco,power_mw,45.6422
-bahia_roc-eco,setup_slack_ns,1.28682
-bahia_roc-eco,synth_cells,29955
-bahia_roc-eco,timed_endpoints,60856
-bahia_roc-eco,wire_length_um,2.94233e+06
+bahia_roc-eco,power_mw,46.7564
+bahia_roc-eco,setup_slack_ns,1.24774
+bahia_roc-eco,synth_cells,30445
+bahia_roc-eco,timed_endpoints,61432
+bahia_roc-eco,wire_length_um,3.00562e+06
 bahia_roc-metal,bench_link_load_pct,85
 bahia_roc-metal,bench_peak_occupancy,3
 bahia_roc-metal,bench_sustained_trigger_khz,1000
 bahia_roc-metal,bench_workload_end_ns,127154
 bahia_roc-metal,bench_workload_start_ns,27154
-bahia_roc-metal,cell_area_um2,876803
+bahia_roc-metal,cell_area_um2,888274
 bahia_roc-metal,core_area_um2,3.86358e+06
-bahia_roc-metal,core_power_mw,28.0069
+bahia_roc-metal,core_power_mw,29.1236
 bahia_roc-metal,die_area_um2,7.00259e+06
-bahia_roc-metal,excepted_endpoints,918
+bahia_roc-metal,excepted_endpoints,920
 bahia_roc-metal,exceptions,28
-bahia_roc-metal,hold_slack_ns,0.098235
+bahia_roc-metal,hold_slack_ns,0.09745
 bahia_roc-metal,max_delays_ns,54.195
 bahia_roc-metal,metal_cells_changed,0
 bahia_roc-metal,period_ns,8.695
-bahia_roc-metal,power_mw,45.6631
-bahia_roc-metal,setup_slack_ns,0.312649
-bahia_roc-metal,synth_cells,30140
-bahia_roc-metal,timed_endpoints,60964
-bahia_roc-metal,wire_length_um,3.03301e+06
+bahia_roc-metal,power_mw,46.7742
+bahia_roc-metal,setup_slack_ns,1.23726
+bahia_roc-metal,synth_cells,30603
+bahia_roc-metal,timed_endpoints,61540
+bahia_roc-metal,wire_length_um,3.09446e+06
 bahia_roc_deep,bench_large_event_dropped_hits,0
 bahia_roc_deep,bench_large_event_peak_data_words,240
 bahia_roc_deep,bench_large_event_trigger_khz,140
