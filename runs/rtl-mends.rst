@@ -56,7 +56,7 @@ The sign-off command then ran with ``--record`` on each configuration as its han
     ERROR mutants      0 of 1 items passed, 10423 s
             error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
 
-The metal-only change's mutant bench did not finish compiling within the command's time-out. It compiled beside the derivative's run and CI, where single files of the compiled netlist took the compiler up to an hour. Every other check of that run passed.
+The metal-only change's mutant bench did not finish compiling within the command's time-out. It compiled beside the derivative's run and CI, where single files of the compiled netlist took the compiler up to an hour. Every other check of that run passed. A run of the mutants alone (``--only mutants``), started at 05:25 beside the derivative's whole run, was still compiling at 06:18 and has no result here.
 
 The derivative's run failed one check, and was stopped once that was seen::
 
