@@ -3,6 +3,10 @@
 # (scripts/deep.mk).
 include = ["signoff/bahia_roc_deep.limits.toml", "signoff/bahia_roc_deep.chip.toml"]
 design = "$build/deep/design.json"
+# The netlist and mutant benches compile one model of the whole netlist, larger than the frozen
+# chip's (1024x32 SRAM models); beside other runs such a make can take longer than three times the
+# default time-out, so every time-out is six times the default.
+patience = 6
 
 [vars]
 build = "build"

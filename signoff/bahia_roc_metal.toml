@@ -2,6 +2,9 @@
 # change's routed database
 include = ["signoff/bahia_roc.limits.toml", "signoff/bahia_roc.chip.toml"]
 name = "bahia_roc-metal"
+# The mutant bench of this database compiles one large netlist model; beside other runs its make
+# took longer than three times the default time-out, so every time-out is six times the default.
+patience = 6
 design = "$build/metal/src/design.json"
 
 [vars]
