@@ -28,7 +28,7 @@ Faults and mends
    * - The soft reset clears the receivers at a time unrelated to ``clk_bunch``, which can count a framing error that never happened
      - ``dp_bunch_rst_n`` is asserted asynchronously to ``clk_bunch``, so an edge inside the clear can see a partly cleared word state, and the error toggles, which are not cleared, take their next value from it.
      - ``reset_ctrl`` raises ``soft_hold`` 16 core cycles before ``soft_active`` and drops it with it. A ``sync_2ff`` takes it into the bunch domain as ``rx_hold``, and ``hit_rx`` holds its four error toggles while it is high.
-     - Unit bench ``rx_soft_reset_tb`` (``reset_ctrl`` and one ``hit_rx``), which forces the registers that the clear has not reached for the edge after it, at eight phases: before, all four variants fail at phase 0, and 20, 24 and 16 of 512 partial clears per word kind flip a toggle; after, 6,276 checks pass.
+     - Unit bench ``rx_soft_reset_tb`` (``reset_ctrl`` and one ``hit_rx``), which forces the registers that the clear has not reached for the edge after it, at eight phases, and again in an event that the receiver drops on a full status FIFO: before, all six variants fail at phase 0, and 20, 24 and 16 of 512 partial clears per word kind and 4 of 64 in the dropped event flip a toggle; after, 6,603 checks pass.
 
 The sign-off crossing list names ``u_core.u_resets.soft_hold`` as a synchronized source, beside the other signals that a ``sync_2ff`` takes across. The specification's sections Resets, Receiver and Event building and the microarchitecture description say what the mended design does.
 
@@ -132,4 +132,4 @@ Not run
 - ``make signoff`` as one command, and ``make signoff-checks`` as one target, were not run: the same build targets, sign-off runs and own checks ran as listed above.
 - No release run (``signoff run --release``), ``make hold-margin``, ``make kit-timing`` or ``make deep-kit-timing`` was made on release 1.5.
 - ``make -f scripts/digests.mk base-digests`` was not run, since the mends change every base database.
-- The unit benches force no partial clear while the receiver drops an event, and the status-size FIFO is checked without skips.
+- The status-size FIFO of the unit bench ``col_fifo_tb`` is checked without skips, since the status FIFOs never skip.

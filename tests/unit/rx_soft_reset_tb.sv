@@ -37,6 +37,7 @@ module rx_soft_reset_tb;
   logic [3:0] hit_data = '0;
   logic       hit_frame = 1'b0;
   logic       data_wr_full = 1'b0;
+  logic       status_wr_full = 1'b0;
   logic       framing_toggle;
   logic       dropped_hit_toggle;
   logic       tag_error_toggle;
@@ -75,7 +76,7 @@ module rx_soft_reset_tb;
     .data_wr_full         (data_wr_full),
     .status_wr_en         (),
     .status_wr_data       (),
-    .status_wr_full       (1'b0),
+    .status_wr_full       (status_wr_full),
     .framing_toggle       (framing_toggle),
     .dropped_hit_toggle   (dropped_hit_toggle),
     .tag_error_toggle     (tag_error_toggle),
@@ -252,6 +253,10 @@ module rx_soft_reset_tb;
   // One soft reset with a word that the phase places against the first bunch edge after the clear
   // (phase 0: its eighth nibble is taken at that edge). Three hits of the event come before it, and
   // the event is closed after it, so that every run finds the receiver in the same state.
+  // With a full status FIFO the event is dropped, and each of its hits before the soft reset is a
+  // real drop that counts, so then only changes after the clear are counted. The soft reset empties
+  // the status FIFO, so it is full up to the forced edge and has room after it.
+  bit dropped_event = 1'b0;
   typedef enum {HIT, OTHER_TAG, END_OF_EVENT} word_kind_t;
 
   localparam logic [7:0] TAG = 8'h5A;
@@ -264,6 +269,7 @@ module rx_soft_reset_tb;
     int      first;
     wait_stream();
     clear_changes();
+    status_wr_full = dropped_event;
     request_soft_reset(clear_time, clear_edge);
 
     @(posedge clk_bunch);
@@ -282,6 +288,10 @@ module rx_soft_reset_tb;
 
     @(negedge dp_bunch_rst_n);
     check($realtime > clear_time - 0.01 && $realtime < clear_time + 0.01, {name, ": clear where predicted"});
+    if (dropped_event) begin
+      clear_changes();
+      toggles_last = toggles;
+    end
     #0.01;
     at_clear = before_clear;
     force_state(at_clear & keep);
@@ -291,6 +301,7 @@ module rx_soft_reset_tb;
     forced = '0;
     #0.01;
     release_state();
+    status_wr_full = 1'b0;
 
     wait (!soft_busy);
     wait_stream();
@@ -310,6 +321,7 @@ module rx_soft_reset_tb;
       if (phase == 0) begin
         at_word_end = at_clear;
         check(eighth_nibble(at_clear) && at_clear.event_open, {name, ": phase 0 forces the edge of an eighth nibble"});
+        check(at_clear.admitted == !dropped_event, {name, ": event admitted unless the status FIFO is full"});
       end else begin
         check(!eighth_nibble(at_clear), $sformatf("%s: phase %0d forces the edge of another nibble", name, phase));
       end
@@ -339,6 +351,7 @@ module rx_soft_reset_tb;
   receiver_state_t hit_end;
   receiver_state_t other_end;
   receiver_state_t event_end;
+  receiver_state_t dropped_end;
   realtime         request_edge;
 
   initial begin
@@ -375,6 +388,15 @@ module rx_soft_reset_tb;
     partial_sweep("hit with another tag", OTHER_TAG, other_end);
     partial_sweep("end of event", END_OF_EVENT, event_end);
 
+    // The same in an event that the receiver drops, since the status FIFO is full: a clear that has
+    // reached event_open but not the word state makes the hit look like the first word of a new
+    // event, which is dropped again
+    dropped_event = 1'b1;
+    variant_sweep("event dropped", HIT, kept(1, 1, 0, 0, 0), dropped_end);
+    variant_sweep("dropped hit, event dropped", HIT, kept(1, 1, 1, 0, 0), dropped_end);
+    partial_sweep("hit, event dropped", HIT, dropped_end);
+    dropped_event = 1'b0;
+
     // Real errors well after the soft resets still count
     repeat (50) @(posedge clk_bunch);
     clear_changes();
@@ -401,6 +423,15 @@ module rx_soft_reset_tb;
     data_wr_full = 1'b0;
     check(changes[1] == 1 && changes[0] + changes[2] + changes[3] == 0,
           $sformatf("a dropped hit counts once:%s", changed_toggles()));
+    clear_changes();
+    status_wr_full = 1'b1;
+    send_hit(TAG);
+    send_end(TAG);
+    send_idle(4);
+    wait_stream();
+    status_wr_full = 1'b0;
+    check(changes[3] == 1 && changes[0] + changes[2] == 0,
+          $sformatf("a dropped event counts once:%s", changed_toggles()));
 
     $display("rx_soft_reset_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
