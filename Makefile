@@ -104,8 +104,13 @@ define MAKE_GDS
 	    -rd input=$(2)/merged.gds -rd output=$(2)/sealed.gds 2>&1 | tee -a $(2)/gds.log
 	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/metal_fill.gds -rd no_activ \
 	    $(2)/sealed.gds 2>&1 | tee -a $(2)/gds.log
-	$(KLAYOUT) -r flow/fill.py -rd input=$(2)/metal_fill.gds -rd output=$(3) 2>&1 | tee -a $(2)/gds.log
+	$(KLAYOUT) -r flow/fill.py -rd input=$(2)/metal_fill.gds -rd output=$(3) -rd metal1=$(FILL_METAL1) 2>&1 \
+	    | tee -a $(2)/gds.log
 endef
+
+# Metal1 fill in the core (flow/fill.py): the base databases are released without it, the derivative
+# takes it (scripts/deep.mk)
+FILL_METAL1 ?= no
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py flow/fill.py
 	$(call MAKE_GDS,$(BUILD)/final/$(TOP).def,$(BUILD)/gds,$@)

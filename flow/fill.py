@@ -1,5 +1,5 @@
 # Activ and GatPoly fill in the open areas of the chip GDS
-# Run as: klayout -n sg13g2 -zz -r flow/fill.py -rd input=GDS -rd output=GDS
+# Run as: klayout -n sg13g2 -zz -r flow/fill.py -rd input=GDS -rd output=GDS [-rd metal1=yes]
 #
 # The kit's Activ and GatPoly fill works over the whole flat chip and takes far too long at this size.
 # Every row of the core holds cells or filler cells, so we fill only where no instance stands: the band
@@ -60,7 +60,18 @@ print(f"FILL Activ and GatPoly units in {open_area.area() * dbu * dbu / 1e6:.3f}
 # 0.42 um spacing between fills (MFil.b), are dropped. SRAMs and pad cells take none, since their
 # edges must meet only the router's wires. Tiles with the layer's nofill marker, or already at 33%, are
 # left alone, so that the global density stays well under 60%.
+# With metal1=yes Metal1 takes the same fill: where the placement leaves many filler cells, which hold
+# no Metal1 between their rails, an 800 um window of the core can stay under 25% of Metal1 (M1Fil.h).
+# Metal1 fill also keeps 1 um from TRANS (M1Fil.d).
 METAL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+try:
+    FILL_METAL1 = metal1 == "yes"
+except NameError:
+    FILL_METAL1 = False
+if FILL_METAL1:
+    METAL_LAYERS = {"Metal1": 8, **METAL_LAYERS}
+TRANS = (26, 0)
+TRANS_CLEARANCE = 1.0
 TILE = 100.0
 TILE_TARGET = 0.33
 SQUARE = 3.0
@@ -133,6 +144,9 @@ for name, number in METAL_LAYERS.items():
                 for bottom in range(tile.bottom, tile.top - um(SQUARE) + 1, pitch):
                     squares.insert(pya.Box(left, bottom, left + um(SQUARE), bottom + um(SQUARE)))
             free = squares - metal.sized(um(METAL_CLEARANCE)) - macros
+            if number == 8:
+                trans = pya.Region(top.begin_shapes_rec_overlapping(layout.layer(*TRANS), reach))
+                free -= trans.sized(um(TRANS_CLEARANCE))
             fill = free.sized(-um(NARROWEST / 2)).sized(um(NARROWEST / 2))
             fill = fill.with_area(um(SMALLEST) * um(1.0), None, False)
             faults = fill.space_check(um(FILL_SPACE)).polygons() + fill.width_check(um(NARROWEST)).polygons()

@@ -14,8 +14,10 @@ DEEP_SHARED := $(wildcard flow/*.tcl flow/*.py scripts/*.py scripts/*.tcl script
 # rounded down to 75 steps of 30.24 um). Set it empty to derive the side again.
 DEEP_CORE_SIDE ?= 2268.00
 
+# Its placement leaves 800 um windows of standard cells and filler cells under 25% of Metal1, so its GDS
+# takes Metal1 fill in the core as well (flow/fill.py).
 DEEP_MAKE = $(MAKE) --no-print-directory -C $(DEEP_ROOT) BUILD=$(abspath $(DEEP)) CORE_SIDE=$(DEEP_CORE_SIDE) \
-    THREADS=$(THREADS)
+    THREADS=$(THREADS) FILL_METAL1=yes
 
 .PHONY: deep-tree deep-synth deep-floorplan deep-place deep-clock deep-groute deep-route deep-final deep-gds \
     deep-handoff deep-equivalence deep-bench deep-function deep-early deep-check deep-ci deep-large-event-bad \
