@@ -125,11 +125,70 @@ The own checks ran on each layout with the parasitics and supply currents of its
 
 The core draws 1.12 mW more than release 1.3's on the workload, 0.29 mW in the registers and 0.83 mW in the clock tree and clock gates (``make power-report``). The mends add registers in the data FIFOs and the reset logic, the sea has two more modules, and the new placement built other trees; no run separates the parts. The area grows by 12,661 um2 and stays under the frozen chip's 893,000 um2.
 
+Second sign-off pass: the metal-only change and the derivative
+--------------------------------------------------------------
+
+Both whole runs ran again with ``--record`` on the same build (``/var/cache/bahia-roc/sig16``; routed DEFs ``bc7ac235...`` for the metal-only change and ``ba3565a0...`` for the derivative of commit 710225d), with the checkout at commit fe5de1f, which sets ``patience = 6`` in both configurations, 7 threads each, two runs side by side and nothing else (07:13 to 10:45)::
+
+    SIGNOFF FAIL bahia_roc-metal (not signed off): 29 passed; failed: mutants; not applicable: rebuilt, levels, faults, record
+    FAIL  mutants      2 of 3 items passed, 11885 s
+            fail pending/*: nothing fails under the pending row bahia_roc-metal:mutants: remove the row
+    SIGNOFF FAIL bahia_roc_deep (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL  drc          3 of 4 items passed, 11328 s
+            fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 800.00) in bahia_roc
+
+The metal-only change's mutant bench compiled this time (its single largest file took about 45 minutes) and caught 29 of 30 mutants (the same survivor as the frozen chip's, an inverted status SRAM write clock) and 20 of 20 in control logic, so its only failure is the pending row, which the command asks to remove. The row is removed. A run of the mutants alone without the row (``--only mutants``, 10:47 to 12:09) passed 2 of 2. A whole run without the row, with ``--record``, started at 10:47 and ended::
+
+    SIGNOFF PASS bahia_roc-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are those of the run before (setup +1.237 ns, hold +0.097 ns, core 29.12 mW).
+
+The derivative's density window (800, 400) to (1600, 1200) um holds standard cells alone, and Metal1 with its fill covers 24.795% of it, 1,311 um2 short of 25%. The placement leaves 45% of the core to filler cells, which hold no Metal1 between their rails, and the shared fill script filled Metal2 to Metal5 in the core but not Metal1. ``flow/fill.py`` now fills Metal1 too when called with ``metal1=yes`` (same squares and clearances, 1 um from TRANS), and the derivative's make sets it (commit 2743f17); the base databases keep it off. Run with the option off on the frozen chip's fill input, the changed script gives a layout identical to the released GDS (KLayout layout compare; the files differ only in their time stamps). The derivative's GDS was made again from its unchanged routed DEF (0.791 mm2 of Metal1 fill in the core), and ``signoff run signoff/bahia_roc_deep.toml --only drc,lvs`` on it passed drc 3 of 3 (deck and density with no marker) and lvs 24 of 24. A whole run on the new GDS has not been made.
+
+Every other check of the derivative's whole run passed: coverage 743 of 743 lines and 284 of 284 branches, mutants 29 of 30 and 20 of 20, gatesim, electrical 28 of 28, slack, corners, clocks, power, IR drop. Its own checks on the whole run's folder, current density included, passed 11 of 11::
+
+    own checks: 0 of 11 failed, logs in /work/sig16/main/build/checks-deep
+    current_density: PASS worst 13.2% of the limit over 731752 segments
+    FIGURE core_power_mw 29.488
+
+.. list-table:: The derivative of release 1.5 against its freeze
+   :header-rows: 1
+
+   * - Figure
+     - release 1.5 (whole run above)
+     - freeze
+   * - setup, hold (ns)
+     - +0.670, +0.098
+     - +0.512, +0.096
+   * - core power, with pads (mW)
+     - 29.49, 47.15
+     - 29.08, 46.71
+   * - standard-cell area (um2), hold cells
+     - 895,343, 600
+     - 898,190, 1,182
+   * - static IR drop, VDD and VSS (%); current density
+     - 0.364, 0.269; 13.2% of the limit
+     - 0.359, 0.277; 14.6%
+   * - coverage; mutants
+     - 100% and 100%; 29 of 30, 20 of 20
+     - the same
+
+``make kit-timing`` (frozen chip), ``make hold-margin`` (with the first metal-only run's folder as that change's) and ``make deep-kit-timing`` ran on this build at 4 or 2 threads::
+
+    FIGURE kit Liberty slow func setup +1.2791 ns at link_data[5]
+    FIGURE kit Liberty fast capture hold +0.0787 ns at u_core.g_column[4].u_status_fifo.u_rd_ptr_sync/meta[0]$_DFF_PN0_/D
+    FIGURE hold_margin_slow_ns 0.1185
+    FIGURE hold_margin_fast_ns 0.0782
+    FIGURE kit Liberty slow func setup +0.6568 ns at u_core.g_column[4].u_data_fifo.rd_data[23]$_DFF_P_/D   (derivative)
+    FIGURE kit Liberty fast capture hold +0.0688 ns at u_core.u_regs.status_threshold[2]$_DFFE_PN0P_/D   (derivative)
+
+The fast corner's four hold parts sum to 0.078 ns, under the 0.10 ns that every repair keeps, as in release 1.3 (0.074 ns). With the kit's newer Liberty hold stays positive on both chips.
+
 Not run
 -------
 
-- The derivative's whole sign-off run on its mended clock stage did not end before release 1.5 was recorded, so the derivative of release 1.5 is not signed off. Its power, IR drop, current density, coverage, mutants, gate-level simulation, DRC and LVS on the new layout are not measured.
+- The derivative's whole run on its new GDS was not made, so it has no ``SIGNOFF PASS`` on release 1.5 yet.
 - ``make signoff`` as one command, and ``make signoff-checks`` as one target, were not run: the same build targets, sign-off runs and own checks ran as listed above.
-- No release run (``signoff run --release``), ``make hold-margin``, ``make kit-timing`` or ``make deep-kit-timing`` was made on release 1.5.
+- No release run (``signoff run --release``) was made on release 1.5.
 - ``make -f scripts/digests.mk base-digests`` was not run, since the mends change every base database.
 - The status-size FIFO of the unit bench ``col_fifo_tb`` is checked without skips, since the status FIFOs never skip.

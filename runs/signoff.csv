@@ -66,17 +66,17 @@ bahia_roc_deep,bench_peak_occupancy,3
 bahia_roc_deep,bench_sustained_trigger_khz,1000
 bahia_roc_deep,bench_workload_end_ns,127154
 bahia_roc_deep,bench_workload_start_ns,27154
-bahia_roc_deep,cell_area_um2,898190
+bahia_roc_deep,cell_area_um2,895343
 bahia_roc_deep,core_area_um2,5.14382e+06
-bahia_roc_deep,core_power_mw,29.0831
+bahia_roc_deep,core_power_mw,29.4881
 bahia_roc_deep,die_area_um2,8.69448e+06
-bahia_roc_deep,excepted_endpoints,942
+bahia_roc_deep,excepted_endpoints,944
 bahia_roc_deep,exceptions,28
-bahia_roc_deep,hold_slack_ns,0.096495
+bahia_roc_deep,hold_slack_ns,0.098214
 bahia_roc_deep,max_delays_ns,54.195
 bahia_roc_deep,period_ns,8.695
-bahia_roc_deep,power_mw,46.707
-bahia_roc_deep,setup_slack_ns,0.512305
-bahia_roc_deep,synth_cells,31789
-bahia_roc_deep,timed_endpoints,62296
-bahia_roc_deep,wire_length_um,3.03803e+06
+bahia_roc_deep,power_mw,47.1497
+bahia_roc_deep,setup_slack_ns,0.670012
+bahia_roc_deep,synth_cells,31050
+bahia_roc_deep,timed_endpoints,62926
+bahia_roc_deep,wire_length_um,3.07766e+06
