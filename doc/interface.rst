@@ -563,7 +563,7 @@ The soft reset keeps the trigger number, the bunch counter, the configuration, t
 
 A write of ``CONTROL`` bit 0 while a soft reset is running is ignored. The sequence ends when the core domain sees the datapath out of reset, about four bunch cycles before ``busy`` falls, so a new request is always taken once ``busy`` is low.
 
-No port accepts a transfer while the logic behind it is in reset: triggers arriving while the trigger FIFO is in reset are not written and get no frame, hit words arriving while a receiver is in reset are ignored, an SPI transfer during which ``rst_n`` is low does nothing, and the output link sends idle bytes with ``link_frame`` low.
+No port accepts a transfer while the logic behind it is in reset: triggers arriving while the trigger FIFO is in reset are not written and get no frame, hit words arriving while a receiver is in reset are ignored, an SPI transfer during which ``rst_n`` is low at or after its first rising edge does nothing, and the output link sends idle bytes with ``link_frame`` low.
 
 The first access after each reset ends works: a trigger in the first bunch cycle after the datapath leaves reset is allocated, a word that starts in the first cycle after a receiver leaves reset is received if the frame bit was low in the cycle before, and an SPI transfer that starts right after ``rst_n`` rises is carried out once ``clk_core`` has taken up the release (two core cycles).
 
