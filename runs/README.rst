@@ -475,8 +475,8 @@ Each row is one run of the flow that decided something, failed ones included. Sl
      - 55.0% (all four)
      - `make-signoff-8 <make-signoff-8.rst>`_
    * - release 1.5 (four RTL mends, four databases)
-     - whole sign-off: PASS for the frozen chip and the late change; the metal-only change 29 passed, mutants timed out; the derivative failed electrical on two SRAM read clock pins, mended, whole run unfinished
-     - +1.245 / +1.248 / +1.237 / +0.670 (partial run)
+     - whole sign-off: PASS on all four; the metal-only change's first run timed out in mutants and the derivative's first two failed electrical on two SRAM read clock pins and one Metal1 density window, each mended
+     - +1.245 / +1.248 / +1.237 / +0.670 (sign-off)
      - 0
      - +0.097 / +0.097 / +0.097 / +0.098
      - 0

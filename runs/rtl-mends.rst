@@ -143,7 +143,7 @@ The metal-only change's mutant bench compiled this time (its single largest file
 
 Its figures are those of the run before (setup +1.237 ns, hold +0.097 ns, core 29.12 mW).
 
-The derivative's density window (800, 400) to (1600, 1200) um holds standard cells alone, and Metal1 with its fill covers 24.795% of it, 1,311 um2 short of 25%. The placement leaves 45% of the core to filler cells, which hold no Metal1 between their rails, and the shared fill script filled Metal2 to Metal5 in the core but not Metal1. ``flow/fill.py`` now fills Metal1 too when called with ``metal1=yes`` (same squares and clearances, 1 um from TRANS), and the derivative's make sets it (commit 2743f17); the base databases keep it off. Run with the option off on the frozen chip's fill input, the changed script gives a layout identical to the released GDS (KLayout layout compare; the files differ only in their time stamps). The derivative's GDS was made again from its unchanged routed DEF (0.791 mm2 of Metal1 fill in the core), and ``signoff run signoff/bahia_roc_deep.toml --only drc,lvs`` on it passed drc 3 of 3 (deck and density with no marker) and lvs 24 of 24. A whole run on the new GDS has not been made.
+The derivative's density window (800, 400) to (1600, 1200) um holds standard cells alone, and Metal1 with its fill covers 24.795% of it, 1,311 um2 short of 25%. The placement leaves 45% of the core to filler cells, which hold no Metal1 between their rails, and the shared fill script filled Metal2 to Metal5 in the core but not Metal1. ``flow/fill.py`` now fills Metal1 too when called with ``metal1=yes`` (same squares and clearances, 1 um from TRANS), and the derivative's make sets it (commit 2743f17); the base databases keep it off. Run with the option off on the frozen chip's fill input, the changed script gives a layout identical to the released GDS (KLayout layout compare; the files differ only in their time stamps). The derivative's GDS was made again from its unchanged routed DEF (0.791 mm2 of Metal1 fill in the core), and ``signoff run signoff/bahia_roc_deep.toml --only drc,lvs`` on it passed drc 3 of 3 (deck and density with no marker) and lvs 24 of 24. The whole run on the new GDS is in the next section.
 
 Every other check of the derivative's whole run passed: coverage 743 of 743 lines and 284 of 284 branches, mutants 29 of 30 and 20 of 20, gatesim, electrical 28 of 28, slack, corners, clocks, power, IR drop. Its own checks on the whole run's folder, current density included, passed 11 of 11::
 
@@ -184,11 +184,32 @@ Every other check of the derivative's whole run passed: coverage 743 of 743 line
 
 The fast corner's four hold parts sum to 0.078 ns, under the 0.10 ns that every repair keeps, as in release 1.3 (0.074 ns). With the kit's newer Liberty hold stays positive on both chips.
 
+Third sign-off pass: the derivative on its new GDS, and release runs
+--------------------------------------------------------------------
+
+The derivative's whole run ran again with ``--record`` on the same build, with the checkout at commit 5f85d89 (the Metal1 fill of commit 2743f17 and a sentence of the interface specification since the second pass), 7 threads, beside two release runs of 4 threads each (17:08 to 20:29). Its routed DEF is still ``ba3565a0...`` and its GDS is the one with Metal1 fill (``3f6a1ac0...``)::
+
+    PASS  drc          3 of 3 items passed, 10095 s
+            deck: ran 863 KLayout rules, density
+    SIGNOFF PASS bahia_roc_deep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure that the run wrote to ``runs/signoff.csv`` is the same as in the second pass (setup +0.670 ns, hold +0.098 ns, core 29.488 mW, 47.15 mW with the pads), so the file did not change. The hand-off reports, the power report and the own checks ran again on this run's folder (4 threads)::
+
+    FIGURE core_power_mw 29.488
+    current_density: PASS worst 13.2% of the limit over 731752 segments
+    own checks: 0 of 11 failed, logs in /work/sig16/main/build/checks-deep
+
+``signoff run --release`` ran on the same build for the frozen chip (17:08 to 19:21, 4 threads), the metal-only change (from 17:11, 4 threads) and the late change (from 19:22, 4 threads), with nothing pending. The frozen chip's gave::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bahia_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release mode leaves out the kit's extra DRC rules (591 rules run against 863 in the whole run), which the whole runs of this build passed with no marker. The derivative has no release run, since its outline is not in its locked limits.
+
 Not run
 -------
 
-- The derivative's whole run on its new GDS was not made, so it has no ``SIGNOFF PASS`` on release 1.5 yet.
 - ``make signoff`` as one command, and ``make signoff-checks`` as one target, were not run: the same build targets, sign-off runs and own checks ran as listed above.
-- No release run (``signoff run --release``) was made on release 1.5.
+- The release runs of the late change and the metal-only change had not ended when this record was written, so those two have no release verdict on release 1.5.
 - ``make -f scripts/digests.mk base-digests`` was not run, since the mends change every base database.
 - The status-size FIFO of the unit bench ``col_fifo_tb`` is checked without skips, since the status FIFOs never skip.
