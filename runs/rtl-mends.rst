@@ -199,10 +199,17 @@ Every figure that the run wrote to ``runs/signoff.csv`` is the same as in the se
     current_density: PASS worst 13.2% of the limit over 731752 segments
     own checks: 0 of 11 failed, logs in /work/sig16/main/build/checks-deep
 
-``signoff run --release`` ran on the same build for the frozen chip (17:08 to 19:21, 4 threads), the metal-only change (from 17:11, 4 threads) and the late change (from 19:22, 4 threads), with nothing pending. The frozen chip's gave::
+``signoff run --release`` ran on the same build for the frozen chip (17:08 to 19:21, 4 threads), the metal-only change (from 17:11, 4 threads) and the late change (19:22 to 22:17, 4 threads), with nothing pending. The frozen chip's gave::
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS bahia_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The late change's ended at 22:17::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bahia_roc-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The metal-only change's was stopped at 22:18, unfinished, with 19 checks passed and none failed. Its bench, coverage, mutant, gate-level and remaining timing-constraint checks had not ended.
 
 The release mode leaves out the kit's extra DRC rules (591 rules run against 863 in the whole run), which the whole runs of this build passed with no marker. The derivative has no release run, since its outline is not in its locked limits.
 
@@ -210,6 +217,6 @@ Not run
 -------
 
 - ``make signoff`` as one command, and ``make signoff-checks`` as one target, were not run: the same build targets, sign-off runs and own checks ran as listed above.
-- The release runs of the late change and the metal-only change had not ended when this record was written, so those two have no release verdict on release 1.5.
+- The metal-only change's release run did not end (stopped after 19 checks passed), so it has no release verdict on release 1.5.
 - ``make -f scripts/digests.mk base-digests`` was not run, since the mends change every base database.
 - The status-size FIFO of the unit bench ``col_fifo_tb`` is checked without skips, since the status FIFOs never skip.
